@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was changed to fix it. The last column names the test or run
+that covers the fix. Bench runs are named by their plusargs (Verification,
+Runs). Runs of the flow are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - high
+     - The correlator used the model output y, which carries the coefficients' own phase, so the coefficients absorbed part of every phase step, and block 0 turned them by the random LO angle.
+     - The correlation uses the aligned feedback x. Blocks 0 and 1 of a capture update no coefficient. Phase and coefficients switch at one sample index.
+     - Bench run ``test=phase`` (step and drift, bit-exact against the model); model convergence with a phase step
+   * - O2
+     - high
+     - With D = 24 the fractional-delay window of the last samples read feedback past sample 2,047.
+     - Feedback writes start floor(D/4) beats late; samples 4 to 2,019 are processed; the feedback index runs from 2 to 2,023.
+     - Bench run ``test=phase`` at D = 255; RTL assertion on the feedback read index in every run
+   * - O3
+     - medium
+     - The shared multipliers are fully booked, so the RLS gain step, the correlator and the error power had no multiplier.
+     - Those products have multipliers of their own.
+     - Estimation loop assertion in every run; cell count at first synthesis (``runs/``)
+   * - O4
+     - medium
+     - Reading a four-lane word made the last sample of a block leave SRAM 3S cycles early, so the loop missed 36 cycles at two multipliers.
+     - Each sample is read from its lane bank in the cycle before use; the loop counts from the last sample's read strobe.
+     - Estimation loop assertion in every run, at each multiplier count
+   * - O5
+     - medium
+     - Frames held for the core and frames passed at a fixed latency overlapped on ``ring_out``.
+     - Every byte leaves after 16 ``ring_clk`` cycles; late or reset answers leave in the same slot with status ``0x04``.
+     - Bench run ``test=ring`` (back-to-back frames for this node and others, with and without core reset)
+   * - L1
+     - high
+     - Synchronous resets never reached registers behind closed gates, so ``coef_data`` kept random values after power-up.
+     - Gate enable registers reset to open.
+     - Bench run ``test=resets`` (idle reset, then coefficients read); four-state simulation after reset
+   * - L2
+     - high
+     - A toggle handshake got out of step when one side alone was reset, giving a phantom write or a stale answer.
+     - Four-phase handshake with held data; no request while the core is in reset, and a raised one is withdrawn.
+     - Bench run ``test=resets`` (each reset alone, a frame ending in each ring cycle around the reset edge)
+   * - L3
+     - high
+     - A trigger soon after arming lost the trigger beat and stored stale feedback.
+     - Ready count of 12 cycles after arming; ungated ``ref_`` port registers, so the trigger beat is written first.
+     - Bench run ``test=trigger`` (a trigger in each cycle 0 to 12 after the arm, and one unarmed)
+   * - L4
+     - medium
+     - The crossing never checked its fill after starting, so a slipped ``obs_clk`` edge misaligned every later capture without status.
+     - Distance compared every cycle; 3 or 4 accepted; anything else flags, aborts and restarts; start distance readable.
+     - Bench run ``test=crossing`` (dropped and added ``obs_clk`` pulses, phase sweep)
+   * - L5
+     - high
+     - A silent block vectored to 99.88 degrees, a full-scale sum overflowed the CORDIC, and a single tone made the linear terms' matrix singular.
+     - Block thresholds keep the phase and skip updates with a log flag; regularised and bounded inverse; CORDIC guard bits and gain compensation.
+     - Bench run ``test=limits`` (silent block, all-zero capture, single tone, full scale, bit-exact against the model)
+   * - B1
+     - high
+     - Enable registers clocked at the tap broke the 80 ps skew target.
+     - Enable registers beside the gates, clocked from the control group's leaf clock, no logic before the gate.
+     - Routed clock report and gating-check slack in both modes (after clock tree synthesis)
+   * - B2
+     - high
+     - As O3, seen from the budget.
+     - As O3.
+     - As O3
+   * - B3
+     - medium
+     - The insertion budget lay below what the kit's LVT and RVT clock cells reach.
+     - All clock cells SLVT, swapped by script after the tree and counted in the SLVT share; capture subtree reach about 135 um.
+     - Routed insertion report at both corners; SLVT share script
+   * - B4
+     - medium
+     - The upper leg could not hold four reference pairs and the log pair.
+     - Log pair in the lower leg beside the solver.
+     - Floorplan check in CI; layout picture in ``runs/``
+   * - B5
+     - medium
+     - The tree builder put SRAMs on their own tree, spreading 165 ps.
+     - SRAM clock pins hung on the register tree after the tree is built; macro-to-flop gap reported per region.
+     - Routed clock report per region (after clock tree synthesis)

@@ -1,0 +1,460 @@
+Interface
+=========
+
+This page specifies what is seen at the ports and registers of ``dpd_observer``.
+It is the reference for integration and for the testbench. The arithmetic behind
+the coefficients and the log is given in the specification (Estimation).
+
+Ports
+-----
+
+Every port is registered at the block boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Sample clock, 1.0625 GHz (941 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``obs_clk``
+     - in
+     - 1
+     -
+     - Forwarded feedback clock, 941 ps, same reference as ``core_clk``, unknown phase
+   * - ``obs_rst_n``
+     - in
+     - 1
+     - async
+     - Feedback interface reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Register ring clock, 100 MHz, asynchronous
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan shift clock, 100 MHz, used only while ``scan_mode`` is 1
+   * - ``ref_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - Reference beat valid
+   * - ``ref_data``
+     - in
+     - 128
+     - ``core_clk``
+     - Four reference samples
+   * - ``ref_trigger``
+     - in
+     - 1
+     - ``core_clk``
+     - Capture trigger, qualified by ``ref_valid``
+   * - ``fb_valid``
+     - in
+     - 1
+     - ``obs_clk``
+     - Feedback beat valid
+   * - ``fb_data``
+     - in
+     - 128
+     - ``obs_clk``
+     - Four feedback samples
+   * - ``coef_strobe``
+     - out
+     - 1
+     - ``core_clk``
+     - One-cycle pulse when ``coef_data`` carries a new coefficient set
+   * - ``coef_data``
+     - out
+     - 192
+     - ``core_clk``
+     - Six complex coefficients, held between strobes
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - Upstream ring byte valid
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - Upstream ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - Downstream ring byte valid
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - Downstream ring byte, zero while ``ring_out_valid`` is 0
+   * - ``ring_node_id``
+     - in
+     - 4
+     - static
+     - Node address strap
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - Test mode: every register runs on ``scan_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - Scan chain outputs, driven low in the RTL until the chains are stitched
+
+Sample format
+-------------
+
+A beat of ``ref_data`` or ``fb_data`` carries four consecutive samples. Lane
+``k`` (0 to 3) occupies bits ``32k+31:32k`` and holds the sample with the
+lower time index first (lane 0 is the earliest). Within a lane, bits 15:0 are
+the in-phase part I and bits 31:16 the quadrature part Q, both signed 16-bit
+fractions with 15 fractional bits (full scale is 1.0). Both streams are
+valid-only: a cycle with ``*_valid`` low carries no samples and is skipped.
+
+Coefficients
+------------
+
+``coef_data`` bits ``32k+15:32k`` hold the I part and bits ``32k+31:32k+16``
+the Q part of coefficient ``k``, each a signed 16-bit value with 14 fractional
+bits (range -2.0 to just under 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Basis term
+   * - 0
+     - x(n)
+   * - 1
+     - x(n) |x(n)|^2
+   * - 2
+     - x(n) |x(n)|^4
+   * - 3
+     - x(n-1)
+   * - 4
+     - x(n-1) |x(n-1)|^2
+   * - 5
+     - x(n-1) |x(n-1)|^4
+
+``coef_strobe`` is high for exactly one ``core_clk`` cycle at the end of each
+completed capture, and ``coef_data`` changes only in that cycle. It stays at
+zero from reset until the first strobe. An aborted capture gives no strobe.
+
+Capture
+-------
+
+A capture is armed by writing 1 to ``CONTROL.ARM`` over the ring. Arming opens
+the capture clock and the feedback crossing's storage. Exactly 12 ``core_clk``
+cycles after the cycle in which the write takes effect, the capture is ready.
+From then on the first reference beat with ``ref_valid`` and ``ref_trigger``
+both high starts the capture and is itself the first beat written. A beat with
+``ref_valid`` and ``ref_trigger`` high that does not start a capture is
+ignored and counted in ``IGNORED_TRIGGERS``.
+
+The capture writes the trigger beat and the next 511 valid reference beats
+(samples 0 to 2,047 of the reference). It then skips ``floor(DELAY/4)`` valid
+feedback beats and writes the next 512 valid feedback beats (samples 0 to
+2,047 of the captured feedback). Only feedback beats that leave the crossing
+in or after the trigger cycle count. A feedback beat that reaches ``fb_data``
+in the same ``obs_clk`` cycle as the trigger reaches ``ref_data``, or later,
+always counts, whatever the phase of the two clocks. Processing starts once
+both streams are written, and ends with ``coef_strobe``. The arithmetic is the
+specification's (Estimation).
+
+``CAPTURE_CYCLES`` holds the number of ``core_clk`` cycles from the engine's
+first read of the last completed capture to its ``coef_strobe``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MULTIPLIER_COUNT``
+     - Cycles per sample S
+     - ``CAPTURE_CYCLES`` at least
+     - ``CAPTURE_CYCLES`` at most
+   * - 2
+     - 6
+     - 12,114
+     - 12,150
+   * - 3
+     - 4
+     - 8,076
+     - 8,112
+   * - 4
+     - 3
+     - 6,057
+     - 6,093
+
+With ``CONTROL.CONTINUOUS`` set, the block re-arms itself after each strobe,
+so captures follow each other as triggers arrive. Writing 1 to
+``CONTROL.DISARM`` returns the block to idle at once. In a capture or in
+processing this aborts it, sets ``STATUS.ABORTED`` and gives no strobe.
+Coefficient updates of blocks that were finished before the abort are kept.
+
+Register ring
+-------------
+
+The ring carries frames of eight bytes. A frame is eight consecutive cycles
+with ``ring_in_valid`` high. The first valid byte after reset or after a cycle
+with ``ring_in_valid`` low starts a frame, and a frame that is cut short by a
+low ``ring_in_valid`` is passed on unchanged and performs no access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - Header: bits 7:4 target node, bit 3 write (1) or read (0), bits 2:0 zero
+   * - 1
+     - Register address bits 15:8
+   * - 2
+     - Register address bits 7:0
+   * - 3 to 6
+     - Data, byte 3 holds bits 7:0
+   * - 7
+     - Status, sent as zero by the originator
+
+Every byte leaves on ``ring_out_*`` exactly 16 ``ring_clk`` cycles after it
+arrived on ``ring_in_*``, for frames of every node. A frame whose target is
+``ring_node_id`` performs its access once all eight bytes have arrived. It
+leaves with its data bytes replaced by the read data (reads) or unchanged
+(writes), and with one of these status bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - ``0x01``
+     - Done
+   * - ``0x02``
+     - Refused: the address is not mapped, the register is read-only, or a coefficient write arrived during processing. Nothing was written.
+   * - ``0x04``
+     - No answer: the core was in reset, or an earlier access had not finished, or the core did not answer in time. A read returns zero data. A write may or may not have taken effect.
+
+The worst-case answer is well inside the 16-cycle latency: the request is
+registered one cycle after the last byte, crosses a two-stage synchroniser
+into the core, the slowest access takes 4 ``core_clk`` cycles, and the
+acknowledge crosses a two-stage synchroniser back, with one ``ring_clk``
+cycle for the phase of the clocks. Frames for this node may follow each other
+back to back. A frame whose access finds the previous handshake still busy
+leaves with status ``0x04``.
+
+Registers
+---------
+
+Addresses are word addresses. Unlisted addresses are refused. A read of a
+write-only field returns zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 12 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``IDENTIFICATION``
+     - RO
+     - ``0x4450_0100 + MULTIPLIER_COUNT``
+     - Block code, version 1, multiplier count in bits 7:0
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``ARM`` (write 1, reads 0), 1 ``DISARM`` (write 1, reads 0), 2 ``RESET_COEFFICIENTS`` (write 1, reads 0; refused during processing), 8 ``CONTINUOUS``
+   * - 0x0002
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 2:0 state (0 idle, 1 arming, 2 ready, 3 capture, 4 processing), 8 ``FIFO_ERROR``, 9 ``OBS_RESET``, 10 ``ABORTED``; bits 10:8 are sticky and cleared by writing 1
+   * - 0x0003
+     - ``DELAY``
+     - RW
+     - 0
+     - 7:0 integer delay D of the feedback, in samples
+   * - 0x0004
+     - ``TAP0``
+     - RW
+     - 0
+     - 15:0 fractional delay tap h0, signed, 14 fractional bits
+   * - 0x0005
+     - ``TAP1``
+     - RW
+     - 0x4000
+     - 15:0 tap h1
+   * - 0x0006
+     - ``TAP2``
+     - RW
+     - 0
+     - 15:0 tap h2
+   * - 0x0007
+     - ``STEP``
+     - RW
+     - 0x0106
+     - 4:0 LMS shift, 10:8 RLS shift
+   * - 0x0008
+     - ``PHASE_THRESHOLD``
+     - RW
+     - 0x0001_0000
+     - 31:0 correlation threshold
+   * - 0x0009
+     - ``EXCITATION_THRESHOLD``
+     - RW
+     - 0x100
+     - 19:0 excitation threshold
+   * - 0x000A
+     - ``REGULARIZATION``
+     - RW
+     - 0x400
+     - 19:0 regularisation of the linear terms' matrix
+   * - 0x000B
+     - ``FIFO``
+     - RO
+     - 0
+     - 3:0 start distance, 7:4 present distance, 8 running
+   * - 0x000C
+     - ``CAPTURE_COUNT``
+     - RO
+     - 0
+     - 15:0 completed captures, wrapping
+   * - 0x000D
+     - ``IGNORED_TRIGGERS``
+     - RO
+     - 0
+     - 15:0 ignored triggers, saturating at 0xFFFF
+   * - 0x000E
+     - ``LOG_POINTER``
+     - RO
+     - 0
+     - 7:0 log entry that the next block will write
+   * - 0x000F
+     - ``PHASE``
+     - RO
+     - 0
+     - 15:0 phase estimate of the last block that had one (binary angle, 2^16 is a full turn)
+   * - 0x0010
+     - ``CAPTURE_CYCLES``
+     - RO
+     - 0
+     - 15:0 cycles of the last completed capture
+   * - 0x0020 to 0x0025
+     - ``COEFFICIENT0`` to ``COEFFICIENT5``
+     - RW
+     - k = 0: 0x0000_4000, others 0
+     - Coefficient k as on ``coef_data``. A write sets the coefficient to the written value with zero low-order bits. Refused during processing.
+   * - 0x0100 to 0x01FF
+     - ``LOG_PHASE``
+     - RO
+     - unknown
+     - Phase log entry, see below
+   * - 0x0200 to 0x02FF
+     - ``LOG_POWER``
+     - RO
+     - unknown
+     - Error power log entry: the block's sum of I^2 + Q^2 of the error, shifted right by 5
+
+Phase log entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Phase after the block (binary angle)
+   * - 16
+     - The correlation was below ``PHASE_THRESHOLD`` or the excitation below ``EXCITATION_THRESHOLD``, so the phase was kept
+   * - 17
+     - The block updated no coefficient
+   * - 23:18
+     - Block number, 0 to 62
+   * - 31:24
+     - ``CAPTURE_COUNT`` bits 7:0 at the start of the capture
+
+Where requests meet
+-------------------
+
+- A ring write and the sequencer on ``CONTROL``: a write of ``ARM`` while the
+  block is not idle is ignored. ``DISARM`` wins over ``ARM`` in one write.
+- A ring write of a coefficient, or of ``RESET_COEFFICIENTS``, during
+  processing is refused (status ``0x02``) and changes nothing. Outside
+  processing it takes effect before the status returns, and the next capture
+  starts from it. ``coef_data`` does not change until the next strobe.
+- A ring read of a log entry in the cycle in which the log writer writes it:
+  the log writer goes first, and the read returns the newly written entry.
+- A ring read of a coefficient during processing returns the value in use at
+  that moment; no order with the updates is promised.
+- A ring read of ``STATUS`` and a sticky event in the same cycle: the read
+  returns the old value and the bit is set afterwards. A W1C write and a new
+  event in the same cycle: the bit stays set.
+- Triggers: in the first ready cycle the trigger is accepted. A trigger in any
+  earlier cycle after ``ARM``, or while a capture or processing is under way,
+  is ignored and counted.
+- Feedback crossing: a present distance outside {3, 4} after the start, or a
+  reset of either side, sets ``FIFO_ERROR`` and, during a capture, aborts it.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. While a domain is in reset, its ports accept nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 40 ns
+     - Returns every core register to its reset value, including the coefficients, the capture count and the log pointer (the log banks keep their contents). The feedback crossing's write side is flushed. The ring node answers frames for this node with status ``0x04`` and withdraws a raised request. ``coef_strobe`` and ``coef_data`` are 0.
+   * - ``obs_rst_n``
+     - 4 ns
+     - Flushes the crossing's write pointer and the feedback port registers. The core side restarts its read side, sets ``STATUS.OBS_RESET`` and ``STATUS.FIFO_ERROR``, and aborts a capture in progress.
+   * - ``ring_rst_n``
+     - 40 ns
+     - Resets the ring node. ``ring_out_valid`` is 0 during the reset and bytes that arrive during it are dropped. A raised request is withdrawn; the core finishes or abandons the access without a second one. Core state is kept.
+
+The minimum length is four periods of the slowest clock whose synchroniser
+must see the reset (``ring_clk`` for ``core_rst_n`` and ``ring_rst_n``,
+``core_clk`` for ``obs_rst_n``). The first access after a reset ends may
+arrive in the next cycle of its own clock. ``obs_rst_n`` must be released
+only once ``obs_clk`` is stable.

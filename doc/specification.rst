@@ -1,0 +1,501 @@
+Specification
+=============
+
+The predistortion observer captures 2,048 reference samples from the
+actuator and 2,048 feedback samples from the observation ADC, then estimates
+the six memory-polynomial coefficients of the transmitter's predistorter. The
+observation LO is independent of the transmitter's, so the feedback carries a
+common phase error. The observer estimates it block by block and removes it
+before the solver uses the error. One observer serves one transmit chain and
+the radio holds four copies of the same layout, so nothing that differs
+between copies is a parameter (the node address is a strap).
+
+Ports, registers, the ring protocol and reset behaviour are in the interface
+page. This page gives the arithmetic, the timing of the estimation loop, the
+internal structure, clocks, floorplan and budgets. The reference model
+(``model/observer.py``) implements the arithmetic below bit for bit and is
+the tie-breaker when the text is unclear.
+
+Operation
+---------
+
+Software arms a capture over the ring. After the ready count, the first
+reference beat with ``ref_trigger`` starts the capture, which writes 512 beats
+of each stream into sixteen 256x32 capture banks. The engine then reads the
+samples back one at a time, aligns the feedback, forms the basis terms and the
+model output, and every 32 samples the solver updates the coefficients and
+the phase estimate. The log unit stores one phase word and one error power
+word per block. At the end the coefficients leave on ``coef_data`` with a
+one-cycle ``coef_strobe``.
+
+Capture banks
+~~~~~~~~~~~~~
+
+Bank (stream, lane, half) holds, at word w, sample ``1024*half + 4*w + lane``
+of its stream. Each beat therefore writes four banks of each stream, and the
+256-bit write data (128 bits of each stream) reaches all sixteen. Bank number
+``lane + 4*half`` is used below, 0 to 7 in each stream.
+
+Feedback alignment
+~~~~~~~~~~~~~~~~~~
+
+With D the integer delay register, the capture skips ``floor(D/4)`` feedback
+beats, so captured feedback sample m is feedback sample ``m + 4*floor(D/4)``
+after the trigger. The residual ``r = D mod 4`` and the three-tap fractional
+delay are applied by the engine. Sample n of the aligned feedback uses
+captured feedback samples ``n+r-1``, ``n+r`` and ``n+r+1``.
+
+Processed samples and blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine processes samples n = 4 to 2,019 as 63 blocks of 32 samples
+(block b holds n = 4+32b to 35+32b). Sample 3 is computed only as the previous
+sample of sample 4. The engine streams n = 1 to 2,019 and reads, for each n,
+reference sample n (not needed for n < 4) and captured feedback sample
+``n+r+1``, so the feedback index runs from 2 to 2,023 and never leaves the
+capture, whatever D is. An RTL assertion checks that every feedback read lies
+in 0 to 2,047. A capture writes 63 log entries.
+
+Number formats
+--------------
+
+All values are two's complement. Shifts right are arithmetic (floor).
+``sat_w`` clamps to a signed w-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Samples, basis terms, model output, error
+     - 16-bit I and Q, 15 fractional bits
+   * - Fractional delay taps h0, h1, h2
+     - 16-bit, 14 fractional bits
+   * - Coefficient registers c
+     - 24-bit I and Q, 22 fractional bits, saturating
+   * - Coefficients in use and on ``coef_data``
+     - ``c >> 8``: 16-bit, 14 fractional bits
+   * - Phase
+     - 16-bit binary angle, 2^16 is a full turn
+   * - Products of the shared multipliers
+     - full precision, 33 bits for a complex product of 16-bit operands
+
+Estimation
+----------
+
+Per sample
+~~~~~~~~~~
+
+For each processed sample n, with f the captured feedback and ``ref`` the
+captured reference:
+
+#. Aligned feedback ``x = sat_16((h0 f[n+r-1] + h1 f[n+r] + h2 f[n+r+1]) >> 14)``,
+   for I and Q separately.
+#. Basis: ``m2 = min((xI^2 + xQ^2) >> 15, 32767)``, ``m4 = (m2 m2) >> 15``,
+   ``x3 = (x m2) >> 15`` and ``x5 = (x m4) >> 15`` for I and Q separately.
+   The basis vector is ``phi = [x(n), x3(n), x5(n), x(n-1), x3(n-1), x5(n-1)]``.
+#. Model output ``y = sat_16((sum over k of c_k phi_k) >> 14)``, with the
+   16-bit coefficients in use and full-precision complex products.
+#. Rotated reference ``u = rotate(ref(n), theta)`` with the phase in use
+   (CORDIC below).
+#. Error ``e = sat_16(u - y)`` for I and Q separately.
+#. Block sums, at full precision: gradient ``G_k += e conj(phi_k)`` for all
+   six k; error power ``E += eI^2 + eQ^2``; correlation ``C += x(n) conj(ref(n))``;
+   excitation ``R00 += m2(n)`` and ``R11 += m2(n-1)``; cross term
+   ``R01 += (x(n) conj(x(n-1))) >> 15``, the shift applied to I and Q of each
+   product before the sum.
+
+The twelve products of each sample (six for y, six for G) use the shared
+complex multipliers, S = 12 / ``MULTIPLIER_COUNT`` cycles per sample. The
+correlation, the cross term, the error power, the basis and the fractional
+delay have multipliers of their own.
+
+Per block
+~~~~~~~~~
+
+At the end of block b:
+
+#. ``low_correlation = (max(|CI|, |CQ|) >> 6) < PHASE_THRESHOLD`` and
+   ``low_excitation = R00 < EXCITATION_THRESHOLD``. The block is valid if
+   neither holds.
+#. If valid, the new phase is ``vector(C)`` (CORDIC below). Otherwise the
+   phase is kept.
+#. The block updates the coefficients if it is valid and b is at least 2.
+   Block 0 only estimates the phase, because the LO has moved by an arbitrary
+   angle since the last capture. Block 1 updates nothing either, because its
+   first samples were still rotated by the phase in use before block 0's
+   estimate.
+#. LMS, for k = 1, 2, 4 and 5: ``c_k = sat_24(c_k + (G_k >> LMS_SHIFT))``,
+   I and Q separately, in one cycle per coefficient.
+#. RLS, for the linear coefficients k = 0 and 3, once an inverse matrix P
+   exists in this capture. With ``g0 = G_0 >> 14`` and ``g3 = G_3 >> 14``:
+   ``d0 = p00 g0 + p01 g3`` and ``d3 = p10 g0 + p11 g3`` (complex), then
+   ``c = sat_24(c + (d >> (10 + RLS_SHIFT)))``.
+#. If valid, P is refreshed from this block's R00, R11 and R01 for use at the
+   end of the next block. P is cleared at the start of each capture.
+#. The log writer stores the phase word and ``E >> 5`` (interface page,
+   Registers).
+
+The refresh computes, with ``delta`` the ``REGULARIZATION`` register:
+``a = R00 + delta``, ``d = R11 + delta``,
+``det = max(a d - (R01I^2 + R01Q^2), 1)``,
+``s = max(bitlength(det) - 16, 0)``, ``rcp = floor(2^31 / (det >> s))``,
+``p00 = satsym_18((d rcp) >> s)``, ``p11 = satsym_18((a rcp) >> s)``,
+``p01 = (satsym_18((-R01I rcp) >> s), satsym_18((R01Q rcp) >> s))`` and
+``p10 = conj(p01)``, where ``satsym_18`` clamps to plus or minus 131,071.
+This is the regularised inverse of the linear terms' correlation matrix
+``[[R00, conj(R01)], [R01, R11]]`` scaled so that the step is a block Newton
+step, and the clamp bounds its entries. It runs in the background over the
+following block on one real multiplier and a reciprocal unit.
+
+Coefficients at reset, and after ``RESET_COEFFICIENTS``, are c0 = 1.0 and all
+others zero. The phase in use is zero at the start of each capture.
+
+CORDIC
+~~~~~~
+
+One pipelined CORDIC serves both operations: a rotation for every sample (one
+issue slot in every S cycles) and a vectoring once per block. It runs 16
+iterations with two guard bits. The angle table is
+``atan_i = round(atan(2^-i) / (2 pi) * 2^18)`` for i = 0 to 15 (units of
+2^-18 turn).
+
+Rotation of ``(I, Q)`` by theta: if bits 15:14 of theta are 01 or 10, negate
+I and Q and subtract 0x8000 from theta. Take theta as signed, ``z = theta << 2``,
+``X = I << 2``, ``Y = Q << 2``. For each i: if ``z >= 0``, ``X, Y, z = X - (Y >> i),
+Y + (X >> i), z - atan_i``, else ``X + (Y >> i), Y - (X >> i), z + atan_i``.
+The result is ``sat_16((X * 39797) >> 18)`` and the same for Y, which
+compensates the CORDIC gain of 1.6468.
+
+Vectoring of a block sum C: shift both parts right by the smallest s for which
+both fit in 16 signed bits, giving (a, b). If a is negative, negate both and
+start with ``z = 2^17``, else ``z = 0``. ``X = a << 2``, ``Y = b << 2``. For
+each i: if ``Y >= 0``, ``X, Y, z = X + (Y >> i), Y - (X >> i), z + atan_i``,
+else ``X - (Y >> i), Y + (X >> i), z - atan_i``. The angle is
+``((z + 2) >> 2) mod 2^16``.
+
+Estimation loop
+---------------
+
+The engine never stalls. When block b ends, the samples of block b+1 that are
+already in flight keep the older phase and coefficients. From sample A of
+block b+1 on, both the new phase and the new coefficients apply, where
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MULTIPLIER_COUNT``
+     - S
+     - Switch sample A
+     - Read of sample A after the last read of block b
+   * - 2
+     - 6
+     - 3
+     - 24 cycles
+   * - 3
+     - 4
+     - 5
+     - 24 cycles
+   * - 4
+     - 3
+     - 7
+     - 24 cycles
+
+(A = 24/S - 1.) Sample A's rotation and its first model product must issue
+within 8 cycles of its read, so the new values are in use at most 32 cycles
+after the read strobe of block b's last sample, which leaves 4 cycles of the
+36-cycle limit for later pipelining. An RTL assertion checks in every run that
+the new phase and coefficients are complete before they are switched in, and
+that the switch happens at most 32 cycles after the last read of the block.
+After the last block the coefficients are driven on ``coef_data`` with
+``coef_strobe`` at most 36 cycles after the last read.
+
+Internal structure
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Module
+     - Region
+     - Contents
+   * - ``dpd_observer``
+     - top
+     - Port registers, clock muxes, region gates, reset synchronisers, wiring
+   * - ``fb_crossing``
+     - obs and control
+     - Eight-entry phase-compensation FIFO from ``obs_clk`` to ``core_clk``
+   * - ``capture_control``
+     - capture
+     - Trigger, beat counters, feedback skip, write addresses
+   * - ``capture_memory``
+     - capture
+     - The 16 capture banks and the engine's read multiplexers
+   * - ``estimation_engine``
+     - engine, solver, log
+     - Groups the engine, solver and log units below
+   * - ``sample_reader``
+     - engine
+     - Sample index, bank reads, feedback window registers
+   * - ``fractional_delay``
+     - engine
+     - Three-tap filter giving x
+   * - ``basis_generator``
+     - engine
+     - m2, m4, x3, x5 and the previous sample's terms
+   * - ``complex_multiplier``
+     - engine
+     - One shared complex multiplier (``MULTIPLIER_COUNT`` instances)
+   * - ``product_scheduler``
+     - engine
+     - Operand selection for the shared multipliers, model sum, error, gradient sums
+   * - ``correlator``
+     - engine
+     - C, R00, R11, R01, E, thresholds
+   * - ``cordic``
+     - engine
+     - Pipelined rotation and vectoring
+   * - ``lms_update``
+     - solver
+     - LMS accumulate and saturate of coefficients 1, 2, 4, 5
+   * - ``rls_update``
+     - solver
+     - Gain step on its own complex multiplier, matrix refresh
+   * - ``reciprocal``
+     - solver
+     - Sequential divider for the refresh
+   * - ``coefficient_bank``
+     - solver
+     - Coefficient registers, ``coef_`` output registers
+   * - ``log_writer``
+     - log
+     - Log pointer, two log bank wrappers, ring read port
+   * - ``sequencer``
+     - control
+     - States, ready count, gate enables, capture cycle counter
+   * - ``register_file``
+     - control
+     - Registers, core side of the ring handshake
+   * - ``ring_node``
+     - ``ring_clk``
+     - Frame decode, fixed-latency delay line, ring side of the handshake
+   * - ``sram_bank``, ``clock_gate``, ``clock_mux``, ``synchronizer``, ``reset_synchronizer``
+     - wrappers
+     - The only modules that name kit cells or macros
+
+``estimation_engine`` ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``engine_clk``, ``solver_clk``, ``log_clk``
+     - in
+     - 1
+     - Gated region clocks
+   * - ``rst``
+     - in
+     - 1
+     - Synchronous reset, active high (core reset)
+   * - ``start``
+     - in
+     - 1
+     - One-cycle pulse that starts processing (engine clock running)
+   * - ``abort``
+     - in
+     - 1
+     - Stops processing at once, no strobe, no further updates
+   * - ``busy``
+     - out
+     - 1
+     - High from ``start`` to ``done``
+   * - ``done``
+     - out
+     - 1
+     - One-cycle pulse, the cycle of ``coef_strobe``
+   * - ``first_read``
+     - out
+     - 1
+     - One-cycle pulse with the engine's first read strobe
+   * - ``delay_residual``
+     - in
+     - 2
+     - D mod 4
+   * - ``tap0``, ``tap1``, ``tap2``
+     - in
+     - 16
+     - Fractional delay taps
+   * - ``lms_shift``, ``rls_shift``
+     - in
+     - 5, 3
+     - Step shifts
+   * - ``phase_threshold``, ``excitation_threshold``, ``regularization``
+     - in
+     - 32, 20, 20
+     - Block thresholds and regularisation
+   * - ``capture_index``
+     - in
+     - 8
+     - ``CAPTURE_COUNT`` bits 7:0 for the log words
+   * - ``coefficient_write``, ``coefficient_index``, ``coefficient_data``
+     - in
+     - 1, 3, 32
+     - Ring write of one coefficient (solver clock running)
+   * - ``coefficient_reset``
+     - in
+     - 1
+     - Restore the reset coefficients (solver clock running)
+   * - ``coefficients``
+     - out
+     - 192
+     - Coefficients in use, bus layout as ``coef_data``
+   * - ``coef_strobe``, ``coef_data``
+     - out
+     - 1, 192
+     - Output registers, driven to the ports
+   * - ``phase``
+     - out
+     - 16
+     - Phase of the last valid block
+   * - ``ref_read``, ``ref_bank``, ``ref_address``
+     - out
+     - 1, 3, 8
+     - Reference read strobe, bank, word
+   * - ``fb_read``, ``fb_bank``, ``fb_address``
+     - out
+     - 1, 3, 8
+     - Feedback read strobe, bank, word
+   * - ``ref_data``, ``fb_data``
+     - in
+     - 32, 32
+     - Read data, valid in the cycle after the strobe
+   * - ``log_read``, ``log_address``
+     - in
+     - 1, 9
+     - Ring read of a log entry (bit 8 selects the power bank), log clock running
+   * - ``log_ready``, ``log_data``
+     - out
+     - 1, 32
+     - Read answered, within 4 cycles of ``log_read``
+   * - ``log_pointer``
+     - out
+     - 8
+     - Next log entry
+
+Clocks and gates
+----------------
+
+``core_clk`` enters mid-south through a clock mux that selects ``scan_clk``
+when ``scan_mode`` is 1. A trunk carries it to five taps. Four taps hold one
+integrated clock gate each, for the capture, engine, solver and log regions,
+with ``scan_en`` as test enable. The fifth tap is ungated and feeds the
+control group (sequencer, register file, port registers, crossing read side,
+gate enable registers). Each gate's enable comes straight from a register
+beside the gate, clocked by the control group's clock and loaded one cycle
+before the region needs its clock. The gate enable registers reset to open, so
+that synchronous resets reach every region, and the sequencer closes the gates
+after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region gate
+     - Open
+   * - capture
+     - From ``ARM`` to the end of processing (the engine reads the capture banks)
+   * - engine
+     - From the end of the capture to ``coef_strobe``
+   * - solver
+     - From the end of the capture to ``coef_strobe``, and for a coefficient write over the ring
+   * - log
+     - From the end of the capture to ``coef_strobe``, and for a log read over the ring
+
+``obs_clk`` has its own mux and a gate for the crossing's storage, open while
+a capture is armed or running. ``ring_clk`` has its own mux.
+
+Feedback crossing
+~~~~~~~~~~~~~~~~~
+
+The crossing is mesochronous (Low-Latency Synchronization in Heterochronous
+Clock Domains, section I and Table 1). The write side stores every
+``obs_clk`` beat, valid or not, into one of eight entries and advances a 4-bit
+Gray-coded pointer, which is synchronised into ``core_clk`` by two stages. The
+pointers run from reset. The read side waits until the distance between the
+synchronised write pointer and its own pointer reaches 4, records it as the
+start distance, and from then reads one entry every cycle. It compares the
+distance every cycle and accepts 3 or 4 (the phase can sit in the
+synchroniser's window). Any other distance, or a reset of either side, sets
+``FIFO_ERROR``, aborts a capture in progress and restarts the read side. A
+single missing ``obs_clk`` pulse while the distance reads 4 moves it to 3 and
+is not flagged; the latency then differs by one beat until the next restart.
+
+Resets
+~~~~~~
+
+Each domain has its own reset synchroniser (asynchronous assertion, release
+after two clock edges). Registers other than synchroniser stages use a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. What a
+reset of each domain alone does is given in the interface page (Resets).
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+The ring node and the register file use a four-phase request and acknowledge
+with held data. The ring side raises ``request`` with the address, direction
+and write data held, the core answers with ``acknowledge`` and held read data
+and status, the ring side lowers ``request`` once it has the answer, and the
+core lowers ``acknowledge``. Both signals cross through two-stage
+synchronisers. A reset of either side returns only its own signal to zero, and
+no edge that the other side could take for a new transfer is made: the ring
+side raises no request while it sees the core in reset (through a reset
+synchroniser of ``core_rst_n`` in the ring domain), and withdraws a raised one
+when the core reset appears.
+
+Test
+----
+
+Sixteen scan chains of about equal length are stitched by placement, each
+within one clock domain. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0.
+In ``shift`` mode both are 1 and every register runs on ``scan_clk``.
+Synchroniser and reset synchroniser stages stay out of the chains.
+
+Floorplan and power
+-------------------
+
+The floorplan (outline, notch, macro rows, pins) and the power grid are
+derived in the floorplan page. The standard-cell power while idle (no capture
+armed, all four gates and the crossing storage closed) must be at most 15% of
+the power during processing, measured over the testbench's idle and sustained
+windows at the typical corner.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and a
+further 10% on the SRAMs, whose only Liberty view is typical, with 30 ps setup
+and 10 ps hold uncertainty. Every SRAM figure is therefore an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+   * - ``ref_`` inputs
+     - 380 ps input delay, against ``core_clk``
+   * - ``coef_`` outputs
+     - 420 ps output delay, against ``core_clk``
+   * - ``fb_`` inputs
+     - 470 ps input delay, against ``obs_clk``
+   * - ``ring_`` ports
+     - 4.5 ns, against ``ring_clk``
+   * - Crossings
+     - ``set_max_delay -ignore_clock_latency`` of one destination period, hold not timed
+   * - ``core_clk`` insertion delay
+     - at most 350 ps at every flop and macro pin, skew within 80 ps
+   * - Regional gates
+     - clock arrivals within 25 ps of each other

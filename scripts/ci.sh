@@ -1,0 +1,54 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+for tool in signoff verilator yosys openroad python3; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "missing tool: $tool"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# function checks and the flow run side by side
+signoff run signoff/dpd_observer.toml --only lock,design,bench,mutants --out "$out/function" >"$out/function.log" 2>&1 &
+function_job=$!
+make ci-flow BUILD="$out/flow" THREADS="$threads" >"$out/flow.log" 2>&1 &
+flow_job=$!
+
+passed=0
+failed=0
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass: $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL: $1"
+  fi
+}
+
+python3 model/make_cases.py --out "$out/cases" >"$out/cases.log" 2>&1 && diff -r tests/cases "$out/cases" >>"$out/cases.log" 2>&1
+record "test cases match their generator" $?
+
+python3 model/check_model.py >"$out/model.log" 2>&1
+record "reference model self-check" $?
+
+wait $function_job
+status=$?
+tail -n 40 "$out/function.log"
+record "signoff lock, design, bench, mutants" $status
+
+wait $flow_job
+status=$?
+tail -n 40 "$out/flow.log"
+record "flow through placement with its checks" $status
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
