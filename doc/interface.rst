@@ -268,7 +268,8 @@ leaves with its data bytes replaced by the read data (reads) or unchanged
 
 The worst-case answer is well inside the 16-cycle latency: the request is
 registered one cycle after the last byte, crosses a two-stage synchroniser
-into the core, the slowest access takes 4 ``core_clk`` cycles, and the
+into the core, the slowest access (a log read, which first opens the log
+clock) takes 8 ``core_clk`` cycles, and the
 acknowledge crosses a two-stage synchroniser back, with one ``ring_clk``
 cycle for the phase of the clocks. Frames for this node may follow each other
 back to back. A frame whose access finds the previous handshake still busy

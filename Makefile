@@ -1,0 +1,72 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD ?= build/flow
+THREADS ?= 8
+MULTIPLIER_COUNT ?= 3
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG ?= signoff/dpd_observer.toml
+
+export BUILD THREADS MULTIPLIER_COUNT RTL_FILES FLOW_HOME
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -q -l
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-fails early ci-flow clean-flow
+
+# a stage runs again only when the content of its inputs or its settings change.
+# $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
+define stage
+	@mkdir -p $(BUILD)/logs
+	@digest=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	stamp=$(BUILD)/$(1).sha256; \
+	if [ -f $(4) ] && [ -f $$stamp ] && [ "$$digest" = "$$(cat $$stamp)" ]; then \
+	  echo "$(1): inputs unchanged, $(4) kept"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	  if ! $(5) > $(BUILD)/logs/$(1).log 2>&1; then tail -n 30 $(BUILD)/logs/$(1).log; exit 1; fi; \
+	  if grep -E '\[WARNING STA-[0-9]+\].*not found' $(BUILD)/logs/$(1).log; then \
+	    echo "$(1): a constraint matches nothing"; exit 1; \
+	  fi; \
+	  echo "$$digest" > $$stamp; \
+	fi
+endef
+
+synth:
+	$(call stage,synth,$(RTL_FILES) flow/synth.tcl,$(MULTIPLIER_COUNT),$(BUILD)/1_synth.v,$(YOSYS) $(BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
+	@grep -E 'cells$$|Chip area' $(BUILD)/synth_stats.txt
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/1_synth.v flow/common.tcl flow/floorplan.tcl,,$(BUILD)/2_1_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,pdn,$(BUILD)/2_1_floorplan.odb flow/common.tcl flow/pdn.tcl,,$(BUILD)/2_2_pdn.odb,$(OPENROAD) flow/pdn.tcl)
+	@cat $(BUILD)/floorplan_size.txt
+
+place: floorplan
+	$(call stage,place,$(BUILD)/2_2_pdn.odb flow/common.tcl flow/place.tcl constraints/func.sdc,,$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
+	@head -n 4 $(BUILD)/3_place_timing.txt
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log | grep -E '^(PASS|FAIL)'
+
+# the check must fail on a placed design with a rotated macro, a cell in the
+# notch and a lowered routing layer
+check-floorplan-fails: place
+	$(OPENROAD) tests/cases/floorplan_broken.tcl > $(BUILD)/logs/floorplan_broken.log 2>&1
+	@if CHECK_ODB=$(BUILD)/broken_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_broken.log 2>&1; then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(BUILD)/logs/check_floorplan_broken.log
+	@echo "check_floorplan fails the broken floorplan as it must"
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(BUILD)/early
+
+ci-flow: check-floorplan check-floorplan-fails early
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# testbench and sign-off targets

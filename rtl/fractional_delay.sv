@@ -1,0 +1,87 @@
+module fractional_delay (
+  input  logic        clk,
+  input  logic [2:0]  load_products,
+  input  logic [2:0]  load_sums,
+  input  logic [31:0] feedback_sample,
+  input  logic [15:0] tap0,
+  input  logic [15:0] tap1,
+  input  logic [15:0] tap2,
+  output logic [31:0] aligned
+);
+
+  logic [15:0]            tap;
+  logic [33:0]            sum_rows_real;
+  logic [33:0]            carry_rows_real;
+  logic [33:0]            sum_rows_imag;
+  logic [33:0]            carry_rows_imag;
+  logic signed [33:0]     sum_real;
+  logic signed [33:0]     sum_imag;
+  logic signed [33:0]     older_real;
+  logic signed [33:0]     older_imag;
+  logic signed [33:0]     oldest_real;
+  logic signed [33:0]     oldest_imag;
+  logic signed [33:0]     total_real;
+  logic signed [33:0]     total_imag;
+
+  // one multiplier pair takes the three taps in turn, newest tap first
+  always_comb begin
+    if (load_products[0])
+      tap = tap2;
+    else if (load_products[1])
+      tap = tap1;
+    else
+      tap = tap0;
+  end
+
+  partial_products #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(34)) u_real (
+    .clk    (clk),
+    .enable (|load_products),
+    .a      (feedback_sample[15:0]),
+    .b      (tap),
+    .negate (1'b0),
+    .sum    (sum_rows_real),
+    .carry  (carry_rows_real)
+  );
+
+  partial_products #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(34)) u_imag (
+    .clk    (clk),
+    .enable (|load_products),
+    .a      (feedback_sample[31:16]),
+    .b      (tap),
+    .negate (1'b0),
+    .sum    (sum_rows_imag),
+    .carry  (carry_rows_imag)
+  );
+
+  assign sum_real = sum_rows_real + carry_rows_real;
+  assign sum_imag = sum_rows_imag + carry_rows_imag;
+
+  // transposed form, so the older taps are summed while their samples pass
+  assign total_real = sum_rows_real + carry_rows_real + older_real;
+  assign total_imag = sum_rows_imag + carry_rows_imag + older_imag;
+
+  always_ff @(posedge clk) begin
+    if (load_sums[0]) begin
+      aligned[15:0] <= saturate(total_real >>> 14);
+      aligned[31:16] <= saturate(total_imag >>> 14);
+    end
+    if (load_sums[1]) begin
+      older_real <= sum_real + oldest_real;
+      older_imag <= sum_imag + oldest_imag;
+    end
+    if (load_sums[2]) begin
+      oldest_real <= sum_real;
+      oldest_imag <= sum_imag;
+    end
+  end
+
+  function automatic logic [15:0] saturate(input logic signed [33:0] value);
+    if (value > 34'sd32767)
+      return 16'h7fff;
+    else if (value < -34'sd32768)
+      return 16'h8000;
+    else
+      return value[15:0];
+  endfunction
+
+endmodule
