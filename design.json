@@ -47,8 +47,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": null
+      "period_ns": 10.0,
+      "target_ns": 10.0
     }
   ],
   "reset": {
@@ -79,7 +79,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=ring_resets",
+      "+test=trigger",
+      "+test=crossing",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

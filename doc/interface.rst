@@ -278,8 +278,8 @@ leaves with status ``0x04``.
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses are refused. A read of a
-write-only field returns zero.
+Addresses are word addresses. Unlisted addresses are refused, and a refused
+read returns zero data. A read of a write-only field returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +369,7 @@ write-only field returns zero.
      - ``PHASE``
      - RO
      - 0
-     - 15:0 phase estimate of the last block that had one (binary angle, 2^16 is a full turn)
+     - 15:0 phase after the last block of the last completed capture (binary angle, 2^16 is a full turn), zero when none of its blocks was valid
    * - 0x0010
      - ``CAPTURE_CYCLES``
      - RO
@@ -429,7 +429,9 @@ Where requests meet
   earlier cycle after ``ARM``, or while a capture or processing is under way,
   is ignored and counted.
 - Feedback crossing: a present distance outside {3, 4} after the start, or a
-  reset of either side, sets ``FIFO_ERROR`` and, during a capture, aborts it.
+  reset of either side, sets ``FIFO_ERROR`` and, in the capture state, aborts
+  the capture. Processing is not affected, because its data is already in the
+  banks, and an armed or ready block stays so.
 
 Resets
 ------
@@ -456,6 +458,10 @@ block. While a domain is in reset, its ports accept nothing.
 
 The minimum length is four periods of the slowest clock whose synchroniser
 must see the reset (``ring_clk`` for ``core_rst_n`` and ``ring_rst_n``,
-``core_clk`` for ``obs_rst_n``). The first access after a reset ends may
-arrive in the next cycle of its own clock. ``obs_rst_n`` must be released
+``core_clk`` for ``obs_rst_n``). Inside the block a reset ends on the second
+rising edge of its clock after the reset input rises, because each reset
+passes a two-stage synchroniser. The first access may arrive in the cycle
+that follows, which is the third rising edge after the reset input rises: a
+ring byte, a trigger or a feedback beat present at that edge is taken. One
+present at an earlier edge is dropped. ``obs_rst_n`` must be released
 only once ``obs_clk`` is stable.
