@@ -9,6 +9,7 @@
     "rtl/basis_generator.sv",
     "rtl/capture_control.sv",
     "rtl/capture_memory.sv",
+    "rtl/carry_save_tree.sv",
     "rtl/coefficient_bank.sv",
     "rtl/complex_multiplier.sv",
     "rtl/cordic.sv",

@@ -32,6 +32,8 @@ module basis_generator (
   logic signed [15:0] square_operand_real;
   logic signed [15:0] square_operand_imag;
   logic [32:0]        square_total;
+  logic [32:0]        square_total_sum;
+  logic [32:0]        square_total_carry;
   logic [31:0]        fourth_total;
   logic [32:0]        cubic_real;
   logic [32:0]        cubic_imag;
@@ -65,7 +67,13 @@ module basis_generator (
     .carry  (square_carry_imag)
   );
 
-  assign square_total = square_sum_real + square_carry_real + square_sum_imag + square_carry_imag;
+  carry_save_tree #(.WIDTH(33), .ROWS(4)) u_square_total (
+    .rows  ({square_sum_real, square_carry_real, square_sum_imag, square_carry_imag}),
+    .sum   (square_total_sum),
+    .carry (square_total_carry)
+  );
+
+  assign square_total = square_total_sum + square_total_carry;
 
   always_ff @(posedge clk) begin
     if (load_magnitude) begin

@@ -24,6 +24,10 @@ module complex_multiplier #(
   logic [32:0] carry_imag_real;
   logic [32:0] sum_real_imag;
   logic [32:0] carry_real_imag;
+  logic [32:0] total_sum_real;
+  logic [32:0] total_carry_real;
+  logic [32:0] total_sum_imag;
+  logic [32:0] total_carry_imag;
 
   // operand registers, left out where the operands already come from registers
   if (OPERAND_REGISTERS) begin : g_operands
@@ -96,10 +100,23 @@ module complex_multiplier #(
     .carry  (carry_real_imag)
   );
 
+  // four rows per part, compressed so that one adder remains
+  carry_save_tree #(.WIDTH(33), .ROWS(4)) u_total_real (
+    .rows  ({sum_real_real, carry_real_real, sum_imag_imag, carry_imag_imag}),
+    .sum   (total_sum_real),
+    .carry (total_carry_real)
+  );
+
+  carry_save_tree #(.WIDTH(33), .ROWS(4)) u_total_imag (
+    .rows  ({sum_imag_real, carry_imag_real, sum_real_imag, carry_real_imag}),
+    .sum   (total_sum_imag),
+    .carry (total_carry_imag)
+  );
+
   always_ff @(posedge clk) begin
     if (parts_valid) begin
-      product_real <= sum_real_real + carry_real_real + sum_imag_imag + carry_imag_imag;
-      product_imag <= sum_imag_real + carry_imag_real + sum_real_imag + carry_real_imag;
+      product_real <= total_sum_real + total_carry_real;
+      product_imag <= total_sum_imag + total_carry_imag;
     end
   end
 

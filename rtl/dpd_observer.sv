@@ -1,5 +1,5 @@
 module dpd_observer #(
-  parameter int MULTIPLIER_COUNT = 3
+  parameter int MULTIPLIER_COUNT = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -24,7 +24,7 @@ module fb_crossing (
   logic [3:0]   write_pointer;
   logic [3:0]   write_pointer_next;
   logic [3:0]   write_gray;
-  logic         storage_request;
+  logic         storage_idle;
   logic         storage_gate_enable;
   logic         storage_clk;
   logic [128:0] storage [8];
@@ -52,20 +52,22 @@ module fb_crossing (
   end
 
   // storage gate, open while a capture is armed or running
+  // the request crosses inverted so that its synchroniser resets to open. a closed gate while the synchroniser
+  // refills after an obs reset would lose the first beats after the release.
   synchronizer #(
     .WIDTH (1)
-  ) u_storage_request_sync (
+  ) u_storage_idle_sync (
     .clk      (obs_clk),
     .rst_n    (obs_rst_n),
-    .async_in (capture_armed),
-    .sync_out (storage_request)
+    .async_in (!capture_armed),
+    .sync_out (storage_idle)
   );
 
   always_ff @(posedge obs_clk) begin
     if (obs_rst) begin
       storage_gate_enable <= 1'b1;
     end else begin
-      storage_gate_enable <= storage_request;
+      storage_gate_enable <= !storage_idle;
     end
   end
 

@@ -22,6 +22,10 @@ module fractional_delay (
   logic signed [33:0]     oldest_imag;
   logic signed [33:0]     total_real;
   logic signed [33:0]     total_imag;
+  logic signed [33:0]     next_older_real;
+  logic signed [33:0]     next_older_imag;
+  logic [3:0][33:0]       three_sum;
+  logic [3:0][33:0]       three_carry;
 
   // one multiplier pair takes the three taps in turn, newest tap first
   always_comb begin
@@ -57,8 +61,34 @@ module fractional_delay (
   assign sum_imag = sum_rows_imag + carry_rows_imag;
 
   // transposed form, so the older taps are summed while their samples pass
-  assign total_real = sum_rows_real + carry_rows_real + older_real;
-  assign total_imag = sum_rows_imag + carry_rows_imag + older_imag;
+  carry_save_tree #(.WIDTH(34), .ROWS(3)) u_total_real (
+    .rows  ({sum_rows_real, carry_rows_real, older_real}),
+    .sum   (three_sum[0]),
+    .carry (three_carry[0])
+  );
+
+  carry_save_tree #(.WIDTH(34), .ROWS(3)) u_total_imag (
+    .rows  ({sum_rows_imag, carry_rows_imag, older_imag}),
+    .sum   (three_sum[1]),
+    .carry (three_carry[1])
+  );
+
+  carry_save_tree #(.WIDTH(34), .ROWS(3)) u_older_real (
+    .rows  ({sum_rows_real, carry_rows_real, oldest_real}),
+    .sum   (three_sum[2]),
+    .carry (three_carry[2])
+  );
+
+  carry_save_tree #(.WIDTH(34), .ROWS(3)) u_older_imag (
+    .rows  ({sum_rows_imag, carry_rows_imag, oldest_imag}),
+    .sum   (three_sum[3]),
+    .carry (three_carry[3])
+  );
+
+  assign total_real = three_sum[0] + three_carry[0];
+  assign total_imag = three_sum[1] + three_carry[1];
+  assign next_older_real = three_sum[2] + three_carry[2];
+  assign next_older_imag = three_sum[3] + three_carry[3];
 
   always_ff @(posedge clk) begin
     if (load_sums[0]) begin
@@ -66,8 +96,8 @@ module fractional_delay (
       aligned[31:16] <= saturate(total_imag >>> 14);
     end
     if (load_sums[1]) begin
-      older_real <= sum_real + oldest_real;
-      older_imag <= sum_imag + oldest_imag;
+      older_real <= next_older_real;
+      older_imag <= next_older_imag;
     end
     if (load_sums[2]) begin
       oldest_real <= sum_real;

@@ -15,15 +15,16 @@ module partial_products #(
   // radix-4 booth rows, a row of negation bits and a constant row, reduced to two rows by full adders
   localparam int DIGITS = (B_WIDTH + 1) / 2;
   localparam int ROWS = DIGITS + 2;
-  localparam int LEVELS = level_count(ROWS);
 
   logic signed [2*DIGITS-1:0] extended;
   logic [2*DIGITS:0]          recoded;
   logic [A_WIDTH:0]           single;
   logic [A_WIDTH:0]           double;
-  logic [WIDTH-1:0]           negation;
+  wire  [WIDTH-1:0]           negation;
   logic [WIDTH-1:0]           sign_correction;
-  wire  [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
+  wire  [ROWS-1:0][WIDTH-1:0] rows;
+  logic [WIDTH-1:0]           tree_sum;
+  logic [WIDTH-1:0]           tree_carry;
 
   assign extended = b;
   assign recoded = {extended, 1'b0};
@@ -45,7 +46,7 @@ module partial_products #(
     assign value = magnitude ^ {(A_WIDTH + 1){digit_negative}};
 
     // the inverted sign bit and the constant row stand in for the sign extension
-    assign tree[0][i] = WIDTH'({!value[A_WIDTH], value[A_WIDTH-1:0]}) << (2 * i);
+    assign rows[i] = WIDTH'({!value[A_WIDTH], value[A_WIDTH-1:0]}) << (2 * i);
     assign negation[2*i] = digit_negative;
     if (2 * i + 1 < WIDTH) begin : g_gap
       assign negation[2*i+1] = 1'b0;
@@ -56,33 +57,20 @@ module partial_products #(
     assign negation[WIDTH-1:2*DIGITS] = '0;
   end
 
-  assign tree[0][DIGITS] = negation;
+  assign rows[DIGITS] = negation;
   assign sign_correction = sign_constant();
-  assign tree[0][DIGITS+1] = sign_correction;
+  assign rows[DIGITS+1] = sign_correction;
 
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int COUNT = row_count(level);
-    localparam int GROUPS = COUNT / 3;
-    localparam int NEXT = row_count(level + 1);
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      assign tree[level+1][2*g] = tree[level][3*g] ^ tree[level][3*g+1] ^ tree[level][3*g+2];
-      assign tree[level+1][2*g+1] = ((tree[level][3*g] & tree[level][3*g+1]) | (tree[level][3*g] & tree[level][3*g+2]) | (tree[level][3*g+1] & tree[level][3*g+2])) << 1;
-    end
-
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign tree[level+1][2*GROUPS+r-3*GROUPS] = tree[level][r];
-    end
-
-    for (genvar r = NEXT; r < ROWS; r++) begin : g_unused
-      assign tree[level+1][r] = '0;
-    end
-  end
+  carry_save_tree #(.WIDTH(WIDTH), .ROWS(ROWS)) u_tree (
+    .rows  (rows),
+    .sum   (tree_sum),
+    .carry (tree_carry)
+  );
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      sum <= tree[LEVELS][0];
-      carry <= tree[LEVELS][1];
+      sum <= tree_sum;
+      carry <= tree_carry;
     end
   end
 
@@ -92,26 +80,6 @@ module partial_products #(
     for (int i = 0; i < DIGITS; i++)
       total = total - (WIDTH'(1) << (A_WIDTH + 2 * i));
     return total;
-  endfunction
-
-  function automatic int row_count(input int level);
-    int count;
-    count = ROWS;
-    for (int l = 0; l < level; l++)
-      count = count - count / 3;
-    return count;
-  endfunction
-
-  function automatic int level_count(input int rows);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > 2) begin
-      count = count - count / 3;
-      levels = levels + 1;
-    end
-    return levels;
   endfunction
 
 endmodule

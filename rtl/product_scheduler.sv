@@ -28,9 +28,9 @@ module product_scheduler #(
   output logic [5:0][37:0]                    gradient_imag
 );
 
-  // offsets after the read strobe at which the products issue
+  // model products issue from this offset after the read strobe, and are readable three cycles after issue
   localparam int MODEL_OFFSET = 8;
-  localparam int OPERAND_LATENCY = 3;
+  localparam int PRODUCT_LATENCY = 3;
 
   logic [5:0][31:0]   active;
   logic [2:0][31:0]   bank;
@@ -41,6 +41,12 @@ module product_scheduler #(
   logic signed [35:0] model_next;
   logic signed [35:0] model_sum_imag;
   logic signed [35:0] model_next_imag;
+  logic [35:0]        model_previous;
+  logic [35:0]        model_previous_imag;
+  logic [35:0]        model_rows_sum;
+  logic [35:0]        model_rows_carry;
+  logic [35:0]        model_rows_sum_imag;
+  logic [35:0]        model_rows_carry_imag;
   logic [31:0]        output_sample;
 
   // coefficients in use, loaded the cycle before the switch sample issues its first model product
@@ -112,20 +118,26 @@ module product_scheduler #(
   end
 
   // model sum over three issue cycles
-  always_comb begin
-    model_next = 36'(signed'(product_real[0])) + 36'(signed'(product_real[1]));
-    if (!tag_valid[MODEL_OFFSET+OPERAND_LATENCY])
-      model_next = model_next + model_sum;
-  end
+  assign model_previous = tag_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum;
+  assign model_previous_imag = tag_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum_imag;
 
-  always_comb begin
-    model_next_imag = 36'(signed'(product_imag[0])) + 36'(signed'(product_imag[1]));
-    if (!tag_valid[MODEL_OFFSET+OPERAND_LATENCY])
-      model_next_imag = model_next_imag + model_sum_imag;
-  end
+  carry_save_tree #(.WIDTH(36), .ROWS(3)) u_model_real (
+    .rows  ({36'(signed'(product_real[0])), 36'(signed'(product_real[1])), model_previous}),
+    .sum   (model_rows_sum),
+    .carry (model_rows_carry)
+  );
+
+  carry_save_tree #(.WIDTH(36), .ROWS(3)) u_model_imag (
+    .rows  ({36'(signed'(product_imag[0])), 36'(signed'(product_imag[1])), model_previous_imag}),
+    .sum   (model_rows_sum_imag),
+    .carry (model_rows_carry_imag)
+  );
+
+  assign model_next = model_rows_sum + model_rows_carry;
+  assign model_next_imag = model_rows_sum_imag + model_rows_carry_imag;
 
   always_ff @(posedge clk) begin
-    if (|tag_valid[MODEL_OFFSET+OPERAND_LATENCY +: 3]) begin
+    if (|tag_valid[MODEL_OFFSET+PRODUCT_LATENCY +: 3]) begin
       model_sum <= model_next;
       model_sum_imag <= model_next_imag;
     end
@@ -149,8 +161,8 @@ module product_scheduler #(
   // gradient sums, one product per sample and coefficient
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++) begin
-      if (tag_processed[gradient_offset(k)+OPERAND_LATENCY]) begin
-        if (tag_first[gradient_offset(k)+OPERAND_LATENCY]) begin
+      if (tag_processed[gradient_offset(k)+PRODUCT_LATENCY]) begin
+        if (tag_first[gradient_offset(k)+PRODUCT_LATENCY]) begin
           gradient_real[k] <= 38'(signed'(product_real[gradient_multiplier(k)]));
           gradient_imag[k] <= 38'(signed'(product_imag[gradient_multiplier(k)]));
         end else begin

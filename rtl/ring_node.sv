@@ -31,6 +31,8 @@ module ring_node (
   logic [2:0]  in_position;
   logic [2:0]  out_position;
 
+  logic        input_core_reset;
+  logic        core_blocked;
   logic        frame_complete;
   logic        handshake_busy;
   logic        frame_header;
@@ -77,6 +79,17 @@ module ring_node (
     end
   end
 
+  // a frame takes the core reset as it stood at the edge of its last byte, so a frame that ends on the
+  // edge at which the synchroniser releases still gets no answer.
+  always_ff @(posedge clk) begin
+    if (rst)
+      input_core_reset <= 1'b0;
+    else
+      input_core_reset <= core_in_reset;
+  end
+
+  assign core_blocked = core_in_reset || input_core_reset;
+
   // last byte of a frame for this node in stage 0, its header in stage 7
   assign frame_complete = stage_valid[0] && (in_position == 3'd7) && (stage_data[7][7:4] == node_id);
   assign handshake_busy = request || acknowledge;
@@ -99,7 +112,7 @@ module ring_node (
     end else begin
       if (request && (core_in_reset || acknowledge)) begin
         request <= 1'b0;
-      end else if (frame_complete && !core_in_reset && !handshake_busy) begin
+      end else if (frame_complete && !core_blocked && !handshake_busy) begin
         request <= 1'b1;
         request_write <= stage_data[7][3];
         request_address <= {stage_data[6], stage_data[5]};
@@ -117,8 +130,8 @@ module ring_node (
       result_data <= '0;
     end else begin
       if (frame_complete) begin
-        result_valid <= core_in_reset || handshake_busy;
-        result_pending <= !core_in_reset && !handshake_busy;
+        result_valid <= core_blocked || handshake_busy;
+        result_pending <= !core_blocked && !handshake_busy;
         result_status <= STATUS_NO_ANSWER;
         result_data <= '0;
       end else if (result_pending && core_in_reset) begin

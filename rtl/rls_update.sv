@@ -63,6 +63,10 @@ module rls_update #(
   logic [42:0]            carry_imag_real;
   logic [42:0]            sum_real_imag;
   logic [42:0]            carry_real_imag;
+  logic [42:0]            total_sum_real;
+  logic [42:0]            total_carry_real;
+  logic [42:0]            total_sum_imag;
+  logic [42:0]            total_carry_imag;
   logic signed [42:0]     gain_product_real;
   logic signed [42:0]     gain_product_imag;
   logic signed [42:0]     first_real;
@@ -199,10 +203,22 @@ module rls_update #(
     .carry  (carry_real_imag)
   );
 
+  carry_save_tree #(.WIDTH(43), .ROWS(4)) u_total_real (
+    .rows  ({sum_real_real, carry_real_real, sum_imag_imag, carry_imag_imag}),
+    .sum   (total_sum_real),
+    .carry (total_carry_real)
+  );
+
+  carry_save_tree #(.WIDTH(43), .ROWS(4)) u_total_imag (
+    .rows  ({sum_imag_real, carry_imag_real, sum_real_imag, carry_real_imag}),
+    .sum   (total_sum_imag),
+    .carry (total_carry_imag)
+  );
+
   always_ff @(posedge clk) begin
     if (gain_parts_valid) begin
-      gain_product_real <= sum_real_real + carry_real_real + sum_imag_imag + carry_imag_imag;
-      gain_product_imag <= sum_imag_real + carry_imag_real + sum_real_imag + carry_real_imag;
+      gain_product_real <= total_sum_real + total_carry_real;
+      gain_product_imag <= total_sum_imag + total_carry_imag;
     end
   end
 

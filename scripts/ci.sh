@@ -34,11 +34,15 @@ record() {
   fi
 }
 
-python3 model/make_cases.py --out "$out/cases" >"$out/cases.log" 2>&1 && diff -r tests/cases "$out/cases" >>"$out/cases.log" 2>&1
+mkdir -p "$out/cases"
+python3 model/make_cases.py --output "$out/cases" >"$out/cases.log" 2>&1 && diff -r -x '*.tcl' -x README.rst tests/cases "$out/cases" >>"$out/cases.log" 2>&1
 record "test cases match their generator" $?
 
-python3 model/check_model.py >"$out/model.log" 2>&1
-record "reference model self-check" $?
+make model-check >"$out/model.log" 2>&1
+record "reference model self-check, and its failure on a damaged table" $?
+
+make four-state four-state-fails BUILD="$out" >"$out/four_state.log" 2>&1
+record "four-state simulation after reset, and its failure without reset" $?
 
 wait $function_job
 status=$?
