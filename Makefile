@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 BUILD ?= build/flow
 THREADS ?= 8
-MULTIPLIER_COUNT ?= 3
+MULTIPLIER_COUNT ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG ?= signoff/dpd_observer.toml
@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q -l
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fails early ci-flow clean-flow
+.PHONY: synth floorplan global scan place check-floorplan check-floorplan-fails early ci-flow clean-flow
 
 # a stage runs again only when the content of its inputs or its settings change.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -44,25 +44,36 @@ floorplan: synth
 	$(call stage,pdn,$(BUILD)/2_1_floorplan.odb flow/common.tcl flow/pdn.tcl,,$(BUILD)/2_2_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 	@cat $(BUILD)/floorplan_size.txt
 
-place: floorplan
-	$(call stage,place,$(BUILD)/2_2_pdn.odb flow/common.tcl flow/place.tcl constraints/func.sdc,,$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
+global: floorplan
+	$(call stage,global,$(BUILD)/2_2_pdn.odb flow/common.tcl flow/global_place.tcl constraints/func.sdc,,$(BUILD)/3_1_global.odb,$(OPENROAD) flow/global_place.tcl)
+
+scan: global
+	$(call stage,scan,$(BUILD)/3_1_global.odb flow/common.tcl flow/scan.tcl constraints/func.sdc,,$(BUILD)/3_2_scan.odb,$(OPENROAD) flow/scan.tcl)
+	@grep -E '^(domain|lockup)' $(BUILD)/logs/scan.log
+
+place: scan
+	$(call stage,place,$(BUILD)/3_2_scan.odb flow/common.tcl flow/place.tcl constraints/func.sdc,,$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
 	@head -n 4 $(BUILD)/3_place_timing.txt
 
-check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log | grep -E '^(PASS|FAIL)'
+# CI checks the stitched global placement, and CHECK_ODB=$(BUILD)/3_place.odb
+# checks the placed design
+CHECK_ODB ?= $(BUILD)/3_2_scan.odb
 
-# the check must fail on a placed design with a rotated macro, a cell in the
-# notch and a lowered routing layer
-check-floorplan-fails: place
-	$(OPENROAD) tests/cases/floorplan_broken.tcl > $(BUILD)/logs/floorplan_broken.log 2>&1
+check-floorplan: scan
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log | grep -E '^(PASS|FAIL)'
+
+# the check must fail on a copy with a rotated macro, a cell in the notch, a
+# routing layer above M7, a cut chain and a chain that ends on a synchroniser
+check-floorplan-fails: scan
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) tests/cases/floorplan_broken.tcl > $(BUILD)/logs/floorplan_broken.log 2>&1
 	@if CHECK_ODB=$(BUILD)/broken_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_broken.log 2>&1; then \
 	  echo "check_floorplan passed a broken floorplan"; exit 1; \
 	fi
 	@grep -E '^FAIL' $(BUILD)/logs/check_floorplan_broken.log
 	@echo "check_floorplan fails the broken floorplan as it must"
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(BUILD)/early
+early: scan
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_ODB) --out $(BUILD)/early
 
 ci-flow: check-floorplan check-floorplan-fails early
 
@@ -70,3 +81,4 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # testbench and sign-off targets
+include verification.mk

@@ -53,7 +53,9 @@ set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
 # test ports
 # scan_clk reaches only the clock muxes, which case analysis holds on their
-# functional inputs, and the scan ports are static in this mode
+# functional inputs. scan_in is static in this mode, and each scan_out follows
+# the last flop of its chain, whose obs_clk and ring_clk paths the crossing
+# bounds below cover.
 set_input_delay 0 -clock core_clk [get_ports {scan_clk scan_in[*]}]
 set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
 

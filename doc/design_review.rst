@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
 and the plan was changed to fix it. The last column names the test or run
-that covers the fix. Bench runs are named by their plusargs (Verification,
-Runs). Runs of the flow are recorded under ``runs/``.
+that covers the fix. Bench runs are named by their plusargs (testbench
+guide, Runs). Runs of the flow are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -20,27 +20,27 @@ Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - The correlator used the model output y, which carries the coefficients' own phase, so the coefficients absorbed part of every phase step, and block 0 turned them by the random LO angle.
      - The correlation uses the aligned feedback x. Blocks 0 and 1 of a capture update no coefficient. Phase and coefficients switch at one sample index.
-     - Bench run ``test=phase`` (step and drift, bit-exact against the model); model convergence with a phase step
+     - Bench run ``test=crossing`` (phase step and drift captures, bit-exact against the model); model self-check with a drifting phase
    * - O2
      - high
      - With D = 24 the fractional-delay window of the last samples read feedback past sample 2,047.
      - Feedback writes start floor(D/4) beats late; samples 4 to 2,019 are processed; the feedback index runs from 2 to 2,023.
-     - Bench run ``test=phase`` at D = 255; RTL assertion on the feedback read index in every run
+     - Bench run ``test=trigger`` at D = 255; RTL assertion on the feedback read index in every run
    * - O3
      - medium
      - The shared multipliers are fully booked, so the RLS gain step, the correlator and the error power had no multiplier.
      - Those products have multipliers of their own.
-     - Estimation loop assertion in every run; cell count at first synthesis (``runs/``)
+     - Estimation loop assertion in every run; cell count at first synthesis (first synthesis record in ``runs/``)
    * - O4
      - medium
      - Reading a four-lane word made the last sample of a block leave SRAM 3S cycles early, so the loop missed 36 cycles at two multipliers.
      - Each sample is read from its lane bank in the cycle before use; the loop counts from the last sample's read strobe.
-     - Estimation loop assertion in every run, at each multiplier count
+     - Estimation loop assertion in every run (bench at two multipliers; the engine alone was also simulated bit-exact at three and four, in a harness outside the repository)
    * - O5
      - medium
      - Frames held for the core and frames passed at a fixed latency overlapped on ``ring_out``.
      - Every byte leaves after 16 ``ring_clk`` cycles; late or reset answers leave in the same slot with status ``0x04``.
-     - Bench run ``test=ring`` (back-to-back frames for this node and others, with and without core reset)
+     - Bench run ``test=registers`` (back-to-back frames for this node and others, with and without core reset)
    * - L1
      - high
      - Synchronous resets never reached registers behind closed gates, so ``coef_data`` kept random values after power-up.
@@ -50,7 +50,7 @@ Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - A toggle handshake got out of step when one side alone was reset, giving a phantom write or a stale answer.
      - Four-phase handshake with held data; no request while the core is in reset, and a raised one is withdrawn.
-     - Bench run ``test=resets`` (each reset alone, a frame ending in each ring cycle around the reset edge)
+     - Bench runs ``test=resets`` and ``test=ring_resets`` (each reset alone, a frame ending in each ring cycle around the reset edge)
    * - L3
      - high
      - A trigger soon after arming lost the trigger beat and stored stale feedback.
@@ -65,7 +65,7 @@ Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - A silent block vectored to 99.88 degrees, a full-scale sum overflowed the CORDIC, and a single tone made the linear terms' matrix singular.
      - Block thresholds keep the phase and skip updates with a log flag; regularised and bounded inverse; CORDIC guard bits and gain compensation.
-     - Bench run ``test=limits`` (silent block, all-zero capture, single tone, full scale, bit-exact against the model)
+     - Bench run ``test=corners`` (silent block, all-zero capture, single tone, full scale, bit-exact against the model)
    * - B1
      - high
      - Enable registers clocked at the tap broke the 80 ps skew target.

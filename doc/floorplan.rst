@@ -35,24 +35,31 @@ the edge rails and their vias lie inside the die.
    * - Figure
      - First cut
      - First synthesis (``MULTIPLIER_COUNT`` = 3)
+     - ``MULTIPLIER_COUNT`` = 2, pipelined RTL
    * - Cells
      - about 50,000
      - 138,862
+     - 79,951
    * - A
      - 7,000 um2
      - 18,365 um2
+     - 11,025 um2
    * - L area
      - 24,660 um2
      - 45,994 um2
+     - 31,749 um2
    * - Bounding box
      - 169.3 by 169.3 um
      - 231.12 by 231.12 um
+     - 192.24 by 192.24 um
    * - Notch
      - 67.7 by 59.3 um
      - 92.88 by 79.92 um
+     - 77.76 by 66.96 um
    * - Utilisation over the L
      - 54%
      - 53.67%
+     - 54.63%
 
 The script writes the measured A, the outline and the resulting utilisation to
 ``floorplan_size.txt`` in the build folder, and the floorplan check holds the
@@ -100,8 +107,8 @@ north edge and 4.32 um below it to the notch line. The lower leg is 110 um high
 under the notch, which holds the 88.3 um feedback block with 17 um to the south
 edge for the feedback FIFO and the ``fb_`` port registers. A much smaller A
 would not fit the reference row, and the script then stops in macro placement.
-At the measured size the upper leg is 138.2 um wide, so 43 um remain at its
-west end.
+At the current size (``MULTIPLIER_COUNT`` = 2) the upper leg is 114.5 um
+wide, so 19.5 um remain at its west end.
 
 Pins
 ----

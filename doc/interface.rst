@@ -401,7 +401,7 @@ Phase log entry:
    * - 15:0
      - Phase after the block (binary angle)
    * - 16
-     - The correlation was below ``PHASE_THRESHOLD`` or the excitation below ``EXCITATION_THRESHOLD``, so the phase was kept
+     - The correlation was below ``PHASE_THRESHOLD``, so the phase was kept. A block whose excitation alone was below ``EXCITATION_THRESHOLD`` also keeps the phase, and shows only bit 17
    * - 17
      - The block updated no coefficient
    * - 23:18

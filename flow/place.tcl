@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $build/2_2_pdn.odb
+read_db $build/3_2_scan.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -8,64 +8,25 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
-# constraints before any change
-if {![check_setup -verbose]} {
-  error "check_setup is not clean"
-}
-
-# supplies
-foreach net {VDD VSS} {
-  if {![check_power_grid -net $net]} {
-    error "power grid of $net is not connected"
-  }
-}
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} {
-      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  error "$unconnected supply pins are unconnected"
-}
-
-# clock cells
-# the muxes and gates are placed by hand at the trunk taps later, so the
-# resizer leaves them and their inputs as the wrappers name them. scan_clk is
-# no clock in this mode and would otherwise be buffered as data.
-set clock_cells 0
-foreach inst [$block getInsts] {
-  if {![regexp {(^|\.)u_(mux|select_inverter|icg)$} [$inst getName]]} continue
-  $inst setDoNotTouch 1
-  incr clock_cells
-  if {[regexp {u_icg$} [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 1
-    }
-  }
-}
-puts "clock cells kept: $clock_cells"
-
-# global placement
-# routability mode is left off: at 54% the L has room, and its inflation loop
-# took most of the stage's time without lowering the overflow
+# timing-driven global placement
+# placed afresh, since the incremental mode skips a legal placement. the chains
+# keep the order of the wirelength placement, and their nets hold the flops
+# near it. the resizer's trial buffering is dropped after each net
+# reweighting, because keeping it added about 34,000 buffers and ran past half an hour.
 set density 0.60
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 
-# repair
+# electrical repair
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout $tie_low/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 detailed_placement
 
+# setup repair
+# limited passes, because the worst paths are RTL depth that the resizer cannot remove
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -83,7 +44,31 @@ puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
 close $channel
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format summary >> $report
 report_checks -path_delay max -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
-report_design_area >> $report
+
+# violating endpoints by module
+# a module is the first two levels of the register's instance path
+set modules {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_full_name [$path_end pin]]
+  set start [get_full_name [get_property $path_end startpoint]]
+  set parts [split [lindex [split $endpoint /] 0] .]
+  set module [expr {[llength $parts] > 1 ? [join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] .] : "top"}]
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {![dict exists $modules $module]} {
+    dict set modules $module [list 0 $slack $start $endpoint]
+  }
+  dict set modules $module [lreplace [dict get $modules $module] 0 0 [expr {[lindex [dict get $modules $module] 0] + 1}]]
+  if {$slack < [lindex [dict get $modules $module] 1]} {
+    dict set modules $module [list [lindex [dict get $modules $module] 0] $slack $start $endpoint]
+  }
+}
+set channel [open $report a]
+puts $channel "\nviolating endpoints by module (endpoints, worst slack ps, worst path)"
+foreach entry [lsort -real -index 2 [lmap {module figures} $modules {list $module {*}$figures}]] {
+  lassign $entry module count slack start endpoint
+  puts $channel "$module $count [format %.1f $slack] $start -> $endpoint"
+}
+close $channel
 
 set flavours {L 0 R 0 SL 0}
 set cells 0
@@ -95,7 +80,31 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
+# utilisation over the L, taps left out as in the outline formula
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set die [$block getDieArea]
+set l_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin]) / $dbu / $dbu}]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set l_area [expr {$l_area - double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+}
+
 set channel [open $report a]
+puts $channel "standard_cell_area_um2 [format %.1f $cell_area]"
+puts $channel "utilisation_over_l_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $l_area}]]"
 puts $channel "standard cells $cells"
 dict for {flavour count} $flavours {
   puts $channel "flavour $flavour $count [format %.1f [expr {100.0 * $count / $cells}]]%"
@@ -104,3 +113,9 @@ close $channel
 
 write_db $build/3_place.odb
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/3_place.png
+
+# congestion estimate
+# a global route that is kept only for its overflow figures, at the kit's
+# usual 25% layer adjustment
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -verbose -congestion_report_file $build/3_place_congestion.rpt

@@ -45,7 +45,11 @@ read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions \
 setattr -unset init
 
 hierarchy -check -top $top
-synth -top $top -flatten -noabc -booth
+# the stock carry lookahead is Brent-Kung. Kogge-Stone took the worst
+# unplaced path from -310 to -148 ps for 8% more cells.
+synth -top $top -flatten -noabc -booth -run :fine
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -top $top -flatten -noabc -run fine:
 
 # registers keep their rtl names
 opt -purge

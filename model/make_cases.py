@@ -161,6 +161,13 @@ def build_cases():
                                excitation_threshold=0x0A000, regularization=0xFFFFF),
                       words=[0x00003E00, 0x00200100, 0xFFE00010, 0x01000020, 0, 0x00100010],
                       note="other steps, thresholds that reject some blocks, large regularisation"))
+
+    # white reference at -40 dBFS without regularisation, so the determinant stays within 16 bits
+    source = transmitter.reference_signal(HISTORY + observer.CAPTURE_SAMPLES + 512, 400, rms=0.01, bandwidth_taps=1)
+    reference, feedback = transmit(400, 11, constant_phase(1.7), noise=1e-5, source=source)
+    cases.append(Case("low_level", reference, feedback,
+                      settings(11, phase_threshold=0x400, excitation_threshold=0x10, regularization=0),
+                      note="low level, determinant below 2^16"))
     return cases
 
 

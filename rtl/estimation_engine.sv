@@ -311,7 +311,7 @@ module estimation_engine #(
     .rls_write         (rls_write),
     .rls_index         (rls_index),
     .rls_value         (rls_value),
-    .finish            (tag_final[FINISH_OFFSET]),
+    .finish            (tag_final[FINISH_OFFSET] && !abort),
     .coefficient       (coefficient),
     .coefficients      (coefficients),
     .coef_strobe       (coef_strobe),

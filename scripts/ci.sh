@@ -16,7 +16,7 @@ for tool in signoff verilator yosys openroad python3; do
 done
 
 # function checks and the flow run side by side
-signoff run signoff/dpd_observer.toml --only lock,design,bench,mutants --out "$out/function" >"$out/function.log" 2>&1 &
+signoff run signoff/dpd_observer.toml --only lock,design,bench,coverage,mutants --out "$out/function" >"$out/function.log" 2>&1 &
 function_job=$!
 make ci-flow BUILD="$out/flow" THREADS="$threads" >"$out/flow.log" 2>&1 &
 flow_job=$!
@@ -47,7 +47,7 @@ record "four-state simulation after reset, and its failure without reset" $?
 wait $function_job
 status=$?
 tail -n 40 "$out/function.log"
-record "signoff lock, design, bench, mutants" $status
+record "signoff lock, design, bench, coverage, mutants" $status
 
 wait $flow_job
 status=$?
