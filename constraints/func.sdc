@@ -56,8 +56,13 @@ set_output_delay {*}$ring_reference -min 0 $ring_outputs
 # functional inputs. scan_in is static in this mode, and each scan_out follows
 # the last flop of its chain, whose obs_clk and ring_clk paths the crossing
 # bounds below cover.
-set_input_delay 0 -clock core_clk [get_ports {scan_clk scan_in[*]}]
-set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
+# they get a nominal 100 ps budget, since nothing samples them in this mode.
+set test_inputs [get_ports {scan_clk scan_in[*]}]
+set_input_delay {*}$core_reference -max 100 $test_inputs
+set_input_delay {*}$core_reference -min 0 $test_inputs
+set test_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -max 100 $test_outputs
+set_output_delay {*}$core_reference -min 0 $test_outputs
 
 # asynchronous resets
 # each reset reaches only reset synchronisers and synchroniser flops. recovery is

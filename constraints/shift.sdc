@@ -36,8 +36,11 @@ set_output_delay {*}$scan_reference -max 4000 $data_outputs
 set_output_delay {*}$scan_reference -min 0 $data_outputs
 
 # functional clock ports
-# they reach only the clock muxes, which case analysis holds on scan_clk
-set_input_delay 0 -clock scan_clk [get_ports {core_clk obs_clk ring_clk}]
+# they reach only the clock muxes, which case analysis holds on scan_clk,
+# and take the same tester budget as the data ports
+set functional_clocks [get_ports {core_clk obs_clk ring_clk}]
+set_input_delay {*}$scan_reference -max 4000 $functional_clocks
+set_input_delay {*}$scan_reference -min 0 $functional_clocks
 
 # asynchronous resets
 set reset_inputs [get_ports {core_rst_n obs_rst_n ring_rst_n}]

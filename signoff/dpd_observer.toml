@@ -29,12 +29,12 @@ workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
-# test ports in functional mode: held static, timed at the port with no budget
+# test ports in functional mode: static, with a nominal budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # shift mode: the tester drives and samples every data port at scan_clk
 [[timing.port]]
@@ -63,6 +63,16 @@ output_ns = [0.0, 4.0]
 name = "coef_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "core_clk"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "obs_clk"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 
 [[allow]]
 what = "latch"
