@@ -1,0 +1,47 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - First synthesis and multiplier count
+     - floorplan (global placement stopped)
+     - -363 (floorplan, ideal)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 17,415 (three multipliers)
+   * - 2
+     - Placement at two multipliers
+     - detailed placement
+     - -356.8
+     - -348.8
+     - not run
+     - 0 (estimate)
+     - not run
+     - 11,173
+   * - 3
+     - Placement with Kogge-Stone adders
+     - detailed placement
+     - -190.0
+     - -162.6
+     - not run
+     - 0 (estimate)
+     - not run
+     - 11,571 (with scan flops, before placement)
+
+WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
+uncertainty and 5% derates, from each run's placement report. Hold, routing
+and DRC have not been reached. CI runs the flow through global placement on
+every landing and does not appear here.
