@@ -111,7 +111,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "Low-Latency Synchronization in Heterochronous Clock Domains"
+      "Low Latency Synchronization Scheme Using Prediction and Avoidance of Synchronization Failure in Heterochronous Clock Domains"
     ]
   }
 }

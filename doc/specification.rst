@@ -421,8 +421,7 @@ a capture is armed or running. ``ring_clk`` has its own mux.
 Feedback crossing
 ~~~~~~~~~~~~~~~~~
 
-The crossing is mesochronous (Low-Latency Synchronization in Heterochronous
-Clock Domains, section I and Table 1). The write side stores every
+The crossing is mesochronous (*Low Latency Synchronization Scheme Using Prediction and Avoidance of Synchronization Failure in Heterochronous Clock Domains*, section I and Table 1). The write side stores every
 ``obs_clk`` beat, valid or not, into one of eight entries and advances a 4-bit
 Gray-coded pointer, which is synchronised into ``core_clk`` by two stages. The
 pointers run from reset. The read side waits until the distance between the
