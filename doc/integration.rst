@@ -1,0 +1,64 @@
+Integration notes
+=================
+
+The radio places four copies of one ``dpd_observer`` layout, one for each
+transmit chain. The copies differ only in the ``ring_node_id`` strap, which
+must be tied to a distinct value for each copy on the same ring.
+
+Clocks and resets
+-----------------
+
+``core_clk`` comes from the sample-clock PLL and enters at the middle of the
+south edge. ``obs_clk`` is forwarded with the feedback from the observation
+ADC interface and enters at the east part of the south edge. It must share
+the PLL's reference, because the feedback crossing is a phase-compensation
+FIFO that assumes equal frequencies. ``obs_rst_n`` must be released only once
+``obs_clk`` is stable. A slip of ``obs_clk`` while the crossing runs is
+flagged in ``STATUS.FIFO_ERROR`` (interface, Registers), except a single
+missing pulse while the distance reads 4, which shifts the feedback by one
+beat until the next restart. Software should read ``FIFO`` after every
+release of ``obs_rst_n`` and correct ``DELAY`` if the start distance changed.
+
+Each reset must be held for its minimum length (interface, Resets). The ring
+may keep running while one observer is held in core reset: its frames leave
+with status ``0x04``.
+
+Ports and sides
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West, upper part
+     - ``ref_valid``, ``ref_data``, ``ref_trigger``
+   * - West, middle
+     - ``coef_strobe``, ``coef_data``
+   * - South, middle
+     - ``core_clk``, ``scan_clk``, ``core_rst_n``
+   * - South, east part
+     - ``obs_clk``, ``obs_rst_n``, ``fb_valid``, ``fb_data``
+   * - North
+     - ``ring_*``, ``scan_*``
+
+The actuator sits beside the west edge and owns 380 ps of the reference
+input path and 420 ps of the coefficient output path, counted from the mean
+clock arrival at the port registers. The ADC interface owns 470 ps of the
+feedback path against ``obs_clk``.
+
+Floorplan and power
+-------------------
+
+The north-east notch of the L holds the DAC serializer and is blocked for
+placement and for routing on M1 to M7. The block's supply pins are its M7
+straps over the whole L, fed from above by the top level. The block's share
+of the static IR-drop limit is 2% per rail with 1.5 mW for each SRAM, and the
+top level's own drop adds to it.
+
+Status
+------
+
+The hand-off views (GDS, LEF abstract, Liberty, netlist, SPEF and both modes'
+SDC) are not built yet, because the block is placed but not routed. The
+README lists what is open.
