@@ -424,22 +424,85 @@ Feedback crossing
 The crossing is mesochronous (*Low Latency Synchronization Scheme Using Prediction and Avoidance of Synchronization Failure in Heterochronous Clock Domains*, section I and Table 1). The write side stores every
 ``obs_clk`` beat, valid or not, into one of eight entries and advances a 4-bit
 Gray-coded pointer, which is synchronised into ``core_clk`` by two stages. The
-pointers run from reset. The read side waits until the distance between the
-synchronised write pointer and its own pointer reaches 4, records it as the
-start distance, and from then reads one entry every cycle. It compares the
-distance every cycle and accepts 3 or 4 (the phase can sit in the
-synchroniser's window). Any other distance, or a reset of either side, sets
-``FIFO_ERROR``, aborts a capture in progress and restarts the read side. A
-single missing ``obs_clk`` pulse while the distance reads 4 moves it to 3 and
-is not flagged; the latency then differs by one beat until the next restart.
+pointers run from reset. The distance d is the synchronised write pointer
+minus the read pointer, in the cycle before the read side registers the entry
+at its read pointer.
+
+The read side waits until d reaches the start distance of 3, records it, and
+from then reads one entry every cycle. It accepts d from 2 to 4. Any other
+distance, or a reset of either side, sets ``FIFO_ERROR``, aborts a capture in
+progress and restarts the read side, which waits for d to reach 3 again. An
+RTL assertion checks, against the write side's own pointer, that every entry
+read has been written and not yet overwritten.
+
+The synchroniser can take a pointer change that falls in its window at either
+of two ``core_clk`` edges, so d can read one more or one less from one cycle to
+the next while the data read stays the same. A slow drift of ``obs_clk``
+across a ``core_clk`` edge moves d by one for good. Both are accepted. With T
+the period and w the synchroniser's window plus the skew between the pointer
+and storage clocks, the entry read at distance d was written at least
+(d + 1)T - w before the edge that registers it, and its slot is written again
+at least (6 - d)T - w after that edge. The FIFO data path is given one period
+(Timing budgets) and its hold is not timed, so d from 1 to 5 is safe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Entry written before the read edge
+     - Slot written again after the read edge
+     - Safe
+   * - 0
+     - T - w
+     - 6T - w
+     - no, less than the one period of the data path
+   * - 1
+     - 2T - w
+     - 5T - w
+     - yes
+   * - 2 to 4 (accepted)
+     - 3T - w to 5T - w
+     - 4T - w to 2T - w
+     - yes, with a spare period at either end
+   * - 5
+     - 6T - w
+     - T - w
+     - yes
+   * - 6
+     - 7T - w
+     - -w
+     - no, the slot can change at the read edge
+
+A beat taken by the ``fb_`` port register at an ``obs_clk`` edge is written at
+the next ``obs_clk`` edge. With C the ``core_clk`` edge at which the first
+synchroniser stage takes the new write pointer, the beat leaves the crossing
+(``read_valid`` and ``read_data`` loaded) at edge C + d + 1, and the capture
+counts it in the cycle after that edge. This latency is fixed from the start
+until the next restart. At the start distance, with the write edge clear of
+the synchroniser's window, the beat leaves at the fourth ``core_clk`` edge
+after C, which is the fifth or sixth ``core_clk`` edge after the ``obs_clk``
+edge at which the port register took it. When the write edges fall in the
+window, the start can be made on either of two neighbouring edges, so after a
+restart the latency can differ by one cycle (four samples) while the start
+distance reads 3 every time. A single missing or extra ``obs_clk`` pulse moves
+d by one inside the accepted range and shifts the feedback by one beat, also
+without status. ``DELAY`` must therefore be found again after every restart.
 
 Resets
 ~~~~~~
 
 Each domain has its own reset synchroniser (asynchronous assertion, release
-after two clock edges). Registers other than synchroniser stages use a
-synchronous reset, because no ASAP7 scan flop has an asynchronous one. What a
-reset of each domain alone does is given in the interface page (Resets).
+after two clock edges), and so do the core reset as seen by the ``obs_clk`` and
+``ring_clk`` domains and the obs reset as seen by ``core_clk``. The output of
+every reset synchroniser passes two ordinary flops of the same clock, and only
+their output drives the synchronous resets and the clears of the synchroniser
+stages. Both edges of every internal reset therefore fall on a clock edge and
+are timed, so that every register, including the ``coef_`` outputs and the gate
+enable registers, takes its reset in the same cycle. Synchroniser and reset
+synchroniser stages are the only flops with an asynchronous clear, because no
+ASAP7 scan flop has one. The two added flops are scan flops. The timing at the
+ports and what a reset of each domain alone does are given in the interface
+page (Resets).
 
 Ring handshake
 ~~~~~~~~~~~~~~

@@ -39,7 +39,9 @@ module capture_memory (
   logic [2:0]  feedback_read_bank;
 
   // write stage, placed beside the banks
-  // the lane registers are shared by the two halves of a lane, and load only on a write to save power.
+  // the lane and word registers are shared by the two halves of a lane and load in every cycle, so that the
+  // write decision drives only the half enables and not 136 loads beside the banks. their inputs hold
+  // outside a capture, so they toggle only while armed.
   always_ff @(posedge clk) begin
     if (rst) begin
       reference_write_half <= '0;
@@ -53,17 +55,11 @@ module capture_memory (
   end
 
   always_ff @(posedge clk) begin
-    if (reference_write) begin
-      reference_write_word <= reference_beat[7:0];
-      for (int lane = 0; lane < 4; lane++) begin
-        reference_write_lane[lane] <= reference_data[32*lane +: 32];
-      end
-    end
-    if (feedback_write) begin
-      feedback_write_word <= feedback_beat[7:0];
-      for (int lane = 0; lane < 4; lane++) begin
-        feedback_write_lane[lane] <= feedback_data[32*lane +: 32];
-      end
+    reference_write_word <= reference_beat[7:0];
+    feedback_write_word <= feedback_beat[7:0];
+    for (int lane = 0; lane < 4; lane++) begin
+      reference_write_lane[lane] <= reference_data[32*lane +: 32];
+      feedback_write_lane[lane] <= feedback_data[32*lane +: 32];
     end
   end
 

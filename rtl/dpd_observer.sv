@@ -45,6 +45,12 @@ module dpd_observer #(
   logic         obs_core_rst_sync_n;
   logic         core_obs_rst_sync_n;
   logic         ring_core_rst_sync_n;
+  logic [1:0]   core_reset_delay_n;
+  logic [1:0]   obs_reset_delay_n;
+  logic [1:0]   ring_reset_delay_n;
+  logic [1:0]   obs_core_reset_delay_n;
+  logic [1:0]   core_obs_reset_delay_n;
+  logic [1:0]   ring_core_reset_delay_n;
   logic         core_reset;
   logic         obs_write_reset;
   logic         ring_reset;
@@ -192,11 +198,30 @@ module dpd_observer #(
     .sync_rst_n  (ring_core_rst_sync_n)
   );
 
-  assign core_reset = !core_rst_sync_n;
-  assign obs_write_reset = !obs_rst_sync_n || !obs_core_rst_sync_n;
-  assign ring_reset = !ring_rst_sync_n;
-  assign obs_reset_seen = !core_obs_rst_sync_n;
-  assign core_reset_seen = !ring_core_rst_sync_n;
+  // reset delay stages
+  // each synchroniser output passes two ordinary flops before it reaches any synchronous reset, so that
+  // assertion also happens on a clock edge and is timed. an asynchronous assertion could otherwise reach
+  // the coef_ output registers or the gate enables in different cycles.
+  always_ff @(posedge core_tree_clk) begin
+    core_reset_delay_n <= {core_reset_delay_n[0], core_rst_sync_n};
+    core_obs_reset_delay_n <= {core_obs_reset_delay_n[0], core_obs_rst_sync_n};
+  end
+
+  always_ff @(posedge obs_tree_clk) begin
+    obs_reset_delay_n <= {obs_reset_delay_n[0], obs_rst_sync_n};
+    obs_core_reset_delay_n <= {obs_core_reset_delay_n[0], obs_core_rst_sync_n};
+  end
+
+  always_ff @(posedge ring_tree_clk) begin
+    ring_reset_delay_n <= {ring_reset_delay_n[0], ring_rst_sync_n};
+    ring_core_reset_delay_n <= {ring_core_reset_delay_n[0], ring_core_rst_sync_n};
+  end
+
+  assign core_reset = !core_reset_delay_n[1];
+  assign obs_write_reset = !obs_reset_delay_n[1] || !obs_core_reset_delay_n[1];
+  assign ring_reset = !ring_reset_delay_n[1];
+  assign obs_reset_seen = !core_obs_reset_delay_n[1];
+  assign core_reset_seen = !ring_core_reset_delay_n[1];
 
   // region gates
   clock_gate u_capture_gate (
@@ -228,6 +253,8 @@ module dpd_observer #(
   );
 
   // reference port registers, ungated so that the trigger beat is caught
+  // the trigger has a register of its own, qualified at the port, so that ref_valid_port drives only the
+  // capture write and the sequencer's decision starts from a register.
   always_ff @(posedge core_tree_clk) begin
     if (core_reset) begin
       ref_valid_port <= 1'b0;
@@ -235,7 +262,7 @@ module dpd_observer #(
       ref_data_port <= '0;
     end else begin
       ref_valid_port <= ref_valid;
-      ref_trigger_port <= ref_trigger;
+      ref_trigger_port <= ref_valid && ref_trigger;
       if (capture_armed) begin
         ref_data_port <= ref_data;
       end
@@ -256,13 +283,13 @@ module dpd_observer #(
   fb_crossing u_fb_crossing (
     .obs_clk          (obs_tree_clk),
     .obs_rst          (obs_write_reset),
-    .obs_rst_n        (obs_rst_sync_n),
+    .obs_rst_n        (obs_reset_delay_n[1]),
     .scan_en          (scan_en),
     .write_valid      (fb_valid_port),
     .write_data       (fb_data_port),
     .core_clk         (core_tree_clk),
     .core_rst         (core_reset),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (core_reset_delay_n[1]),
     .obs_reset_seen   (obs_reset_seen),
     .capture_armed    (capture_armed),
     .read_valid       (fifo_valid),
@@ -279,7 +306,7 @@ module dpd_observer #(
     .arm                 (arm),
     .disarm              (disarm),
     .continuous          (continuous),
-    .trigger             (ref_valid_port && ref_trigger_port),
+    .trigger             (ref_trigger_port),
     .capture_done        (capture_done),
     .feedback_fault      (fifo_error || obs_reset_seen),
     .engine_first_read   (engine_first_read),
@@ -406,7 +433,7 @@ module dpd_observer #(
     .WIDTH (1)
   ) u_request_sync (
     .clk      (core_tree_clk),
-    .rst_n    (core_rst_sync_n),
+    .rst_n    (core_reset_delay_n[1]),
     .async_in (ring_request),
     .sync_out (core_request)
   );
@@ -415,7 +442,7 @@ module dpd_observer #(
     .WIDTH (1)
   ) u_acknowledge_sync (
     .clk      (ring_tree_clk),
-    .rst_n    (ring_rst_sync_n),
+    .rst_n    (ring_reset_delay_n[1]),
     .async_in (core_acknowledge),
     .sync_out (ring_acknowledge)
   );

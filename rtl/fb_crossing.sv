@@ -19,7 +19,9 @@ module fb_crossing (
   output logic         running
 );
 
-  localparam logic [3:0] START_DISTANCE = 4'd4;
+  // the read side starts at distance 3 and accepts 2 to 4. distances 1 to 5 read a written entry that is not
+  // yet overwritten, so either end of the accepted range keeps a spare period for the crossing paths.
+  localparam logic [3:0] START_DISTANCE = 4'd3;
 
   logic [3:0]   write_pointer;
   logic [3:0]   write_pointer_next;
@@ -100,7 +102,7 @@ module fb_crossing (
   end
 
   assign distance = write_pointer_core - read_pointer;
-  assign distance_good = (distance == 4'd3) || (distance == 4'd4);
+  assign distance_good = (distance >= START_DISTANCE - 4'd1) && (distance <= START_DISTANCE + 4'd1);
   assign start = !running && !obs_reset_seen && (distance == START_DISTANCE);
   assign read = start || (running && distance_good);
   assign fifo_error = running && !distance_good;
@@ -141,6 +143,13 @@ module fb_crossing (
     if (read && capture_armed) begin
       read_data <= read_entry[127:0];
     end
+  end
+
+  // entry read against the write side's own pointer, outside the write side's reset
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && read && !obs_rst)
+      assert ((4'(write_pointer - read_pointer) >= 4'd1) && (4'(write_pointer - read_pointer) <= 4'd8))
+        else $error("feedback entry %0d read with %0d entries written ahead of it", read_pointer[2:0], 4'(write_pointer - read_pointer));
   end
 
 endmodule
