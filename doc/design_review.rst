@@ -91,3 +91,23 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - The tree builder put SRAMs on their own tree, spreading 165 ps.
      - SRAM clock pins hung on the register tree after the tree is built; macro-to-flop gap reported per region.
      - Routed clock report per region (after clock tree synthesis)
+   * - L6
+     - medium
+     - The synchroniser's window or a slow phase drift gave a fill one below or above the start distance, which the crossing rejected, and every restart could change the latency by one beat while the start distance read the same.
+     - The read side starts at 3 and accepts 2 to 4, all safe in eight entries with a spare period at either end; an assertion checks each entry read against the write pointer; ``DELAY`` is found again after every restart.
+     - Bench run ``test=crossing`` (slips inside and outside 2 to 4, six phases, bit-exact captures); FIFO assertion in every run
+   * - L7
+     - low
+     - The ring handshake was described as toggle in one place and four-phase in another, and a toggle gets out of step on a reset of one side.
+     - None needed: the specification and RTL use the four-phase handshake only, with the rules for a reset of either side (as L2).
+     - Bench runs ``test=resets``, ``test=ring_resets`` and ``test=reset_random`` (seeds 1 and 2)
+   * - L8
+     - high
+     - A core reset falling just before the edge that loads ``coef_strobe`` reached the 193 output registers and the gate enables untimed, so a partly cleared coefficient set could be sent.
+     - Two ordinary flops after every reset synchroniser, so both reset edges are timed; the figures and minimum lengths follow from the added edges.
+     - Bench runs ``test=resets``, ``test=reset_random`` and ``test=ring_resets``, which still place the first access at the third edge and fail until they follow the new figures; four-state simulation after reset
+   * - T1
+     - medium
+     - The fanout of ``ref_valid_port`` and of the write decision gave -156 ps into the capture control and -33 ps into the feedback lane registers at placement.
+     - A trigger port register of its own, capture end decided from registered flags, lane registers without a load enable.
+     - Placement timing at the slow corner, not yet run on this RTL

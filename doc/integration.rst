@@ -13,15 +13,20 @@ south edge. ``obs_clk`` is forwarded with the feedback from the observation
 ADC interface and enters at the east part of the south edge. It must share
 the PLL's reference, because the feedback crossing is a phase-compensation
 FIFO that assumes equal frequencies. ``obs_rst_n`` must be released only once
-``obs_clk`` is stable. A slip of ``obs_clk`` while the crossing runs is
-flagged in ``STATUS.FIFO_ERROR`` (interface, Registers), except a single
-missing pulse while the distance reads 4, which shifts the feedback by one
-beat until the next restart. Software should read ``FIFO`` after every
-release of ``obs_rst_n`` and correct ``DELAY`` if the start distance changed.
+``obs_clk`` is stable. The crossing's start distance reads 3 after every
+restart, so it cannot show a change of latency. After every restart, which
+``STATUS.FIFO_ERROR`` records, software must find ``DELAY`` again from a
+capture, because the feedback can then lie one beat (four samples) earlier or
+later than before. A single missing or extra ``obs_clk`` pulse, or a drift of
+``obs_clk`` across a ``core_clk`` edge, shifts the feedback by one beat without
+any status, so a delay found long ago should be checked from time to time.
 
-Each reset must be held for its minimum length (interface, Resets). The ring
-may keep running while one observer is held in core reset: its frames leave
-with status ``0x04``.
+Each reset must be held for its minimum length (interface, Resets). A reset
+takes effect at the third edge of each clock after its pin falls, so a coefficient strobe or a
+ring byte can still appear in those cycles, and the first access after a
+release is taken at the fifth edge of its clock. The ring may keep running
+while one observer is held in core reset: its frames leave with status
+``0x04``.
 
 Ports and sides
 ---------------

@@ -349,7 +349,7 @@ read returns zero data. A read of a write-only field returns zero.
      - ``FIFO``
      - RO
      - 0
-     - 3:0 start distance, 7:4 present distance, 8 running
+     - 3:0 start distance (3 whenever the read side is running), 7:4 present distance (2 to 4 while running), 8 running. The latency of the crossing is given in the specification (Feedback crossing).
    * - 0x000C
      - ``CAPTURE_COUNT``
      - RO
@@ -428,16 +428,43 @@ Where requests meet
 - Triggers: in the first ready cycle the trigger is accepted. A trigger in any
   earlier cycle after ``ARM``, or while a capture or processing is under way,
   is ignored and counted.
-- Feedback crossing: a present distance outside {3, 4} after the start, or a
+- Feedback crossing: a present distance outside 2 to 4 after the start, or a
   reset of either side, sets ``FIFO_ERROR`` and, in the capture state, aborts
   the capture. Processing is not affected, because its data is already in the
-  banks, and an armed or ready block stays so.
+  banks, and an armed or ready block stays so. After every restart of the
+  crossing the feedback latency can differ by one beat from the last one, so
+  ``DELAY`` must be found again.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the
-block. While a domain is in reset, its ports accept nothing.
+Each reset is asserted and released asynchronously at its pin and takes effect
+inside the block on edges of the clock of each domain that it resets. Edges
+are counted from the change of the reset input, and a change inside the
+setup window of the first edge can move every figure below by one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Event
+     - Rising edge of the domain's clock
+   * - Registers of the domain take their reset values
+     - third after the input falls, fourth for registers behind a region gate that was closed
+   * - Internal reset ends
+     - fourth after the input rises
+   * - First access taken (ring byte, trigger, feedback beat)
+     - fifth after the input rises. One at an earlier edge is dropped.
+
+Until its registers take their reset values, a domain runs as in normal
+operation. A ring byte, reference beat or feedback beat at the first two edges
+after the input falls is taken, a ``coef_strobe`` in those cycles carries a
+complete coefficient set, and ``ring_out`` carries the bytes then due. Their
+effects are then cleared by the reset like any other state. While a domain's
+logic is in reset, its ports take nothing and no other domain starts a
+transfer into it: the core's request synchroniser is held clear, the ring
+node raises no request while it sees the core reset, and the read side of the
+feedback crossing is held stopped.
 
 .. list-table::
    :header-rows: 1
@@ -448,20 +475,34 @@ block. While a domain is in reset, its ports accept nothing.
      - Effect
    * - ``core_rst_n``
      - 40 ns
-     - Returns every core register to its reset value, including the coefficients, the capture count and the log pointer (the log banks keep their contents). The feedback crossing's write side is flushed. The ring node answers frames for this node with status ``0x04`` and withdraws a raised request. ``coef_strobe`` and ``coef_data`` are 0.
+     - Returns every core register to its reset value, including the coefficients, the capture count and the log pointer (the log banks keep their contents). The feedback crossing's write side is flushed. The ring node answers frames for this node with status ``0x04`` and withdraws a raised request. ``coef_strobe`` and ``coef_data`` are 0 from the edge in the table above until the first strobe after the reset.
    * - ``obs_rst_n``
      - 4 ns
      - Flushes the crossing's write pointer and the feedback port registers. The core side restarts its read side, sets ``STATUS.OBS_RESET`` and ``STATUS.FIFO_ERROR``, and aborts a capture in progress.
    * - ``ring_rst_n``
      - 40 ns
-     - Resets the ring node. ``ring_out_valid`` is 0 during the reset and bytes that arrive during it are dropped. A raised request is withdrawn; the core finishes or abandons the access without a second one. Core state is kept.
+     - Resets the ring node. ``ring_out_valid`` is 0 from the edge in the table above until bytes taken after the reset leave, and bytes that arrive during the reset are dropped. A raised request is withdrawn; the core finishes or abandons the access without a second one. Core state is kept.
 
-The minimum length is four periods of the slowest clock whose synchroniser
-must see the reset (``ring_clk`` for ``core_rst_n`` and ``ring_rst_n``,
-``core_clk`` for ``obs_rst_n``). Inside the block a reset ends on the second
-rising edge of its clock after the reset input rises, because each reset
-passes a two-stage synchroniser. The first access may arrive in the cycle
-that follows, which is the third rising edge after the reset input rises: a
-ring byte, a trigger or a feedback beat present at that edge is taken. One
-present at an earlier edge is dropped. ``obs_rst_n`` must be released
-only once ``obs_clk`` is stable.
+Each minimum length covers what the reset must clear in the other domains:
+
+- ``core_rst_n``: the ring node withdraws a raised request by the fourth
+  ``ring_clk`` edge after the input falls (at most 40 ns), before the core's
+  request synchroniser leaves reset at the fourth ``core_clk`` edge after the
+  input rises. The core's own internal reset lasts at least two edges, which
+  opens every region gate and then resets the regions behind it.
+- ``obs_rst_n``: the write pointer is flushed by the third ``obs_clk`` edge
+  after the input falls and reaches the core synchroniser one period later,
+  which must be before the second ``core_clk`` edge after the input rises, so
+  that the read side restarts from the flushed pointer. This needs more than
+  three periods (2.82 ns).
+- ``ring_rst_n``: the request falls by the fourth ``ring_clk`` edge after the
+  input falls. The core then finishes or abandons its access and lowers its
+  acknowledge within 12 ``core_clk`` cycles, before the ring node's
+  acknowledge synchroniser leaves reset, so that the first frame after the
+  reset finds the handshake idle.
+
+After a core reset, a frame for this node is answered when its last byte is
+taken at the fifth ``ring_clk`` edge after ``core_rst_n`` rises or later, and
+earlier frames leave with status ``0x04``. After a core reset the feedback
+write side counts its edges from the rise of ``core_rst_n`` as for its own
+reset. ``obs_rst_n`` must be released only once ``obs_clk`` is stable.
