@@ -95,7 +95,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - medium
      - The synchroniser's window or a slow phase drift gave a fill one below or above the start distance, which the crossing rejected, and every restart could change the latency by one beat while the start distance read the same.
      - The read side starts at 3 and accepts 2 to 4, all safe in eight entries with a spare period at either end; an assertion checks each entry read against the write pointer; ``DELAY`` is found again after every restart.
-     - Bench run ``test=crossing`` (slips inside and outside 2 to 4, six phases, bit-exact captures); FIFO assertion in every run
+     - Bench run ``test=crossing`` (slips inside and outside 2 to 4, six phases, bit-exact captures), which still expects a start distance of 4 and must follow; FIFO read assertion in simulation
    * - L7
      - low
      - The ring handshake was described as toggle in one place and four-phase in another, and a toggle gets out of step on a reset of one side.
