@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q -l
 
-.PHONY: synth floorplan global scan place check-floorplan check-floorplan-fails early ci-flow clean-flow
+.PHONY: synth floorplan global scan place cts global-route route final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
 
 # a stage runs again only when the content of its inputs or its settings change.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -54,6 +54,34 @@ scan: global
 place: scan
 	$(call stage,place,$(BUILD)/3_2_scan.odb flow/common.tcl flow/place.tcl constraints/func.sdc,,$(BUILD)/3_place.odb,$(OPENROAD) flow/place.tcl)
 	@head -n 4 $(BUILD)/3_place_timing.txt
+
+cts: place
+	$(call stage,cts,$(BUILD)/3_place.odb flow/common.tcl flow/cts.tcl constraints/func.sdc,,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	@head -n 7 $(BUILD)/4_cts_timing.txt
+
+global-route: cts
+	$(call stage,global_route,$(BUILD)/4_cts.odb flow/common.tcl flow/global_route.tcl constraints/func.sdc,,$(BUILD)/5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	@head -n 6 $(BUILD)/5_1_global_route_timing.txt
+
+route: global-route
+	$(call stage,detail_route,$(BUILD)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl,,$(BUILD)/5_2_route.odb,$(OPENROAD) flow/detail_route.tcl)
+
+final: route
+	$(call stage,final,$(BUILD)/5_2_route.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+	@head -n 6 $(BUILD)/6_final_timing.txt
+
+gds: final
+	$(call stage,gds,$(BUILD)/6_final.def flow/gds.sh,,$(BUILD)/6_final.gds,bash flow/gds.sh)
+
+# hand-off views: Liberty at each corner in a session of its own, the LEF
+# abstract, netlist, parasitics and the constraints of both modes
+views: final gds
+	$(call stage,views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/common.tcl flow/views.tcl constraints/func.sdc,,$(BUILD)/views/dpd_observer_ss.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,views_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/common.tcl flow/views.tcl constraints/func.sdc,,$(BUILD)/views/dpd_observer_ff.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call stage,sdc_func,$(BUILD)/6_final.odb flow/common.tcl flow/sdc_view.tcl constraints/func.sdc,,$(BUILD)/views/dpd_observer_func.sdc,VIEW_MODE=func $(OPENROAD) flow/sdc_view.tcl)
+	$(call stage,sdc_shift,$(BUILD)/6_final.odb flow/common.tcl flow/sdc_view.tcl constraints/shift.sdc,,$(BUILD)/views/dpd_observer_shift.sdc,VIEW_MODE=shift $(OPENROAD) flow/sdc_view.tcl)
+	cp $(BUILD)/6_final.gds $(BUILD)/views/dpd_observer.gds
+	@ls -l $(BUILD)/views
 
 # CI checks the stitched global placement, and CHECK_ODB=$(BUILD)/3_place.odb
 # checks the placed design

@@ -4,8 +4,7 @@ Flow
 The block is built by its own Yosys and OpenROAD scripts, one script per stage,
 each of which reads the checkpoint of the stage before it and writes its own.
 ``make`` drives the stages. The kit is ASAP7, read from the platform directory
-under ``$FLOW_HOME`` (``/opt/orfs/flow`` unless set). Clock tree, routing and
-ECO stages follow the same pattern and will take the numbers 4 onwards.
+under ``$FLOW_HOME`` (``/opt/orfs/flow`` unless set).
 
 Stages
 ------
@@ -42,11 +41,38 @@ Stages
      - ``flow/place.tcl``
      - ``3_2_scan.odb``, ``constraints/func.sdc``
      - ``3_place.odb``, ``3_place_timing.txt``, ``3_place.png``
+   * - clock tree
+     - ``flow/cts.tcl``
+     - ``3_place.odb``, ``constraints/func.sdc``
+     - ``4_1_tree.odb``, ``4_cts.odb``, ``4_cts_structure.txt``, ``4_cts_timing.txt``, ``4_cts.png``
+   * - global route
+     - ``flow/global_route.tcl``
+     - ``4_cts.odb``, ``constraints/func.sdc``
+     - ``5_1_global_route.odb``, ``5_1_global_route_timing.txt``, congestion reports
+   * - detailed route
+     - ``flow/detail_route.tcl``
+     - ``5_1_global_route.odb``
+     - ``5_2_route.odb``, ``5_2_route_drc.rpt``
+   * - finish
+     - ``flow/final.tcl``
+     - ``5_2_route.odb``, ``constraints/func.sdc``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final_timing.txt``, ``6_final.png``
+   * - GDS
+     - ``flow/gds.sh`` (KLayout)
+     - ``6_final.def``
+     - ``6_final.gds``
+   * - views
+     - ``flow/views.tcl``, ``flow/sdc_view.tcl``
+     - ``6_final.odb``, ``6_final.spef``, ``constraints/*.sdc``
+     - ``views/``: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of both modes
 
 Every file is written to the build folder (``BUILD``), and each stage's log to
 ``BUILD/logs``. ``flow/common.tcl`` holds what every OpenROAD stage shares: the
-slow-corner Liberty views, the cells that are never used, the routing layers
-and the thread count.
+Liberty views, the cells that are never used, the routing layers and the
+thread count. Stages up to placement load the slow corner only. From the clock
+tree on, a stage sets ``corners`` to ``slow fast`` before it sources the file,
+so that hold is repaired at the fast corner while setup is judged at the slow
+one.
 
 Make targets
 ------------
@@ -67,6 +93,10 @@ Make targets
      - Scan chains stitched and the placement legalised, after ``global``
    * - ``place``
      - Timing-driven placement with repair, after ``scan``
+   * - ``cts``, ``global-route``, ``route``, ``final``, ``gds``
+     - Each stage after the one before it
+   * - ``views``
+     - The hand-off views in ``BUILD/views``, after ``gds``
    * - ``check-floorplan``
      - ``scripts/check_floorplan.tcl`` on ``CHECK_ODB`` (the stitched global placement unless set)
    * - ``check-floorplan-fails``
@@ -222,6 +252,69 @@ the violating endpoints by module, the utilisation over the L and the share of
 each threshold flavour. A global route with ``-allow_congestion`` at the end
 prints the usage and overflow of each layer in the log, and lists any
 overflowing edge in ``3_place_congestion.rpt``. The route is not kept.
+
+Clock tree
+~~~~~~~~~~
+
+The clock structure is built by script before the tree builder runs. The
+clock muxes and the five integrated clock gates are swapped to SLVT
+(ICGx4 for the gates). The ``core_clk`` mux is placed beside the pin at the
+middle of the south edge, and three BUFx12f SLVT buffers carry the clock
+straight north to the tap point at half the die height, south-west of the
+notch corner. The last trunk buffer drives the four regional gates and the
+control group's tap buffer, which stand around it within 5 um, so that the
+trunk length to every tap is the same. Each gate's enable register is moved
+beside its gate. SDFH has only a QN output, so one inverter stands between
+the register and the gate's enable, and it is placed between them. The muxes,
+trunk buffers, tap buffer and gates are then fixed in place.
+
+The memories' clock pins are disconnected, because the tree builder would
+otherwise give the eighteen macros a tree of their own. The tree builder then
+makes one subtree below each gate, below the control tap and below the
+``obs_clk`` mux, the FIFO storage gate and the ``ring_clk`` mux, from SLVT
+buffers, with sinks clustered in groups of up to 20 within 30 um. Clock wires
+are estimated on M5 (``set_wire_rc -clock -layer M5``), where they are routed,
+and not at the platform's average. After the tree every memory's clock pin
+joins the output net of the nearest leaf buffer of its own region, and the
+distance is written to ``4_cts_structure.txt``. Timing is then propagated, the
+SDC is read again so that port budgets count from the built tree, and
+``repair_design`` and a hold repair at both corners with 15 ps of margin
+follow. The HB delay cells, which the platform bars, are allowed for hold.
+
+Routing
+~~~~~~~
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks with a 25%
+adjustment on every layer. Electrical and hold repair follow on global-route
+parasitics, each followed by an incremental route of the nets that moved. The
+kit's technology view has no antenna rules, so ``repair_antennas`` inserts no
+diode and ``check_antennas`` reports nothing. Detailed routing runs between M2
+and M7 with the router's default number of iterations.
+
+Setup is repaired only at placement, on one corner. A two-corner setup repair
+of the whole block after the tree made no pass in 20 minutes, so the later
+stages repair only hold.
+
+Finish and views
+~~~~~~~~~~~~~~~~
+
+Filler cells (FILLER and FILLERxp5) close the rows after routing. Decap cells
+are left out, because placed after routing they can break spacing to the
+wires. The database, the DEF and the netlist (without physical cells) are
+written before extraction, since extraction drops the router's patches. The
+SPEF comes from OpenRCX with the platform's rules, and ``6_final_timing.txt``
+gives setup and hold at both corners on it. KLayout streams the GDS from the
+DEF and the kit's cell layouts. The memory has no layout in the kit, so its
+cell stays empty.
+
+The views are written from the final database. The Liberty model of each
+corner is written in an OpenROAD session that has loaded that corner only, so
+that the fast view cannot take the slow corner's delays. The SDC's driving
+cell would be counted into every arc of the model, so the ports are driven
+ideally while the model is written. The LEF abstract marks every layer that
+the block uses as blocked. The constraints of each mode are written from a
+session that has read that mode's SDC on the routed block, so the hand-off
+SDC has every port budget resolved against the built tree.
 
 CI fails on an unconstrained endpoint or input (``check_setup``), a
 constraint that matches nothing (any STA warning that reports an object not

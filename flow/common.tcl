@@ -3,19 +3,31 @@ set build $::env(BUILD)
 set top dpd_observer
 set_thread_count $::env(THREADS)
 
-# slow corner only until the tree is built
+# slow corner only until the tree is built, and both corners from then on
 # the kit's timing groups on output pins are harmless (STA-1212)
-suppress_message STA 1212
-foreach flavour {L R SL} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}VT_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+if {![info exists corners]} {
+  set corners {slow}
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+suppress_message STA 1212
+# the fast RVT view of a few XOR and half-adder cells has arcs that the slow one lacks (STA-1111)
+suppress_message STA 1111
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour {L R SL} {
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}VT_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}VT_${process}_nldm_220122.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}VT_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}VT_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${process}_nldm_220123.lib
+  }
+  read_liberty {*}$scope $platform/lib/NLDM/fakeram7_256x32.lib
+}
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 set macro_master fakeram7_256x32
 set tie_low TIELOx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L

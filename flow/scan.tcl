@@ -176,7 +176,8 @@ dict for {domain sequence} $sequences {
         $lockup setPlacementStatus PLACED
         [$lockup findITerm D] connect $shift_net
         [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
-        set shift_net [odb::dbNet_create $block $name]
+        # a net may not share the latch's name in the written netlist
+        set shift_net [odb::dbNet_create $block ${name}_q]
         [$lockup findITerm Q] connect $shift_net
         puts $chain_file "$chain $position $name [$lockup_master getName]"
         incr position

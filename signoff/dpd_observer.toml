@@ -2,10 +2,14 @@ include = "signoff/dpd_observer.limits.toml"
 design = "design.json"
 patience = 4
 
+# signoff run ... -D build=build/NAME judges another build folder
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -78,3 +82,61 @@ input_ns = [0.0, 4.0]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan chain segments of different gated regions"
+
+# crossings, as found in the final netlist in functional mode
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last flop of each scan chain drives scan_out, which only the shift mode samples; in functional mode the port is unused and timed against core_clk with a nominal budget"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fb_crossing.u_write_pointer_sync.async_in"]
+reason = "the Gray-coded FIFO write pointer enters core_clk through two stages, and one core_clk period of maximum delay keeps its bits within a cycle of each other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["capture_armed"]
+reason = "a level that opens the FIFO storage gate; it enters obs_clk through two stages and changes only while the crossing's read side does not use the storage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_request"]
+reason = "the ring node's four-phase request enters core_clk through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_acknowledge"]
+reason = "the core's four-phase acknowledge enters ring_clk through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserted asynchronously and released through a two-stage reset synchroniser in each of core_clk, obs_clk and ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["obs_rst_n"]
+reason = "asserted asynchronously and released through a two-stage reset synchroniser in obs_clk and in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "asserted asynchronously and released through a two-stage reset synchroniser in ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fb_crossing.storage"]
+to = ["fifo_data", "fifo_valid"]
+reason = "FIFO words are read only from entries that the synchronised write pointer shows as written at least two periods earlier"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_request_address", "ring_request_write", "ring_request_data"]
+reason = "held by the ring node from before the request rises until the acknowledge is seen, and taken by the core only after its synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_refused"]
+reason = "held by the core from before the acknowledge rises until the request falls, and taken by the ring node only after its synchronised acknowledge rises"

@@ -1,0 +1,268 @@
+set corners {slow fast}
+source flow/common.tcl
+
+read_db $build/3_place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+# clock nets are routed on M5 and above, far below the platform's average resistance
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $build/4_cts_structure.txt w]
+
+proc place_at {inst x y} {
+  global dbu
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] drives no net"
+}
+
+# SLVT clock cells
+# the muxes and gates are swapped to SLVT before the tree, so that the tree
+# builder sees their final delay
+# the wrappers' cells are dont_touch, which is lifted while the structure is
+# built and set again on every cell of it afterwards
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set swap ""
+  if {[string match ICG* $master]} {
+    set swap $gate_master
+  } elseif {[string match *_clock_mux.u_mux [$inst getName]]} {
+    set swap [$db findMaster AO22x2_ASAP7_75t_SL]
+  }
+  if {$swap ne ""} {
+    $inst setDoNotTouch 0
+    $inst swapMaster $swap
+  }
+}
+
+# trunk geometry
+# the trunk runs straight north from the core_clk pin to the tap point at half
+# the die height, south-west of the notch corner
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set trunk_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+set die [$block getDieArea]
+set tap_y [expr {round([$die yMax] / 2.0 / $dbu / 1.08) * 1.08}]
+puts $report "trunk x [format %.2f $trunk_x] from the pin to y [format %.2f $tap_y]"
+
+# clock mux beside the pin
+set core_mux [$block findInst u_core_clock_mux.u_mux]
+place_at $core_mux [expr {$trunk_x - 0.5}] 1.08
+set trunk_net [output_net $core_mux]
+
+# trunk buffers
+# three matched buffers, about 48 um apart, so that no segment's wire
+# dominates its stage delay
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set trunk_stages 3
+set sinks {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$core_mux getName]} {
+    lappend sinks $iterm
+  }
+}
+set previous $trunk_net
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  set buffer [odb::dbInst_create $block $trunk_master core_clock_trunk_$stage]
+  set y [expr {$stage == 1 ? 3.24 : 3.24 + ($tap_y - 3.24) * ($stage - 1) / ($trunk_stages - 1)}]
+  place_at $buffer [expr {$trunk_x - 0.6}] $y
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block [expr {$stage == $trunk_stages ? "core_clock_taps" : "core_clock_trunk_${stage}_out"}]]
+  [$buffer findITerm Y] connect $previous
+  $previous setSigType CLOCK
+  puts $report "trunk buffer $stage at y [format %.2f $y]"
+}
+set tap_net $previous
+
+# taps
+# the four regional gates and the control group's tap buffer stand around the
+# last trunk buffer at equal distance, each gate's enable register beside it
+set control_buffer [odb::dbInst_create $block $trunk_master core_clock_control_tap]
+[$control_buffer findITerm A] connect $tap_net
+set control_net [odb::dbNet_create $block control_clk]
+$control_net setSigType CLOCK
+[$control_buffer findITerm Y] connect $control_net
+place_at $control_buffer [expr {$trunk_x - 0.6}] [expr {$tap_y + 2.16}]
+
+set offsets {capture {-4.32 1.08} engine {3.24 1.08} solver {-4.32 -1.08} log {3.24 -1.08}}
+dict for {region offset} $offsets {
+  set gate [$block findInst u_${region}_gate.u_icg]
+  if {$gate eq "NULL"} {
+    error "the $region gate is missing"
+  }
+  # the scan flop has only QN, so one inverter may stand between it and the gate
+  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+  set inverter ""
+  if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+    set inverter [$driver getInst]
+    set driver [[[$inverter findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
+    error "the $region gate's enable does not come straight from a register"
+  }
+  set enable [$driver getInst]
+  lassign $offset dx dy
+  set side [expr {$dx < 0 ? -1 : 1}]
+  place_at $gate [expr {$trunk_x + $dx}] [expr {$tap_y + $dy}]
+  place_at $enable [expr {$trunk_x + $dx + $side * 3.24}] [expr {$tap_y + $dy}]
+  if {$inverter ne ""} {
+    place_at $inverter [expr {$trunk_x + $dx + $side * 1.8}] [expr {$tap_y + $dy}]
+    puts $report "gate $region enable [$enable getName] through [$inverter getName]"
+  } else {
+    puts $report "gate $region enable [$enable getName]"
+  }
+  set clock_iterm [$gate findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $tap_net
+  puts $report "gate $region at [format %.2f [expr {$trunk_x + $dx}]] [format %.2f [expr {$tap_y + $dy}]]"
+}
+
+# every other sink of the mux moves to the control tap
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  $iterm disconnect
+  $iterm connect $control_net
+}
+
+# trunk cells stay where they are placed
+detailed_placement
+set clock_structure [list $core_mux $control_buffer]
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  lappend clock_structure [$block findInst core_clock_trunk_$stage]
+}
+dict for {region offset} $offsets {
+  lappend clock_structure [$block findInst u_${region}_gate.u_icg]
+}
+foreach inst $clock_structure {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# macro clock pins
+# the tree builder would give the memories a tree of their own, so their clock
+# pins are taken off before the tree and hung on the register tree after it
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  dict set macro_clocks [$inst getName] [$net getName]
+  $iterm disconnect
+}
+puts $report "macro clock pins taken off: [dict size $macro_clocks]"
+
+# subtrees
+# one tree for each tap net, and for the obs_clk and ring_clk muxes
+set tree_nets {capture_clk engine_clk solver_clk log_clk control_clk obs_tree_clk u_fb_crossing.storage_clk ring_tree_clk}
+foreach name $tree_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    error "clock net $name not found"
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -repair_clock_nets
+write_db $build/4_1_tree.odb
+
+# macros onto the register tree
+# each memory's clock pin joins the output net of the nearest leaf buffer of its
+# own region, so that it arrives with the flops around it
+proc leaf_buffers {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_buffer 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      # the tree builder's dummy loads drive nothing
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend pending $next
+        set drives_buffer 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {!$drives_buffer && $driver ne "NULL"} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+dict for {macro region_net} $macro_clocks {
+  set inst [$block findInst $macro]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set leaves [leaf_buffers [$block findNet $region_net]]
+  if {[llength $leaves] == 0} {
+    error "no leaf buffer on $region_net for $macro"
+  }
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm clk] connect [output_net $best]
+  puts $report "macro $macro on [$best getName] at [format %.1f [expr {$best_distance / double($dbu)}]] um"
+}
+close $report
+
+# propagated clocks from here on
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# repair
+# electrical repair and hold at both corners, with the delay cells that the
+# platform bars freed. setup is repaired once, on global-route parasitics,
+# because a two-corner setup repair here made no pass in 20 minutes.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_design
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set report $build/4_cts_timing.txt
+set channel [open $report w]
+puts $channel "corners slow and fast, propagated clocks, placement parasitics"
+puts $channel "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
+puts $channel "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
+puts $channel "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
+puts $channel "hold_violating_endpoints [sta::endpoint_violation_count min]"
+close $channel
+report_clock_skew >> $report
+report_checks -path_delay max -group_path_count 10 -format summary >> $report
+report_checks -path_delay min -group_path_count 10 -format summary >> $report
+
+write_db $build/4_cts.odb
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/4_cts.png

@@ -1,0 +1,15 @@
+source flow/common.tcl
+
+read_db $build/5_1_global_route.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# detailed route
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $build/5_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+check_antennas -report_file $build/5_2_antennas.txt
+
+write_db $build/5_2_route.odb

@@ -1,0 +1,50 @@
+set corners {slow fast}
+source flow/common.tcl
+
+read_db $build/5_2_route.odb
+set block [ord::get_db_block]
+
+# fill
+# filler cells only, because decap cells placed after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement
+global_connect
+
+# a net may not share an instance's name in the written netlist
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "net [$net getName] renamed [$net getName]_net"
+    $net rename "[$net getName]_net"
+  }
+}
+
+# the database and the DEF are written before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [find_physical_only_masters] $build/6_final.v
+
+# parasitics
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# timing at both corners on the extracted parasitics
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+set report $build/6_final_timing.txt
+set channel [open $report w]
+puts $channel "corners slow and fast, propagated clocks, extracted parasitics, functional mode"
+puts $channel "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
+puts $channel "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
+puts $channel "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
+puts $channel "hold_violating_endpoints [sta::endpoint_violation_count min]"
+close $channel
+report_checks -path_delay max -group_path_count 10 -format summary >> $report
+report_checks -path_delay min -group_path_count 10 -format summary >> $report
+report_clock_skew >> $report
+report_design_area >> $report
+
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/6_final.png

@@ -1,0 +1,55 @@
+set corners {slow fast}
+source flow/common.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# global route
+# the kit's usual 25% adjustment on every signal layer
+set_global_routing_layer_adjustment $signal_layers 0.25
+pin_access
+global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+
+# repair on global-route parasitics
+# every repair is followed by an incremental route of the nets that moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+
+# hold only: setup is repaired at placement on one corner, because a
+# two-corner setup repair of the whole block made no pass in 20 minutes
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
+
+# antennas
+# the kit's technology view has no antenna rules, so this finds nothing and
+# inserts no diode; it stays in the flow for the rules of a later kit release
+repair_antennas
+check_antennas -report_file $build/5_1_antennas.txt
+
+# reports
+estimate_parasitics -global_routing
+set report $build/5_1_global_route_timing.txt
+set channel [open $report w]
+puts $channel "corners slow and fast, propagated clocks, global-route parasitics"
+puts $channel "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
+puts $channel "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
+puts $channel "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
+puts $channel "hold_violating_endpoints [sta::endpoint_violation_count min]"
+close $channel
+report_checks -path_delay max -group_path_count 10 -format summary >> $report
+report_checks -path_delay min -group_path_count 10 -format summary >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+
+write_db $build/5_1_global_route.odb
