@@ -38,3 +38,27 @@ signoff:
 
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# scan shift simulation through every chain
+.PHONY: scan-shift scan-shift-fails
+NETLIST ?= $(BUILD)/6_final.v
+CHAINS ?= $(BUILD)/scan_chains.txt
+
+scan-shift:
+	python3 tests/scan_shift/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --out $(BUILD)/scan_shift
+
+# the check must fail on chains 5 and 9 alone of a copy with two flops of
+# chain 5 swapped and chain 9 cut
+scan-shift-fails:
+	python3 tests/scan_shift/break_netlist.py --netlist $(NETLIST) --chains $(CHAINS) --out $(BUILD)/scan_shift_fails/broken.v
+	@if python3 tests/scan_shift/scan_shift.py --netlist $(BUILD)/scan_shift_fails/broken.v --chains $(CHAINS) \
+	    --out $(BUILD)/scan_shift_fails > $(BUILD)/scan_shift_fails/result.txt 2>&1; then \
+	  echo "scan shift passed a broken netlist"; exit 1; \
+	fi
+	@grep -E '^(FAIL|     )' $(BUILD)/scan_shift_fails/result.txt || true
+	@if [ "$$(grep -c '^FAIL' $(BUILD)/scan_shift_fails/result.txt)" != 2 ] || \
+	    [ "$$(grep -cE '^FAIL chain (5|9):' $(BUILD)/scan_shift_fails/result.txt)" != 2 ]; then \
+	  echo "scan shift failed the broken netlist for another reason"; exit 1; \
+	fi
+	@echo "scan shift fails the broken netlist as it must"
+

@@ -265,3 +265,33 @@ turned by 90 degrees, a buffer in the notch, signals allowed on M8, one scan
 input cut, one ``ring_clk`` flop moved onto the core clock and ``scan_out[15]``
 driven from a synchroniser's first stage. Every scan check above except
 ``scan_flops`` and ``scan_enable`` fails on it.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift`` runs ``tests/scan_shift/scan_shift.py`` on ``NETLIST``
+(``BUILD/6_final.v`` unless set) and ``CHAINS`` (``BUILD/scan_chains.txt``).
+The script first traces every chain of the chain file through the netlist,
+from ``scan_in[i]`` through SI pins, lockup latches and buffers to
+``scan_out[i]``. It then builds the netlist in Verilator with the kit's
+combinational cell models and its own models of the sequential cells, the
+clock gates and the memory, which are in ``tests/scan_shift``. The kit ships
+Verilog for the RVT cells only, so the script renames copies of the models
+for the LVT and SLVT flavours in its build folder. The simulation holds
+``scan_mode`` and ``scan_en`` at 1 with the functional clocks idle, and shifts
+each chain with its own phase of a 16-bit maximal-length sequence for twice
+the longest chain plus 64 cycles. Every bit at ``scan_out`` after the chain
+has filled must equal the bit shifted in one scan flop count earlier,
+inverted once for every scan flop. For 17 consecutive cycles after the
+longest chain has filled, the output of every chain element is also compared
+with its predicted value, which finds two elements in the wrong order.
+
+The check prints a PASS or FAIL line for each chain and a summary line, and
+exits with an error on any failure. A missing file, a line of the chain file
+that does not parse, a chain that cannot be traced, a name that the netlist
+declares both as a net and as an instance, a build or simulation error and a
+run past 600 seconds all fail it. ``make scan-shift-fails`` writes a copy of
+the netlist with two flops of chain 5 swapped and the scan input of one flop
+of chain 9 left open (``tests/scan_shift/break_netlist.py``), and passes only
+when the check fails exactly chains 5 and 9 on it. The build takes about a
+minute and a half, and the simulation well under a second.
