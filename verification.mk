@@ -62,3 +62,31 @@ scan-shift-fails:
 	fi
 	@echo "scan shift fails the broken netlist as it must"
 
+# clock report at both corners from the routed database
+.PHONY: clock-report clock-report-fails
+DATABASE ?= $(BUILD)/6_final.odb
+SPEF ?= $(BUILD)/6_final.spef
+
+clock-report:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@status=0; \
+	for corner in SS FF; do \
+	  log=$(BUILD)/logs/clock_report_$$corner.log; \
+	  if ! DATABASE=$(DATABASE) SPEF=$(SPEF) CORNER=$$corner REPORT=$(BUILD)/reports/clock_report_$$corner.txt \
+	      $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1; then \
+	    status=1; \
+	  fi; \
+	  grep -E '^(PASS|FAIL|CLOCK REPORT)' $$log | sed "s/^/$$corner /" || tail -n 20 $$log; \
+	done; \
+	exit $$status
+
+# the report must fail limits of 150 ps insertion and 5 ps skew
+clock-report-fails:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@if DATABASE=$(DATABASE) SPEF=$(SPEF) CORNER=SS INSERTION_LIMIT_PS=150 SKEW_LIMIT_PS=5 \
+	    REPORT=$(BUILD)/reports/clock_report_tight.txt $(OPENROAD) scripts/clock_report.tcl \
+	    > $(BUILD)/logs/clock_report_tight.log 2>&1; then \
+	  echo "clock report passed limits of 150 ps and 5 ps"; exit 1; \
+	fi
+	@grep -E '^FAIL (insertion_flops|skew):' $(BUILD)/logs/clock_report_tight.log
+	@echo "clock report fails tightened limits as it must"

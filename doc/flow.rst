@@ -295,3 +295,41 @@ the netlist with two flops of chain 5 swapped and the scan input of one flop
 of chain 9 left open (``tests/scan_shift/break_netlist.py``), and passes only
 when the check fails exactly chains 5 and 9 on it. The build takes about a
 minute and a half, and the simulation well under a second.
+
+Clock report
+~~~~~~~~~~~~
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` in OpenROAD on
+``DATABASE`` (``BUILD/6_final.odb`` unless set) with ``constraints/func.sdc``
+and propagated clocks, once at SS and once at FF, each in a session of its
+own. The SS session reads the Liberty views that the flow reads, and the FF
+session the FF views of the same cell groups. Parasitics come from ``SPEF``
+(``BUILD/6_final.spef``) if that file exists, and are otherwise estimated
+from the placement, which the report states. The reports are written to
+``BUILD/reports/clock_report_SS.txt`` and ``clock_report_FF.txt``.
+
+The region of every flop, latch and macro clock pin is found by tracing its
+clock net back through buffers and inverters to a clock gate and on to the
+clock mux, whose port input names the clock. A ``core_clk`` sink under the
+gate of ``u_capture_gate``, ``u_engine_gate``, ``u_solver_gate`` or
+``u_log_gate`` belongs to that region, and one under no gate to the control
+group. The figures are the late arrivals of the rising edge at the clock pins,
+with the derates of the SDC. For each region the report gives the count, the
+smallest, largest and mean insertion delay and the skew of its flops and of
+its macros, and the mean macro arrival minus the mean flop arrival. A table
+gives the largest arrival of one region minus the smallest of another, whose
+diagonal is the skew within each region. The insertion delay at each regional
+gate's clock pin, the spread of the four, and the insertion and skew of
+``obs_clk`` and ``ring_clk`` follow.
+
+The PASS and FAIL lines hold ``core_clk`` to the specification's limits at
+each corner: an insertion delay of at most 350 ps at every flop and at each
+of the 18 macro clock pins, a skew of at most 80 ps over all sinks, and a
+spread of at most 25 ps between the four gates. ``INSERTION_LIMIT_PS``,
+``SKEW_LIMIT_PS`` and ``GATE_SPREAD_LIMIT_PS`` override the limits. The
+report also fails when no clock tree is built (no sink lies below a clock
+buffer), when a clock pin cannot be traced to a clock port, when a gate is
+missing and when an input cannot be read, and ``make clock-report`` then
+exits with an error. ``make clock-report-fails`` runs the SS session with
+limits of 150 ps and 5 ps and passes only when the insertion or skew line
+fails. Each session takes under a minute.
