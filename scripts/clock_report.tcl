@@ -218,8 +218,11 @@ foreach inst [$block getInsts] {
   }
   dict lappend sinks $clock $region $kind $arrival
 }
-verdict [expr {![llength $untraced]}] sinks_traced \
-  "[llength $untraced] clock pins not traced to a clock port [lrange $untraced 0 4]"
+if {[llength $untraced]} {
+  verdict 0 sinks_traced "[llength $untraced] clock pins not traced to a clock port, [join [lrange $untraced 0 4] {, }]"
+} else {
+  verdict 1 sinks_traced "every clock pin traced to a clock port"
+}
 if {![dict exists $sinks core_clk]} {
   stop "no core_clk sink found"
 }
@@ -260,23 +263,23 @@ say ""
 say "core_clk insertion by region"
 say [format "%-8s %-7s %6s %8s %8s %8s %6s   %6s %8s %8s %8s   %8s" \
   region sinks flops min max mean skew macros min max mean gap]
-set region_means {}
-foreach region [concat $regions control] {
-  lassign [figures [gather $core $region flop]] flops flop_min flop_max flop_mean flop_skew
-  lassign [figures [gather $core $region macro]] macros macro_min macro_max macro_mean macro_skew
-  lassign [figures [gather $core $region ""]] count
+set present {}
+foreach region [concat $regions control all] {
+  set selected [expr {$region eq "all" ? "" : $region}]
+  lassign [figures [gather $core $selected flop]] flops flop_min flop_max flop_mean flop_skew
+  lassign [figures [gather $core $selected macro]] macros macro_min macro_max macro_mean macro_skew
+  lassign [figures [gather $core $selected ""]] count
   set gap [expr {$macros && $flops ? [format %.1f [expr {$macro_mean - $flop_mean}]] : "-"}]
   say [format "%-8s %-7s %6s %8s %8s %8s %6s   %6s %8s %8s %8s   %8s" \
     $region $count $flops $flop_min $flop_max $flop_mean $flop_skew $macros $macro_min $macro_max $macro_mean $gap]
-  if {$count} {
-    dict set region_means $region [lindex [figures [gather $core $region ""]] 3]
+  if {$count && $region ne "all"} {
+    lappend present $region
   }
 }
 say "gap is the mean macro arrival minus the mean flop arrival of the region"
 say ""
 
 say "core_clk skew within and between regions (largest arrival of the row minus smallest of the column)"
-set present [dict keys $region_means]
 say [format "%-8s [string repeat { %8s} [llength $present]]" "" {*}$present]
 foreach row $present {
   set cells {}
