@@ -280,9 +280,9 @@ Verilog for the RVT cells only, so the script renames copies of the models
 for the LVT and SLVT flavours in its build folder. The simulation holds
 ``scan_mode`` and ``scan_en`` at 1 with the functional clocks idle, and shifts
 each chain with its own phase of a 16-bit maximal-length sequence for twice
-the longest chain plus 64 cycles. Every bit at ``scan_out`` after the chain
-has filled must equal the bit shifted in one scan flop count earlier,
-inverted once for every scan flop. For 17 consecutive cycles after the
+the longest chain plus 64 cycles. Once a chain of N scan flops has filled,
+every bit at its ``scan_out`` must equal the bit shifted in N cycles earlier,
+inverted when N is odd. For 17 consecutive cycles after the
 longest chain has filled, the output of every chain element is also compared
 with its predicted value, which finds two elements in the wrong order.
 
