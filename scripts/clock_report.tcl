@@ -1,11 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set database $::env(DATABASE)
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set report_path $::env(REPORT)
-set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350}]
-set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80}]
-set spread_limit [expr {[info exists ::env(GATE_SPREAD_LIMIT_PS)] ? $::env(GATE_SPREAD_LIMIT_PS) : 25}]
 set_thread_count 2
 
 file mkdir [file dirname $report_path]
@@ -65,6 +61,7 @@ if {[catch {
 source $platform/setRC.tcl
 
 # parasitics
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 if {$spef ne "" && [file readable $spef]} {
   if {[catch {read_spef $spef} message]} {
     stop "cannot read $spef: $message"
@@ -308,8 +305,7 @@ say ""
 # other clocks
 foreach clock {obs_clk ring_clk} {
   if {![dict exists $sinks $clock]} {
-    say "$clock: no sinks found"
-    incr failures
+    verdict 0 ${clock}_sinks "no sinks found"
     continue
   }
   lassign [figures [gather [dict get $sinks $clock] "" ""]] count low high mean spread
@@ -318,6 +314,9 @@ foreach clock {obs_clk ring_clk} {
 say ""
 
 # targets
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80}]
+set spread_limit [expr {[info exists ::env(GATE_SPREAD_LIMIT_PS)] ? $::env(GATE_SPREAD_LIMIT_PS) : 25}]
 lassign [figures [gather $core "" flop]] flops - flop_max
 lassign [figures [gather $core "" macro]] macros - macro_max
 lassign [figures [gather $core "" ""]] - - - - core_skew
