@@ -1,7 +1,6 @@
-// sequential cells of the kit and the memory macro, for the scan shift
-// simulation. the kit's own sequential models take their inputs from the
-// delayed nets of $setuphold, which stay undriven without timing checks.
-// the run script renames these RVT models for the LVT and SLVT flavours.
+// the kit's own sequential models take their inputs from the delayed nets of
+// $setuphold, which stay undriven without timing checks, so these replace them.
+// scan_shift.py renames the RVT names for the LVT and SLVT flavours.
 
 `timescale 1ns/1ps
 
