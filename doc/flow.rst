@@ -358,3 +358,71 @@ turned by 90 degrees, a buffer in the notch, signals allowed on M8, one scan
 input cut, one ``ring_clk`` flop moved onto the core clock and ``scan_out[15]``
 driven from a synchroniser's first stage. Every scan check above except
 ``scan_flops`` and ``scan_enable`` fails on it.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift`` runs ``tests/scan_shift/scan_shift.py`` on ``NETLIST``
+(``BUILD/6_final.v`` unless set) and ``CHAINS`` (``BUILD/scan_chains.txt``).
+The script first traces every chain of the chain file through the netlist,
+from ``scan_in[i]`` through SI pins, lockup latches and buffers to
+``scan_out[i]``. It then builds the netlist in Verilator with the kit's
+combinational cell models and its own models of the sequential cells, the
+clock gates and the memory, which are in ``tests/scan_shift``. The kit ships
+Verilog for the RVT cells only, so the script renames copies of the models
+for the LVT and SLVT flavours in its build folder. The simulation holds
+``scan_mode`` and ``scan_en`` at 1 with the functional clocks idle, and shifts
+each chain with its own phase of a 16-bit maximal-length sequence for twice
+the longest chain plus 64 cycles. Once a chain of N scan flops has filled,
+every bit at its ``scan_out`` must equal the bit shifted in N cycles earlier,
+inverted when N is odd. For 17 consecutive cycles after the
+longest chain has filled, the output of every chain element is also compared
+with its predicted value, which finds two elements in the wrong order.
+
+The check prints a PASS or FAIL line for each chain and a summary line, and
+exits with an error on any failure. A missing file, a line of the chain file
+that does not parse, a chain that cannot be traced, a name that the netlist
+declares both as a net and as an instance, a build or simulation error and a
+run past 600 seconds all fail it. ``make scan-shift-fails`` writes a copy of
+the netlist with two flops of chain 5 swapped and the scan input of one flop
+of chain 9 left open (``tests/scan_shift/break_netlist.py``), and passes only
+when the check fails exactly chains 5 and 9 on it. The build takes about a
+minute and a half, and the simulation well under a second.
+
+Clock report
+~~~~~~~~~~~~
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` in OpenROAD on
+``DATABASE`` (``BUILD/6_final.odb`` unless set) with ``constraints/func.sdc``
+and propagated clocks, once at SS and once at FF, each in a session of its
+own. The SS session reads the Liberty views that the flow reads, and the FF
+session the FF views of the same cell groups. Parasitics come from ``SPEF``
+(``BUILD/6_final.spef``) if that file exists, and are otherwise estimated
+from the placement, which the report states. The reports are written to
+``BUILD/reports/clock_report_SS.txt`` and ``clock_report_FF.txt``.
+
+The region of every flop, latch and macro clock pin is found by tracing its
+clock net back through buffers and inverters to a clock gate and on to the
+clock mux, whose port input names the clock. A ``core_clk`` sink under the
+gate of ``u_capture_gate``, ``u_engine_gate``, ``u_solver_gate`` or
+``u_log_gate`` belongs to that region, and one under no gate to the control
+group. The figures are the late arrivals of the rising edge at the clock pins,
+with the derates of the SDC. For each region the report gives the count, the
+smallest, largest and mean insertion delay and the skew of its flops and of
+its macros, and the mean macro arrival minus the mean flop arrival. A table
+gives the largest arrival of one region minus the smallest of another, whose
+diagonal is the skew within each region. The insertion delay at each regional
+gate's clock pin, the spread of the four, and the insertion and skew of
+``obs_clk`` and ``ring_clk`` follow.
+
+The PASS and FAIL lines hold ``core_clk`` to the specification's limits at
+each corner: an insertion delay of at most 350 ps at every flop and at each
+of the 18 macro clock pins, a skew of at most 80 ps over all sinks, and a
+spread of at most 25 ps between the four gates. ``INSERTION_LIMIT_PS``,
+``SKEW_LIMIT_PS`` and ``GATE_SPREAD_LIMIT_PS`` override the limits. The
+report also fails when no clock tree is built (no sink lies below a clock
+buffer), when a clock pin cannot be traced to a clock port, when a gate is
+missing and when an input cannot be read, and ``make clock-report`` then
+exits with an error. ``make clock-report-fails`` runs the SS session with
+limits of 150 ps and 5 ps and passes only when the insertion or skew line
+fails. Each session takes under a minute.
