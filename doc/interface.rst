@@ -475,7 +475,7 @@ feedback crossing is held stopped.
      - Effect
    * - ``core_rst_n``
      - 40 ns
-     - Returns every core register to its reset value, including the coefficients, the capture count and the log pointer (the log banks keep their contents). The feedback crossing's write side is flushed. The ring node answers frames for this node with status ``0x04`` and withdraws a raised request. ``coef_strobe`` and ``coef_data`` are 0 from the edge in the table above until the first strobe after the reset.
+     - Returns every core register to its reset value, including the coefficients, the capture count and the log pointer (the log banks keep their contents). The feedback crossing's write side is flushed. The ring node answers frames for this node with status ``0x04`` and withdraws a raised request. ``coef_strobe`` and ``coef_data`` are 0 from the edge in the table above until the first strobe after the reset. Their registers are in the solver region, so this is the fourth edge when the solver gate was closed (between captures, outside a coefficient write).
    * - ``obs_rst_n``
      - 4 ns
      - Flushes the crossing's write pointer and the feedback port registers. The core side restarts its read side, sets ``STATUS.OBS_RESET`` and ``STATUS.FIFO_ERROR``, and aborts a capture in progress.

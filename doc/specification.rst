@@ -394,8 +394,9 @@ Clocks and gates
 when ``scan_mode`` is 1. A trunk carries it to five taps. Four taps hold one
 integrated clock gate each, for the capture, engine, solver and log regions,
 with ``scan_en`` as test enable. The fifth tap is ungated and feeds the
-control group (sequencer, register file, port registers, crossing read side,
-gate enable registers). Each gate's enable comes straight from a register
+control group (sequencer, register file, ``ref_`` port registers, crossing
+read side, gate enable registers). The ``coef_`` output registers belong to the
+solver region. Each gate's enable comes straight from a register
 beside the gate, clocked by the control group's clock and loaded one cycle
 before the region needs its clock. The gate enable registers reset to open, so
 that synchronous resets reach every region, and the sequencer closes the gates

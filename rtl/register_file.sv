@@ -140,8 +140,6 @@ module register_file #(
       access_refused <= 1'b0;
       read_value <= '0;
       acknowledge <= 1'b0;
-      response_refused <= 1'b0;
-      response_data <= '0;
     end else begin
       case (access_state)
         IDLE: begin
@@ -192,8 +190,6 @@ module register_file #(
         end
         ANSWER: begin
           acknowledge <= 1'b1;
-          response_refused <= access_refused;
-          response_data <= read_value;
           access_state <= RELEASE;
         end
         RELEASE: begin
@@ -206,6 +202,16 @@ module register_file #(
           access_state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // held answer
+  // no reset, so that an answer acknowledged just before a core reset stays
+  // intact while the ring side still takes it through its synchroniser
+  always_ff @(posedge clk) begin
+    if (access_state == ANSWER) begin
+      response_refused <= access_refused;
+      response_data <= read_value;
     end
   end
 
