@@ -88,7 +88,10 @@
       "+test=ring_resets",
       "+test=trigger",
       "+test=crossing",
-      "+test=corners"
+      "+test=corners",
+      "+test=estimation +phase_cases=crossing +power_cases=phase_step",
+      "+test=crossing_edge",
+      "+test=reset_strobe"
     ],
     "timescale": "1ns/1ps"
   },
