@@ -50,7 +50,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - A toggle handshake got out of step when one side alone was reset, giving a phantom write or a stale answer.
      - Four-phase handshake with held data; no request while the core is in reset, and a raised one is withdrawn.
-     - Bench runs ``test=resets`` and ``test=ring_resets`` (each reset alone, a frame ending in each ring cycle around the reset edge)
+     - Bench runs ``test=resets`` and ``test=ring_resets`` (each reset alone, a frame ending in each ring cycle around the reset edge, a ring reset after odd and even access counts with every writable register read back, a core reset in each third core_clk cycle of a pending read)
    * - L3
      - high
      - A trigger soon after arming lost the trigger beat and stored stale feedback.
