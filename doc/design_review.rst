@@ -60,7 +60,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - medium
      - The crossing never checked its fill after starting, so a slipped ``obs_clk`` edge misaligned every later capture without status.
      - Distance compared every cycle; 3 or 4 accepted; anything else flags, aborts and restarts; start distance readable.
-     - Bench run ``test=crossing`` (dropped and added ``obs_clk`` pulses, phase sweep)
+     - Bench run ``test=crossing`` (dropped and added ``obs_clk`` pulses while idle and in captures, two pulses dropped together in a capture, phase sweep)
    * - L5
      - high
      - A silent block vectored to 99.88 degrees, a full-scale sum overflowed the CORDIC, and a single tone made the linear terms' matrix singular.
@@ -95,7 +95,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - medium
      - The synchroniser's window or a slow phase drift gave a fill one below or above the start distance, which the crossing rejected, and every restart could change the latency by one beat while the start distance read the same.
      - The read side starts at 3 and accepts 2 to 4, all safe in eight entries with a spare period at either end; an assertion checks each entry read against the write pointer; ``DELAY`` is found again after every restart.
-     - Bench run ``test=crossing`` (slips inside and outside 2 to 4, six phases, bit-exact captures), which still expects a start distance of 4 and must follow; FIFO read assertion in simulation
+     - Bench runs ``test=crossing`` (slips inside and outside 2 to 4, a capture with one slip bit-exact, six phases) and ``test=crossing_edge`` (start distance 3 after every restart, flips and a drift of a whole period across the ``core_clk`` rise bit-exact without a flag); FIFO read assertion in simulation
    * - L7
      - low
      - The ring handshake was described as toggle in one place and four-phase in another, and a toggle gets out of step on a reset of one side.
@@ -105,7 +105,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - A core reset falling just before the edge that loads ``coef_strobe`` reached the 193 output registers and the gate enables untimed, so a partly cleared coefficient set could be sent.
      - Two ordinary flops after every reset synchroniser, so both reset edges are timed; the figures and minimum lengths follow from the added edges.
-     - Bench runs ``test=resets``, ``test=reset_random`` and ``test=ring_resets``, which still place the first access at the third edge and fail until they follow the new figures; four-state simulation after reset
+     - Bench runs ``test=reset_strobe`` (falls from two periods before to 300 ps after the strobe edge), ``test=resets``, ``test=reset_random`` and ``test=ring_resets`` (first access at the fifth edge, ``coef_`` zero and ``ring_out`` idle from the third); four-state simulation after reset
    * - T1
      - medium
      - The fanout of ``ref_valid_port`` and of the write decision gave -156 ps into the capture control and -33 ps into the feedback lane registers at placement.
