@@ -23,12 +23,15 @@ four-state-fails:
 	fi
 	@echo "four-state check fails without a reset as it must"
 
+# the check must fail a damaged CORDIC table, the block 2 update rule and a matrix one block late
 model-check:
 	cd model && python3 check_model.py
-	@if (cd model && python3 check_model.py --fault > /dev/null); then \
-	  echo "model check passed a damaged CORDIC table"; exit 1; \
-	fi
-	@echo "model check fails a damaged CORDIC table as it must"
+	@for fault in cordic update inverse; do \
+	  if (cd model && python3 check_model.py --fault $$fault > /dev/null); then \
+	    echo "model check passed with fault $$fault"; exit 1; \
+	  fi; \
+	  echo "model check fails with fault $$fault as it must"; \
+	done
 
 slvt-share: place
 	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/slvt_share.tcl

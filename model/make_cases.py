@@ -124,12 +124,13 @@ def build_cases():
     cases.append(Case("phase_drift", reference, feedback, settings(12), words=converged,
                       note="LO drift of 1 MHz"))
 
+    # a silent block 0 leaves the start phase in use for the first samples of block 2
     source = transmitter.reference_signal(HISTORY + observer.CAPTURE_SAMPLES + 512, 350)
-    for n in range(HISTORY + 612, HISTORY + 740):
+    for n in list(range(HISTORY - 8, HISTORY + 40)) + list(range(HISTORY + 612, HISTORY + 740)):
         source[n] = 0j
-    reference, feedback = transmit(350, 8, constant_phase(0.9), source=source)
+    reference, feedback = transmit(350, 8, constant_phase(0.9 + math.pi), source=source)
     cases.append(Case("silent_block", reference, feedback, settings(8),
-                      note="blocks 19 to 22 silent"))
+                      note="blocks 0 and 19 to 22 silent, LO half a turn from the start phase"))
 
     silence = [0j] * (HISTORY + observer.CAPTURE_SAMPLES + 512)
     reference, feedback = transmit(360, 0, constant_phase(0.0), noise=0.0, source=silence)

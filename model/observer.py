@@ -145,14 +145,20 @@ def refresh_inverse(power_current, power_previous, cross, regularization):
     d = power_previous + regularization
     determinant = a * d - (cross[0] * cross[0] + cross[1] * cross[1])
     determinant = max(determinant, 1)
-    shift = max(determinant.bit_length() - 16, 0)
-    reciprocal = (1 << 31) // (determinant >> shift)
-    p00 = saturate_symmetric((d * reciprocal) >> shift, 18)
-    p11 = saturate_symmetric((a * reciprocal) >> shift, 18)
-    p01 = (saturate_symmetric((-cross[0] * reciprocal) >> shift, 18),
-           saturate_symmetric((cross[1] * reciprocal) >> shift, 18))
+    shift = determinant.bit_length() - 1
+    divisor = (determinant << 15) >> shift
+    reciprocal = (1 << 31) // divisor
+    p00 = saturate_symmetric(((d * reciprocal) << 15) >> shift, 18)
+    p11 = saturate_symmetric(((a * reciprocal) << 15) >> shift, 18)
+    p01 = (saturate_symmetric(((-cross[0] * reciprocal) << 15) >> shift, 18),
+           saturate_symmetric(((cross[1] * reciprocal) << 15) >> shift, 18))
     p10 = (p01[0], -p01[1])
     return p00, p01, p10, p11
+
+
+def updates_coefficients(block, valid, first_valid):
+    """A block updates only if every one of its samples was rotated by a phase of this capture."""
+    return valid and first_valid is not None and first_valid <= block - 2
 
 
 def coefficient_word(value):
@@ -179,6 +185,7 @@ def process_capture(reference, feedback, settings, state, trace=None):
     active = [narrow(c) for c in coefficients]
     angle_active = 0
     angle_pending = 0
+    first_valid = None
     inverse = None
     entries = []
 
@@ -224,27 +231,27 @@ def process_capture(reference, feedback, settings, state, trace=None):
         valid = not (low_correlation or low_excitation)
         if valid:
             angle_pending = cordic_vector(correlation)
-        update = valid and block >= 2
+            inverse = refresh_inverse(power_current, power_previous, cross, settings.regularization)
+        update = updates_coefficients(block, valid, first_valid)
+        if valid and first_valid is None:
+            first_valid = block
         if update:
             for k in (1, 2, 4, 5):
                 step = (gradient[k][0] >> settings.lms_shift, gradient[k][1] >> settings.lms_shift)
                 coefficients[k] = (saturate(coefficients[k][0] + step[0], 24),
                                    saturate(coefficients[k][1] + step[1], 24))
-            if inverse is not None:
-                p00, p01, p10, p11 = inverse
-                g0 = (gradient[0][0] >> 14, gradient[0][1] >> 14)
-                g3 = (gradient[3][0] >> 14, gradient[3][1] >> 14)
-                cross_term = complex_product(p01, g3)
-                step0 = (p00 * g0[0] + cross_term[0], p00 * g0[1] + cross_term[1])
-                cross_term = complex_product(p10, g0)
-                step3 = (cross_term[0] + p11 * g3[0], cross_term[1] + p11 * g3[1])
-                shift = 10 + settings.rls_shift
-                coefficients[0] = (saturate(coefficients[0][0] + (step0[0] >> shift), 24),
-                                   saturate(coefficients[0][1] + (step0[1] >> shift), 24))
-                coefficients[3] = (saturate(coefficients[3][0] + (step3[0] >> shift), 24),
-                                   saturate(coefficients[3][1] + (step3[1] >> shift), 24))
-        if valid:
-            inverse = refresh_inverse(power_current, power_previous, cross, settings.regularization)
+            p00, p01, p10, p11 = inverse
+            g0 = (gradient[0][0] >> 14, gradient[0][1] >> 14)
+            g3 = (gradient[3][0] >> 14, gradient[3][1] >> 14)
+            cross_term = complex_product(p01, g3)
+            step0 = (p00 * g0[0] + cross_term[0], p00 * g0[1] + cross_term[1])
+            cross_term = complex_product(p10, g0)
+            step3 = (cross_term[0] + p11 * g3[0], cross_term[1] + p11 * g3[1])
+            shift = 10 + settings.rls_shift
+            coefficients[0] = (saturate(coefficients[0][0] + (step0[0] >> shift), 24),
+                               saturate(coefficients[0][1] + (step0[1] >> shift), 24))
+            coefficients[3] = (saturate(coefficients[3][0] + (step3[0] >> shift), 24),
+                               saturate(coefficients[3][1] + (step3[1] >> shift), 24))
 
         phase_word = (angle_pending & 0xFFFF)
         phase_word |= int(low_correlation) << 16
