@@ -120,33 +120,42 @@ At the end of block b:
    neither holds.
 #. If valid, the new phase is ``vector(C)`` (CORDIC below). Otherwise the
    phase is kept.
-#. The block updates the coefficients if it is valid and b is at least 2.
-   Block 0 only estimates the phase, because the LO has moved by an arbitrary
-   angle since the last capture. Block 1 updates nothing either, because its
-   first samples were still rotated by the phase in use before block 0's
-   estimate.
+#. The block updates the coefficients if it is valid and an earlier block
+   of this capture, no later than block b-2, was valid. The phase of a block
+   is in use from sample A of the next block, so every sample of an updating
+   block has then been rotated by a phase estimated in this capture. Block 0
+   therefore only estimates the phase (the LO has moved by an arbitrary angle
+   since the last capture, and the phase in use starts at zero), block 1
+   updates nothing, and block 2 is normally the first updating block. After
+   a silent block 0 it is block 3.
+#. If valid, the inverse matrix P is computed from this block's own R00, R11
+   and R01 (below). These sums depend only on x, so they are complete long
+   before the gradients.
 #. LMS, for k = 1, 2, 4 and 5: ``c_k = sat_24(c_k + (G_k >> LMS_SHIFT))``,
    I and Q separately, in one cycle per coefficient.
-#. RLS, for the linear coefficients k = 0 and 3, once an inverse matrix P
-   exists in this capture. With ``g0 = G_0 >> 14`` and ``g3 = G_3 >> 14``:
+#. RLS, for the linear coefficients k = 0 and 3, with the P of this block.
+   With ``g0 = G_0 >> 14`` and ``g3 = G_3 >> 14``:
    ``d0 = p00 g0 + p01 g3`` and ``d3 = p10 g0 + p11 g3`` (complex), then
    ``c = sat_24(c + (d >> (10 + RLS_SHIFT)))``.
-#. If valid, P is refreshed from this block's R00, R11 and R01 for use at the
-   end of the next block. P is cleared at the start of each capture.
 #. The log writer stores the phase word and ``E >> 5`` (interface page,
    Registers).
 
-The refresh computes, with ``delta`` the ``REGULARIZATION`` register:
+The matrix is computed, with ``delta`` the ``REGULARIZATION`` register, as
 ``a = R00 + delta``, ``d = R11 + delta``,
-``det = max(a d - (R01I^2 + R01Q^2), 1)``,
-``s = max(bitlength(det) - 16, 0)``, ``rcp = floor(2^31 / (det >> s))``,
-``p00 = satsym_18((d rcp) >> s)``, ``p11 = satsym_18((a rcp) >> s)``,
-``p01 = (satsym_18((-R01I rcp) >> s), satsym_18((R01Q rcp) >> s))`` and
-``p10 = conj(p01)``, where ``satsym_18`` clamps to plus or minus 131,071.
-This is the regularised inverse of the linear terms' correlation matrix
-``[[R00, conj(R01)], [R01, R11]]`` scaled so that the step is a block Newton
-step, and the clamp bounds its entries. It runs in the background over the
-following block on one real multiplier and a reciprocal unit.
+``det = max(a d - (R01I^2 + R01Q^2), 1)``, ``s = bitlength(det) - 1``,
+``n = (det << 15) >> s``, ``rcp = floor(2^31 / n)``,
+``p00 = satsym_18(((d rcp) << 15) >> s)``,
+``p11 = satsym_18(((a rcp) << 15) >> s)``,
+``p01 = (satsym_18(((-R01I rcp) << 15) >> s), satsym_18(((R01Q rcp) << 15) >> s))``
+and ``p10 = conj(p01)``, where ``satsym_18`` clamps to plus or minus
+131,071. The divisor n lies in 2^15 to 2^16 - 1 and rcp in 2^15 + 1 to
+2^16, so the reciprocal has 17 bits whatever the size of det. This is the
+regularised inverse of the linear terms' correlation matrix
+``[[R00, conj(R01)], [R01, R11]]``, scaled so that the step with
+``RLS_SHIFT`` = 0 is a block Newton step, and the clamp bounds its entries.
+Because P and the gradient come from the same block, a block with more
+energy than the one before gets a proportionally smaller matrix, and the
+step does not overshoot.
 
 Coefficients at reset, and after ``RESET_COEFFICIENTS``, are c0 = 1.0 and all
 others zero. The phase in use is zero at the start of each capture.
@@ -210,6 +219,37 @@ that the switch happens at most 32 cycles after the last read of the block.
 After the last block the coefficients are driven on ``coef_data`` with
 ``coef_strobe`` at most 36 cycles after the last read.
 
+The solver's schedule is the same at every ``MULTIPLIER_COUNT``. Cycles are
+counted from the read strobe of block b's last sample (cycle 0). The matrix
+and the gain step share six multipliers of 24 by 18 bits, and each cycle
+holds at most one partial-product reduction or one carry-propagate add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Matrix and gain step
+   * - 8
+     - a, d and R01 registered
+   * - 9 to 11
+     - Determinant: six partial products (d and R01 split at bit 17), reduction, add
+   * - 12 to 13
+     - Clamp, leading one, normalised divisor n
+   * - 14 to 20
+     - Reciprocal: odd multiples of n, then six radix-8 digits
+   * - 21 to 23
+     - Four products with rcp, add, shift and clamp to P
+   * - 24 to 27
+     - Gain step: d0 issued in cycle 24 and d3 in 25, then reduction, add, shift
+   * - 28, 29
+     - c0 and c3 accumulated and saturated
+
+The update decision of the block is registered in cycle 10, and the LMS
+updates of coefficients 1, 2, 4 and 5 are written in cycles 25 to 28.
+Every coefficient is therefore complete by cycle 30, before the switch
+check in cycle 31 (the read of sample A, 24 cycles after cycle 0, plus the 7
+cycles to its first model product).
+
 Internal structure
 ------------------
 
@@ -261,10 +301,10 @@ Internal structure
      - LMS accumulate and saturate of coefficients 1, 2, 4, 5
    * - ``rls_update``
      - solver
-     - Gain step on its own complex multiplier, matrix refresh
+     - Update decision, matrix of the block and gain step on six shared multipliers
    * - ``reciprocal``
      - solver
-     - Sequential divider for the refresh
+     - Radix-8 divider of 2^31, one registered digit a cycle
    * - ``coefficient_bank``
      - solver
      - Coefficient registers, ``coef_`` output registers

@@ -90,6 +90,7 @@ module estimation_engine #(
   logic [5:0]                        block_index;
   logic                              block_valid;
   logic                              block_update;
+  logic                              coefficient_update;
   logic                              low_correlation;
   logic [5:0][47:0]                  coefficient;
   logic                              lms_write;
@@ -262,7 +263,7 @@ module estimation_engine #(
     .rst           (rst),
     .abort         (abort),
     .tag_last      (tag_last),
-    .block_update  (block_update),
+    .block_update  (coefficient_update),
     .lms_shift     (lms_shift),
     .gradient_real (gradient_real),
     .gradient_imag (gradient_imag),
@@ -276,26 +277,27 @@ module estimation_engine #(
   rls_update #(
     .TAG_DEPTH (TAG_DEPTH)
   ) u_rls_update (
-    .clk            (solver_clk),
-    .rst            (rst),
-    .start          (start),
-    .abort          (abort),
-    .tag_last       (tag_last),
-    .block_valid    (block_valid),
-    .block_update   (block_update),
-    .rls_shift      (rls_shift),
-    .regularization (regularization),
-    .power_current  (power_current),
-    .power_previous (power_previous),
-    .cross_real     (cross_real),
-    .cross_imag     (cross_imag),
-    .gradient_real  (gradient_real),
-    .gradient_imag  (gradient_imag),
-    .coefficient    (coefficient),
-    .write          (rls_write),
-    .write_index    (rls_index),
-    .write_value    (rls_value),
-    .active         (rls_active)
+    .clk                (solver_clk),
+    .rst                (rst),
+    .start              (start),
+    .abort              (abort),
+    .tag_last           (tag_last),
+    .block_valid        (block_valid),
+    .block_update       (block_update),
+    .rls_shift          (rls_shift),
+    .regularization     (regularization),
+    .power_current      (power_current),
+    .power_previous     (power_previous),
+    .cross_real         (cross_real),
+    .cross_imag         (cross_imag),
+    .gradient_real      (gradient_real),
+    .gradient_imag      (gradient_imag),
+    .coefficient        (coefficient),
+    .coefficient_update (coefficient_update),
+    .write              (rls_write),
+    .write_index        (rls_index),
+    .write_value        (rls_value),
+    .active             (rls_active)
   );
 
   coefficient_bank u_coefficient_bank (
@@ -329,7 +331,7 @@ module estimation_engine #(
     .write           (tag_last[21]),
     .pending_phase   (phase),
     .low_correlation (low_correlation),
-    .block_update    (block_update),
+    .block_update    (coefficient_update),
     .block_index     (block_index),
     .error_power     (error_power),
     .log_read        (log_read),

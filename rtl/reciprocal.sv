@@ -4,49 +4,91 @@ module reciprocal (
   input  logic        start,
   input  logic [15:0] divisor,
   output logic        done,
-  output logic [31:0] quotient
+  output logic [16:0] quotient
 );
 
-  logic        running;
-  logic [4:0]  bit_index;
-  logic [15:0] remainder;
-  logic [16:0] trial;
+  localparam logic [2:0] LAST_DIGIT = 3'd5;
 
-  // restoring division of 2^31, one quotient bit per cycle
-  assign trial = {remainder, bit_index == 5'd31};
+  logic               running;
+  logic [2:0]         digit_index;
+  logic [15:0]        single;
+  logic [17:0]        triple;
+  logic [18:0]        quintuple;
+  logic [18:0]        septuple;
+  logic [15:0]        remainder;
+  logic [17:0]        digits;
+  logic [18:0]        trial;
+  logic [7:1][18:0]   multiple;
+  logic [7:1][19:0]   difference;
+  logic [7:1]         fits;
+  logic [2:0]         digit;
+  logic [15:0]        remainder_next;
+
+  // odd multiples of the divisor, once per division
+  always_ff @(posedge clk) begin
+    if (start) begin
+      single <= divisor;
+      triple <= 18'(divisor) + {1'b0, divisor, 1'b0};
+      quintuple <= 19'(divisor) + {1'b0, divisor, 2'b00};
+      septuple <= {divisor, 3'b000} - 19'(divisor);
+    end
+  end
+
+  // radix-8 restoring division of 2^31, one registered digit a cycle
+  assign trial = {remainder, 3'b000};
+  assign multiple[1] = 19'(single);
+  assign multiple[2] = 19'({single, 1'b0});
+  assign multiple[3] = 19'(triple);
+  assign multiple[4] = 19'({single, 2'b00});
+  assign multiple[5] = quintuple;
+  assign multiple[6] = {triple, 1'b0};
+  assign multiple[7] = septuple;
+
+  for (genvar k = 1; k < 8; k++) begin : g_trial
+    assign difference[k] = 20'(trial) - 20'(multiple[k]);
+    assign fits[k] = !difference[k][19];
+  end
+
+  always_comb begin
+    digit = '0;
+    remainder_next = trial[15:0];
+    for (int k = 1; k < 8; k++) begin
+      if (fits[k]) begin
+        digit = 3'(k);
+        remainder_next = difference[k][15:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       done <= 1'b0;
-      bit_index <= '0;
+      digit_index <= '0;
     end else if (start) begin
       running <= 1'b1;
       done <= 1'b0;
-      bit_index <= 5'd31;
+      digit_index <= '0;
     end else if (running) begin
-      bit_index <= bit_index - 5'd1;
-      if (bit_index == '0) begin
+      digit_index <= digit_index + 3'd1;
+      if (digit_index == LAST_DIGIT) begin
         running <= 1'b0;
         done <= 1'b1;
       end
-    end else begin
-      done <= 1'b0;
     end
   end
 
+  // the first partial remainder is 2^31 >> 18, below every normalised divisor
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= '0;
+      remainder <= 16'h2000;
+      digits <= '0;
     end else if (running) begin
-      if (trial >= 17'(divisor)) begin
-        remainder <= 16'(trial - 17'(divisor));
-        quotient <= {quotient[30:0], 1'b1};
-      end else begin
-        remainder <= trial[15:0];
-        quotient <= {quotient[30:0], 1'b0};
-      end
+      remainder <= remainder_next;
+      digits <= {digits[14:0], digit};
     end
   end
+
+  assign quotient = digits[16:0];
 
 endmodule

@@ -17,233 +17,286 @@ module rls_update #(
   input  logic [5:0][37:0]     gradient_real,
   input  logic [5:0][37:0]     gradient_imag,
   input  logic [5:0][47:0]     coefficient,
+  output logic                 coefficient_update,
   output logic                 write,
   output logic [2:0]           write_index,
   output logic [47:0]          write_value,
   output logic                 active
 );
 
+  localparam int WIDTH = 47;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    DETERMINANT,
-    NORMALISE,
-    DIVIDE,
-    SCALE
-  } refresh_state_t;
+  logic                          valid_seen;
+  logic                          phase_settled;
 
-  // inverse matrix, p10 is the conjugate of p01
-  logic                   inverse_valid;
-  logic signed [17:0]     p00;
-  logic signed [17:0]     p11;
-  logic signed [17:0]     p01_real;
-  logic signed [17:0]     p01_imag;
+  logic [20:0]                   sum_a;
+  logic [20:0]                   sum_d;
+  logic [20:0]                   value_a;
+  logic [20:0]                   value_d;
+  logic signed [22:0]            value_cross_real;
+  logic signed [22:0]            value_cross_imag;
 
-  logic                   gain_enable;
-  logic                   gain_issue;
-  logic [23:0]            held_linear_real;
-  logic [23:0]            held_linear_imag;
-  logic [23:0]            held_delayed_real;
-  logic [23:0]            held_delayed_imag;
-  logic [23:0]            gain_operand_real;
-  logic [23:0]            gain_operand_imag;
-  logic [17:0]            matrix_operand_real;
-  logic [17:0]            matrix_operand_imag;
-  logic signed [23:0]     gain_g_real;
-  logic signed [23:0]     gain_g_imag;
-  logic signed [17:0]     gain_p_real;
-  logic signed [17:0]     gain_p_imag;
-  logic                   gain_operands_valid;
-  logic                   gain_parts_valid;
-  logic [42:0]            sum_real_real;
-  logic [42:0]            carry_real_real;
-  logic [42:0]            sum_imag_imag;
-  logic [42:0]            carry_imag_imag;
-  logic [42:0]            sum_imag_real;
-  logic [42:0]            carry_imag_real;
-  logic [42:0]            sum_real_imag;
-  logic [42:0]            carry_real_imag;
-  logic [42:0]            total_sum_real;
-  logic [42:0]            total_carry_real;
-  logic [42:0]            total_sum_imag;
-  logic [42:0]            total_carry_imag;
-  logic signed [42:0]     gain_product_real;
-  logic signed [42:0]     gain_product_imag;
-  logic signed [42:0]     first_real;
-  logic signed [42:0]     first_imag;
-  logic signed [43:0]     step_sum_real;
-  logic signed [43:0]     step_sum_imag;
-  logic [4:0]             step_shift;
-  logic signed [24:0]     step_real;
-  logic signed [24:0]     step_imag;
-  logic [2:0]             step_index;
-  logic [47:0]            selected;
+  logic signed [23:0]            multiplicand [6];
+  logic signed [17:0]            multiplier [6];
+  logic signed [17:0]            booth_operand [6];
+  logic [5:0]                    negate;
+  logic                          issue;
+  logic [5:0][WIDTH-1:0]         row_sum;
+  logic [5:0][WIDTH-1:0]         row_carry;
 
-  refresh_state_t         refresh_state;
-  logic [2:0]             refresh_step;
-  logic [20:0]            value_a;
-  logic [20:0]            value_d;
-  logic signed [22:0]     value_cross_real;
-  logic signed [22:0]     value_cross_imag;
-  logic signed [23:0]     refresh_operand_a;
-  logic signed [32:0]     refresh_operand_b;
-  logic signed [23:0]     refresh_a;
-  logic signed [32:0]     refresh_b;
-  logic                   refresh_issue;
-  logic                   refresh_operands_valid;
-  logic                   refresh_parts_valid;
-  logic [56:0]            refresh_sum_rows;
-  logic [56:0]            refresh_carry_rows;
-  logic signed [56:0]     refresh_product;
-  logic signed [44:0]     determinant;
-  logic signed [44:0]     determinant_clamped;
-  logic [4:0]             scale_shift;
-  logic [5:0]             determinant_length;
-  logic [15:0]            divisor;
-  logic                   divide_start;
-  logic                   divide_done;
-  logic [31:0]            inverse_scale;
-  logic signed [17:0]     scaled;
+  logic [WIDTH-1:0]              determinant_tree_sum;
+  logic [WIDTH-1:0]              determinant_tree_carry;
+  logic [WIDTH-1:0]              determinant_sum;
+  logic [WIDTH-1:0]              determinant_carry;
+  logic signed [WIDTH-1:0]       determinant;
+  logic [WIDTH-2:0]              above;
+  logic [5:0]                    leading_one;
+  logic [WIDTH-2:0]              determinant_clamped;
+  logic [5:0]                    scale_shift;
+  logic [15:0]                   divisor;
+  logic                          divide_done;
+  logic [16:0]                   inverse_scale;
 
-  // gain step, d0 = p00 g0 + p01 g3 and d3 = p10 g0 + p11 g3
+  logic signed [40:0]            scale_product [4];
+  logic signed [17:0]            scaled [4];
+  logic signed [17:0]            p11;
+
+  logic [WIDTH-1:0]              total_sum_real;
+  logic [WIDTH-1:0]              total_carry_real;
+  logic [WIDTH-1:0]              total_sum_imag;
+  logic [WIDTH-1:0]              total_carry_imag;
+  logic [WIDTH-1:0]              reduced_sum_real;
+  logic [WIDTH-1:0]              reduced_carry_real;
+  logic [WIDTH-1:0]              reduced_sum_imag;
+  logic [WIDTH-1:0]              reduced_carry_imag;
+  logic signed [WIDTH-1:0]       step_sum_real;
+  logic signed [WIDTH-1:0]       step_sum_imag;
+  logic [4:0]                    step_shift;
+  logic signed [24:0]            step_real;
+  logic signed [24:0]            step_imag;
+  logic [2:0]                    step_index;
+  logic [47:0]                   selected;
+
+  // a block updates only when every one of its samples used a phase of this capture
   always_ff @(posedge clk) begin
-    if (rst)
-      gain_enable <= 1'b0;
-    else if (tag_last[20])
-      gain_enable <= block_update && inverse_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_last[21]) begin
-      held_linear_real <= gradient_real[0][37:14];
-      held_linear_imag <= gradient_imag[0][37:14];
-      held_delayed_real <= gradient_real[3][37:14];
-      held_delayed_imag <= gradient_imag[3][37:14];
-    end
-  end
-
-  assign gain_issue = gain_enable && |tag_last[24:21];
-
-  always_comb begin
-    gain_operand_real = held_delayed_real;
-    gain_operand_imag = held_delayed_imag;
-    matrix_operand_real = p11;
-    matrix_operand_imag = '0;
-    if (tag_last[21]) begin
-      gain_operand_real = gradient_real[0][37:14];
-      gain_operand_imag = gradient_imag[0][37:14];
-      matrix_operand_real = p00;
-    end else if (tag_last[22]) begin
-      matrix_operand_real = p01_real;
-      matrix_operand_imag = p01_imag;
-    end else if (tag_last[23]) begin
-      gain_operand_real = held_linear_real;
-      gain_operand_imag = held_linear_imag;
-      matrix_operand_real = p01_real;
-      matrix_operand_imag = -p01_imag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (gain_issue) begin
-      gain_g_real <= gain_operand_real;
-      gain_g_imag <= gain_operand_imag;
-      gain_p_real <= matrix_operand_real;
-      gain_p_imag <= matrix_operand_imag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gain_operands_valid <= 1'b0;
-      gain_parts_valid <= 1'b0;
+    if (rst || start) begin
+      valid_seen <= 1'b0;
+      phase_settled <= 1'b0;
+      coefficient_update <= 1'b0;
     end else begin
-      gain_operands_valid <= gain_issue;
-      gain_parts_valid <= gain_operands_valid;
+      if (tag_last[10])
+        coefficient_update <= block_update && phase_settled;
+      if (tag_last[11]) begin
+        phase_settled <= valid_seen;
+        valid_seen <= valid_seen || block_valid;
+      end
     end
   end
 
-  partial_products #(.A_WIDTH(24), .B_WIDTH(18), .WIDTH(43)) u_gain_real_real (
-    .clk    (clk),
-    .enable (gain_operands_valid),
-    .a      (gain_g_real),
-    .b      (gain_p_real),
-    .negate (1'b0),
-    .sum    (sum_real_real),
-    .carry  (carry_real_real)
+  // matrix sums of this block
+  assign sum_a = 21'(power_current) + 21'(regularization);
+  assign sum_d = 21'(power_previous) + 21'(regularization);
+
+  always_ff @(posedge clk) begin
+    if (tag_last[8]) begin
+      value_a <= sum_a;
+      value_d <= sum_d;
+      value_cross_real <= cross_real;
+      value_cross_imag <= cross_imag;
+    end
+  end
+
+  // six multipliers serve the determinant, the matrix scaling and the two gain cycles in turn
+  always_ff @(posedge clk) begin
+    if (tag_last[8]) begin
+      multiplicand[0] <= 24'(sum_a);
+      multiplicand[1] <= 24'(sum_a);
+      multiplicand[2] <= 24'(signed'(cross_real));
+      multiplicand[3] <= 24'(signed'(cross_imag));
+      multiplicand[4] <= 24'(signed'(cross_imag));
+      multiplicand[5] <= 24'(signed'(cross_real));
+    end else if (tag_last[20]) begin
+      multiplicand[0] <= 24'(value_d);
+      multiplicand[1] <= 24'(value_a);
+      multiplicand[2] <= -24'(value_cross_real);
+      multiplicand[3] <= 24'(value_cross_imag);
+    end else if (tag_last[21]) begin
+      multiplicand[0] <= gradient_real[0][37:14];
+      multiplicand[1] <= gradient_imag[0][37:14];
+      multiplicand[2] <= gradient_real[3][37:14];
+      multiplicand[3] <= gradient_imag[3][37:14];
+      multiplicand[4] <= gradient_imag[3][37:14];
+      multiplicand[5] <= gradient_real[3][37:14];
+    end else if (tag_last[24]) begin
+      multiplicand[0] <= multiplicand[2];
+      multiplicand[1] <= multiplicand[3];
+      multiplicand[2] <= multiplicand[0];
+      multiplicand[3] <= multiplicand[1];
+      multiplicand[4] <= multiplicand[1];
+      multiplicand[5] <= multiplicand[0];
+    end
+  end
+
+  // the determinant splits d and R01 at bit 17, so its products fit 24 by 18 bits
+  always_ff @(posedge clk) begin
+    if (tag_last[8]) begin
+      multiplier[0] <= {1'b0, sum_d[16:0]};
+      multiplier[1] <= 18'(sum_d[20:17]);
+      multiplier[2] <= {1'b0, cross_real[16:0]};
+      multiplier[3] <= {1'b0, cross_imag[16:0]};
+      multiplier[4] <= 18'(signed'(cross_imag[22:17]));
+      multiplier[5] <= 18'(signed'(cross_real[22:17]));
+    end else if (tag_last[23]) begin
+      multiplier[0] <= scaled[0];
+      multiplier[1] <= scaled[0];
+      multiplier[2] <= scaled[2];
+      multiplier[3] <= scaled[2];
+      multiplier[4] <= scaled[3];
+      multiplier[5] <= scaled[3];
+    end else if (tag_last[24]) begin
+      multiplier[0] <= p11;
+      multiplier[1] <= p11;
+    end
+  end
+
+  // p01 g3 takes -p01i g3i into the real part, conj(p01) g0 takes -p01i g0r into the imaginary part
+  assign negate[0] = 1'b0;
+  assign negate[1] = 1'b0;
+  assign negate[2] = tag_last[9];
+  assign negate[3] = tag_last[9];
+  assign negate[4] = tag_last[9] || tag_last[24];
+  assign negate[5] = tag_last[9] || tag_last[25];
+  assign issue = tag_last[9] || tag_last[21] || tag_last[24] || tag_last[25];
+
+  for (genvar k = 0; k < 6; k++) begin : g_multiplier
+    assign booth_operand[k] = tag_last[21] ? 18'({1'b0, inverse_scale}) : multiplier[k];
+
+    partial_products #(.A_WIDTH(24), .B_WIDTH(18), .WIDTH(WIDTH)) u_partial_products (
+      .clk    (clk),
+      .enable (issue),
+      .a      (multiplicand[k]),
+      .b      (booth_operand[k]),
+      .negate (negate[k]),
+      .sum    (row_sum[k]),
+      .carry  (row_carry[k])
+    );
+  end
+
+  // determinant, a d - |R01|^2
+  carry_save_tree #(.WIDTH(WIDTH), .ROWS(12)) u_determinant_tree (
+    .rows  ({row_sum[0], row_carry[0], row_sum[1] << 17, row_carry[1] << 17,
+             row_sum[2], row_carry[2], row_sum[3], row_carry[3],
+             row_sum[4] << 17, row_carry[4] << 17, row_sum[5] << 17, row_carry[5] << 17}),
+    .sum   (determinant_tree_sum),
+    .carry (determinant_tree_carry)
   );
 
-  partial_products #(.A_WIDTH(24), .B_WIDTH(18), .WIDTH(43)) u_gain_imag_imag (
-    .clk    (clk),
-    .enable (gain_operands_valid),
-    .a      (gain_g_imag),
-    .b      (gain_p_imag),
-    .negate (1'b1),
-    .sum    (sum_imag_imag),
-    .carry  (carry_imag_imag)
+  always_ff @(posedge clk) begin
+    if (tag_last[10]) begin
+      determinant_sum <= determinant_tree_sum;
+      determinant_carry <= determinant_tree_carry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_last[11])
+      determinant <= determinant_sum + determinant_carry;
+  end
+
+  // clamp to 1, then normalise to 16 bits with the leading one in bit 15
+  always_comb begin
+    above[WIDTH-2] = 1'b0;
+    for (int i = WIDTH - 3; i >= 0; i--)
+      above[i] = above[i+1] || determinant[i+1];
+    leading_one = '0;
+    for (int i = 0; i < WIDTH - 1; i++)
+      leading_one = leading_one | ((determinant[i] && !above[i]) ? 6'(i) : 6'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_last[12]) begin
+      if (determinant[WIDTH-1] || determinant == '0) begin
+        determinant_clamped <= (WIDTH-1)'(1);
+        scale_shift <= '0;
+      end else begin
+        determinant_clamped <= determinant[WIDTH-2:0];
+        scale_shift <= leading_one;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_last[13])
+      divisor <= 16'({determinant_clamped, 15'b0} >> scale_shift);
+  end
+
+  reciprocal u_reciprocal (
+    .clk      (clk),
+    .rst      (rst),
+    .start    (tag_last[14]),
+    .divisor  (divisor),
+    .done     (divide_done),
+    .quotient (inverse_scale)
   );
 
-  partial_products #(.A_WIDTH(24), .B_WIDTH(18), .WIDTH(43)) u_gain_imag_real (
-    .clk    (clk),
-    .enable (gain_operands_valid),
-    .a      (gain_g_imag),
-    .b      (gain_p_real),
-    .negate (1'b0),
-    .sum    (sum_imag_real),
-    .carry  (carry_imag_real)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst && tag_last[21])
+      assert (divide_done)
+        else $error("reciprocal not finished when the matrix is scaled");
+  end
 
-  partial_products #(.A_WIDTH(24), .B_WIDTH(18), .WIDTH(43)) u_gain_real_imag (
-    .clk    (clk),
-    .enable (gain_operands_valid),
-    .a      (gain_g_real),
-    .b      (gain_p_imag),
-    .negate (1'b0),
-    .sum    (sum_real_imag),
-    .carry  (carry_real_imag)
-  );
+  // matrix entries d rcp, a rcp, -R01I rcp and R01Q rcp, shifted and clamped
+  for (genvar k = 0; k < 4; k++) begin : g_scale
+    always_ff @(posedge clk) begin
+      if (tag_last[22])
+        scale_product[k] <= 41'(row_sum[k] + row_carry[k]);
+    end
 
-  carry_save_tree #(.WIDTH(43), .ROWS(4)) u_total_real (
-    .rows  ({sum_real_real, carry_real_real, sum_imag_imag, carry_imag_imag}),
+    assign scaled[k] = saturate_symmetric($signed({scale_product[k], 15'b0}) >>> scale_shift);
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_last[23])
+      p11 <= scaled[1];
+  end
+
+  // gain step, d0 = p00 g0 + p01 g3 in the first cycle and d3 = p11 g3 + p10 g0 in the second
+  carry_save_tree #(.WIDTH(WIDTH), .ROWS(6)) u_total_real (
+    .rows  ({row_sum[0], row_carry[0], row_sum[2], row_carry[2], row_sum[4], row_carry[4]}),
     .sum   (total_sum_real),
     .carry (total_carry_real)
   );
 
-  carry_save_tree #(.WIDTH(43), .ROWS(4)) u_total_imag (
-    .rows  ({sum_imag_real, carry_imag_real, sum_real_imag, carry_real_imag}),
+  carry_save_tree #(.WIDTH(WIDTH), .ROWS(6)) u_total_imag (
+    .rows  ({row_sum[1], row_carry[1], row_sum[3], row_carry[3], row_sum[5], row_carry[5]}),
     .sum   (total_sum_imag),
     .carry (total_carry_imag)
   );
 
   always_ff @(posedge clk) begin
-    if (gain_parts_valid) begin
-      gain_product_real <= total_sum_real + total_carry_real;
-      gain_product_imag <= total_sum_imag + total_carry_imag;
-    end
-  end
-
-  // pair the products, shift, then accumulate and saturate
-  always_ff @(posedge clk) begin
-    if (tag_last[24] || tag_last[26]) begin
-      first_real <= gain_product_real;
-      first_imag <= gain_product_imag;
+    if (tag_last[25] || tag_last[26]) begin
+      reduced_sum_real <= total_sum_real;
+      reduced_carry_real <= total_carry_real;
+      reduced_sum_imag <= total_sum_imag;
+      reduced_carry_imag <= total_carry_imag;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_last[25] || tag_last[27]) begin
-      step_sum_real <= 44'(first_real) + 44'(gain_product_real);
-      step_sum_imag <= 44'(first_imag) + 44'(gain_product_imag);
+    if (tag_last[26] || tag_last[27]) begin
+      step_sum_real <= reduced_sum_real + reduced_carry_real;
+      step_sum_imag <= reduced_sum_imag + reduced_carry_imag;
     end
   end
 
+  // shift, then accumulate and saturate
   assign step_shift = 5'd10 + 5'(rls_shift);
 
   always_ff @(posedge clk) begin
-    if (tag_last[26] || tag_last[28]) begin
+    if (tag_last[27] || tag_last[28]) begin
       step_real <= clamp(step_sum_real >>> step_shift);
       step_imag <= clamp(step_sum_imag >>> step_shift);
-      step_index <= tag_last[26] ? 3'd0 : 3'd3;
+      step_index <= tag_last[27] ? 3'd0 : 3'd3;
     end
   end
 
@@ -251,197 +304,20 @@ module rls_update #(
     if (rst || abort)
       write <= 1'b0;
     else
-      write <= gain_enable && (tag_last[26] || tag_last[28]);
+      write <= coefficient_update && (tag_last[27] || tag_last[28]);
   end
 
   assign write_index = step_index;
   assign selected = coefficient[step_index];
   assign write_value[23:0] = saturate(26'(signed'(selected[23:0])) + 26'(step_real));
   assign write_value[47:24] = saturate(26'(signed'(selected[47:24])) + 26'(step_imag));
-  assign active = gain_enable && |tag_last[29:21];
+  assign active = coefficient_update && |tag_last[29:21];
 
-  // matrix refresh over the following block
-  always_ff @(posedge clk) begin
-    if (tag_last[8]) begin
-      value_a <= 21'(power_current) + 21'(regularization);
-      value_d <= 21'(power_previous) + 21'(regularization);
-      value_cross_real <= cross_real;
-      value_cross_imag <= cross_imag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || start || abort) begin
-      refresh_state <= IDLE;
-      refresh_step <= '0;
-      inverse_valid <= 1'b0;
-    end else begin
-      case (refresh_state)
-        IDLE: begin
-          refresh_step <= '0;
-          if (tag_last[25] && block_valid)
-            refresh_state <= DETERMINANT;
-        end
-        DETERMINANT: begin
-          refresh_step <= refresh_step + 3'd1;
-          if (refresh_step == 3'd5) begin
-            refresh_step <= '0;
-            refresh_state <= NORMALISE;
-          end
-        end
-        NORMALISE: begin
-          refresh_step <= refresh_step + 3'd1;
-          if (refresh_step == 3'd1) begin
-            refresh_step <= '0;
-            refresh_state <= DIVIDE;
-          end
-        end
-        DIVIDE: begin
-          if (divide_done)
-            refresh_state <= SCALE;
-        end
-        default: begin
-          refresh_step <= refresh_step + 3'd1;
-          if (refresh_step == 3'd6) begin
-            refresh_state <= IDLE;
-            inverse_valid <= 1'b1;
-          end
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst && tag_last[25] && block_valid)
-      assert (refresh_state == IDLE)
-        else $error("matrix refresh still running at the end of the next block");
-  end
-
-  // refresh multiplier operands
-  always_comb begin
-    refresh_issue = 1'b0;
-    refresh_operand_a = 24'(value_a);
-    refresh_operand_b = 33'(value_d);
-    if (refresh_state == DETERMINANT && refresh_step < 3'd3) begin
-      refresh_issue = 1'b1;
-      if (refresh_step == 3'd1) begin
-        refresh_operand_a = 24'(value_cross_real);
-        refresh_operand_b = 33'(value_cross_real);
-      end else if (refresh_step == 3'd2) begin
-        refresh_operand_a = 24'(value_cross_imag);
-        refresh_operand_b = 33'(value_cross_imag);
-      end
-    end
-    if (refresh_state == SCALE && refresh_step < 3'd4) begin
-      refresh_issue = 1'b1;
-      refresh_operand_b = 33'(inverse_scale);
-      case (refresh_step)
-        3'd0: refresh_operand_a = 24'(value_d);
-        3'd1: refresh_operand_a = 24'(value_a);
-        3'd2: refresh_operand_a = -24'(value_cross_real);
-        default: refresh_operand_a = 24'(value_cross_imag);
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (refresh_issue) begin
-      refresh_a <= refresh_operand_a;
-      refresh_b <= refresh_operand_b;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      refresh_operands_valid <= 1'b0;
-      refresh_parts_valid <= 1'b0;
-    end else begin
-      refresh_operands_valid <= refresh_issue;
-      refresh_parts_valid <= refresh_operands_valid;
-    end
-  end
-
-  partial_products #(.A_WIDTH(33), .B_WIDTH(24), .WIDTH(57)) u_refresh (
-    .clk    (clk),
-    .enable (refresh_operands_valid),
-    .a      (refresh_b),
-    .b      (refresh_a),
-    .negate (1'b0),
-    .sum    (refresh_sum_rows),
-    .carry  (refresh_carry_rows)
-  );
-
-  always_ff @(posedge clk) begin
-    if (refresh_parts_valid)
-      refresh_product <= refresh_sum_rows + refresh_carry_rows;
-  end
-
-  // determinant, a d - |R01|^2, with products ready three cycles after issue
-  always_ff @(posedge clk) begin
-    if (refresh_state == DETERMINANT) begin
-      if (refresh_step == 3'd3)
-        determinant <= 45'(refresh_product);
-      else if (refresh_step == 3'd4 || refresh_step == 3'd5)
-        determinant <= determinant - 45'(refresh_product);
-    end
-    if (refresh_state == NORMALISE && refresh_step == 3'd0) begin
-      determinant <= determinant_clamped;
-      if (determinant_length > 6'd16)
-        scale_shift <= 5'(determinant_length - 6'd16);
-      else
-        scale_shift <= '0;
-    end
-  end
-
-  assign determinant_clamped = determinant < 45'sd1 ? 45'sd1 : determinant;
-
-  always_comb begin
-    determinant_length = 6'd1;
-    for (int i = 0; i < 44; i++) begin
-      if (determinant_clamped[i])
-        determinant_length = 6'(i + 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (refresh_state == NORMALISE && refresh_step == 3'd1)
-      divisor <= 16'(determinant >>> scale_shift);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      divide_start <= 1'b0;
-    else
-      divide_start <= refresh_state == NORMALISE && refresh_step == 3'd1;
-  end
-
-  reciprocal u_reciprocal (
-    .clk      (clk),
-    .rst      (rst),
-    .start    (divide_start),
-    .divisor  (divisor),
-    .done     (divide_done),
-    .quotient (inverse_scale)
-  );
-
-  assign scaled = saturate_symmetric(refresh_product >>> scale_shift);
-
-  always_ff @(posedge clk) begin
-    if (refresh_state == SCALE) begin
-      case (refresh_step)
-        3'd3: p00 <= scaled;
-        3'd4: p11 <= scaled;
-        3'd5: p01_real <= scaled;
-        3'd6: p01_imag <= scaled;
-        default: ;
-      endcase
-    end
-  end
-
-  function automatic logic signed [24:0] clamp(input logic signed [43:0] value);
-    if (value > 44'sd16777215)
+  // a step beyond 25 bits saturates the coefficient either way
+  function automatic logic signed [24:0] clamp(input logic signed [WIDTH-1:0] value);
+    if (!value[WIDTH-1] && |value[WIDTH-2:24])
       return 25'sd16777215;
-    else if (value < -44'sd16777216)
+    else if (value[WIDTH-1] && !(&value[WIDTH-2:24]))
       return -25'sd16777216;
     else
       return value[24:0];
@@ -456,10 +332,10 @@ module rls_update #(
       return value[23:0];
   endfunction
 
-  function automatic logic signed [17:0] saturate_symmetric(input logic signed [56:0] value);
-    if (value > 57'sd131071)
+  function automatic logic signed [17:0] saturate_symmetric(input logic signed [55:0] value);
+    if (!value[55] && |value[54:17])
       return 18'sd131071;
-    else if (value < -57'sd131071)
+    else if (value[55] && (!(&value[54:17]) || value[16:0] == '0))
       return -18'sd131071;
     else
       return value[17:0];
