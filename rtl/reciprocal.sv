@@ -1,26 +1,22 @@
 module reciprocal (
   input  logic        clk,
-  input  logic        rst,
   input  logic        start,
+  input  logic        iterate,
   input  logic [15:0] divisor,
-  output logic        done,
   output logic [16:0] quotient
 );
 
-  localparam logic [2:0] LAST_DIGIT = 3'd5;
-
-  logic               running;
-  logic [2:0]         digit_index;
   logic [15:0]        single;
   logic [17:0]        triple;
   logic [18:0]        quintuple;
   logic [18:0]        septuple;
   logic [15:0]        remainder;
-  logic [17:0]        digits;
+  logic [16:0]        digits;
   logic [18:0]        trial;
   logic [7:1][18:0]   multiple;
   logic [7:1][19:0]   difference;
   logic [7:1]         fits;
+  logic [7:0]         chosen;
   logic [2:0]         digit;
   logic [15:0]        remainder_next;
 
@@ -49,32 +45,20 @@ module reciprocal (
     assign fits[k] = !difference[k][19];
   end
 
-  always_comb begin
-    digit = '0;
-    remainder_next = trial[15:0];
-    for (int k = 1; k < 8; k++) begin
-      if (fits[k]) begin
-        digit = 3'(k);
-        remainder_next = difference[k][15:0];
-      end
-    end
+  // the fits are a thermometer code, so its top set bit selects the digit
+  assign chosen[0] = !fits[1];
+  assign chosen[7] = fits[7];
+
+  for (genvar k = 1; k < 7; k++) begin : g_choice
+    assign chosen[k] = fits[k] && !fits[k+1];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      running <= 1'b0;
-      done <= 1'b0;
-      digit_index <= '0;
-    end else if (start) begin
-      running <= 1'b1;
-      done <= 1'b0;
-      digit_index <= '0;
-    end else if (running) begin
-      digit_index <= digit_index + 3'd1;
-      if (digit_index == LAST_DIGIT) begin
-        running <= 1'b0;
-        done <= 1'b1;
-      end
+  always_comb begin
+    digit = '0;
+    remainder_next = chosen[0] ? trial[15:0] : '0;
+    for (int k = 1; k < 8; k++) begin
+      digit = digit | (chosen[k] ? 3'(k) : 3'd0);
+      remainder_next = remainder_next | (chosen[k] ? difference[k][15:0] : 16'd0);
     end
   end
 
@@ -83,12 +67,12 @@ module reciprocal (
     if (start) begin
       remainder <= 16'h2000;
       digits <= '0;
-    end else if (running) begin
+    end else if (iterate) begin
       remainder <= remainder_next;
-      digits <= {digits[14:0], digit};
+      digits <= {digits[13:0], digit};
     end
   end
 
-  assign quotient = digits[16:0];
+  assign quotient = digits;
 
 endmodule

@@ -54,7 +54,6 @@ module rls_update #(
   logic [WIDTH-2:0]              determinant_clamped;
   logic [5:0]                    scale_shift;
   logic [15:0]                   divisor;
-  logic                          divide_done;
   logic [16:0]                   inverse_scale;
 
   logic signed [40:0]            scale_product [4];
@@ -230,20 +229,14 @@ module rls_update #(
       divisor <= 16'({determinant_clamped, 15'b0} >> scale_shift);
   end
 
+  // six digits in cycles 15 to 20, so rcp is ready for the scaling in cycle 21
   reciprocal u_reciprocal (
     .clk      (clk),
-    .rst      (rst),
     .start    (tag_last[14]),
+    .iterate  (|tag_last[20:15]),
     .divisor  (divisor),
-    .done     (divide_done),
     .quotient (inverse_scale)
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst && tag_last[21])
-      assert (divide_done)
-        else $error("reciprocal not finished when the matrix is scaled");
-  end
 
   // matrix entries d rcp, a rcp, -R01I rcp and R01Q rcp, shifted and clamped
   for (genvar k = 0; k < 4; k++) begin : g_scale
