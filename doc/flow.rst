@@ -288,7 +288,8 @@ Global routing uses M2 to M7 for signals and M4 to M7 for clocks with a 25%
 adjustment on every layer. Electrical and hold repair follow on global-route
 parasitics, each followed by an incremental route of the nets that moved. The
 kit's technology view has no antenna rules, so ``repair_antennas`` inserts no
-diode and ``check_antennas`` reports nothing. Detailed routing runs between M2
+diode. ``check_antennas`` is not run in the flow, because on this block it
+walked every wire for over 15 minutes to report nothing, and sign-off runs it. Detailed routing runs between M2
 and M7 with the router's default number of iterations.
 
 Setup is repaired only at placement, on one corner. A two-corner setup repair

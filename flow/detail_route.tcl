@@ -10,6 +10,5 @@ detailed_route \
   -output_drc $build/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
-check_antennas -report_file $build/5_2_antennas.txt
 
 write_db $build/5_2_route.odb

@@ -32,10 +32,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
 
 # antennas
-# the kit's technology view has no antenna rules, so this finds nothing and
-# inserts no diode; it stays in the flow for the rules of a later kit release
+# the kit's technology view has no antenna rules, so the repair inserts no
+# diode. check_antennas is left out, because on this block it walked every
+# wire for over 15 minutes to report nothing; sign-off runs the check.
 repair_antennas
-check_antennas -report_file $build/5_1_antennas.txt
 
 # reports
 estimate_parasitics -global_routing
