@@ -42,6 +42,7 @@ ci:
 # idle-to-full standard-cell power ratio on the final netlist
 NETLIST ?= $(BUILD)/6_final.v
 SPEF ?= $(BUILD)/6_final.spef
+POWER_ODB ?= $(BUILD)/6_final.odb
 POWER_OUT ?= $(BUILD)/power
 POWER_LIMIT_PCT ?= 15
 POWER_FAILING_LIMIT_PCT ?= 1
@@ -52,11 +53,11 @@ power-activity:
 	OUT=$(POWER_OUT) NETLIST=$(NETLIST) bash scripts/power_ratio.sh activity
 
 power-ratio: power-activity
-	OUT=$(POWER_OUT) NETLIST=$(NETLIST) SPEF=$(SPEF) LIMIT_PCT=$(POWER_LIMIT_PCT) bash scripts/power_ratio.sh ratio
+	OUT=$(POWER_OUT) NETLIST=$(NETLIST) SPEF=$(SPEF) ODB=$(POWER_ODB) LIMIT_PCT=$(POWER_LIMIT_PCT) bash scripts/power_ratio.sh ratio
 
 # the check must fail when the limit lies below the measured ratio
 power-ratio-fails: power-activity
-	@if OUT=$(POWER_OUT) NETLIST=$(NETLIST) SPEF=$(SPEF) LIMIT_PCT=$(POWER_FAILING_LIMIT_PCT) \
+	@if OUT=$(POWER_OUT) NETLIST=$(NETLIST) SPEF=$(SPEF) ODB=$(POWER_ODB) LIMIT_PCT=$(POWER_FAILING_LIMIT_PCT) \
 	  bash scripts/power_ratio.sh ratio > $(POWER_OUT)/ratio_fails.log 2>&1; then \
 	  echo "power ratio check passed a limit of $(POWER_FAILING_LIMIT_PCT)%"; exit 1; \
 	fi

@@ -77,6 +77,10 @@ Make targets
      - The two checks and ``early``, as CI runs them. It stops at the scan stage and runs no timing repair.
    * - ``clean-flow``
      - Removes the build folder
+   * - ``power-ratio``
+     - Idle-to-full standard-cell power ratio on ``NETLIST`` (``scripts/power_ratio.sh``)
+   * - ``power-ratio-fails``
+     - The same check with the limit set to ``POWER_FAILING_LIMIT_PCT``, which must fail
 
 A stage runs again only when the content of its inputs or its settings
 change. The SHA-256 digest of the inputs is kept beside the outputs
@@ -108,6 +112,18 @@ and a stage whose output is unchanged stops the rebuild there.
    * - ``CHECK_ODB``
      - ``BUILD/3_2_scan.odb``
      - Database read by ``check-floorplan``, ``check-floorplan-fails`` and ``early``
+   * - ``NETLIST``
+     - ``BUILD/6_final.v``
+     - Netlist simulated and analysed by ``power-ratio``
+   * - ``SPEF``
+     - ``BUILD/6_final.spef``
+     - Parasitics for ``power-ratio``, used when the file exists
+   * - ``POWER_LIMIT_PCT``
+     - 15
+     - Largest idle-to-full ratio that ``power-ratio`` passes
+   * - ``POWER_FAILING_LIMIT_PCT``
+     - 1
+     - Limit that ``power-ratio-fails`` sets below the measured ratio
 
 For example, ``make ci-flow BUILD=build/flow THREADS=8`` runs the flow as CI
 does, ``make check-floorplan-fails`` shows the check reporting FAIL lines
@@ -265,3 +281,32 @@ turned by 90 degrees, a buffer in the notch, signals allowed on M8, one scan
 input cut, one ``ring_clk`` flop moved onto the core clock and ``scan_out[15]``
 driven from a synchroniser's first stage. Every scan check above except
 ``scan_flops`` and ``scan_enable`` fails on it.
+
+Power ratio check
+~~~~~~~~~~~~~~~~~
+
+``scripts/power_ratio.sh`` measures the idle-to-full standard-cell power ratio
+that the specification limits to 15%. The ``activity`` step builds the
+testbench with Verilator around ``NETLIST``, using the kit's combinational
+models for the L, R and SL flavours, and the models in ``tests/power`` for the
+sequential cells and the ``fakeram7_256x32`` banks. The workload run must pass
+on the netlist, and its ``FIGURE`` lines give the idle and full-load windows.
+For each window two runs are traced into SAIF from 1 us before the window, one
+to its start and one to its end, and ``scripts/power_ratio_window.py`` takes
+the difference. Every clock pin therefore carries its simulated toggles, and a
+closed gate leaves its region's clock pins still. The ``ratio`` step runs
+``scripts/power_ratio.tcl`` in OpenSTA once per window with the typical-corner
+Liberty views, ``constraints/func.sdc``, ``SPEF`` when that file exists, and
+the window's SAIF. The standard-cell power of a window is the sum of the
+sequential, combinational and clock groups of ``report_power``, without the
+banks.
+
+The check fails when the ratio is above ``POWER_LIMIT_PCT``, or when the SAIF
+of either window gives the activity of fewer than 95% of the netlist's pins. It
+also fails on a missing netlist, model or activity file, a workload run that
+does not pass or prints no window, a run or analysis that exceeds its time
+limit, and a line of the power or annotation report that it cannot read. It
+prints ``POWER RATIO PASS`` or ``POWER RATIO FAIL``. Without a SPEF file the
+wire loads come from placement estimates, and the log says so. The first build
+of the gate-level bench takes about 20 minutes, and the five runs take a few
+minutes together.

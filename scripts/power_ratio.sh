@@ -121,6 +121,8 @@ fi
 
 spef=${SPEF:-build/flow/6_final.spef}
 [ -f "$spef" ] || spef=""
+odb=${ODB:-build/flow/6_final.odb}
+[ -n "$spef" ] || [ -f "$odb" ] || fail "neither parasitics $spef nor a database $odb"
 limit=${LIMIT_PCT:-15}
 minimum_annotated=95
 [ -f "$netlist" ] || fail "no netlist $netlist"
@@ -129,8 +131,9 @@ for window in idle full; do
   saif=${window^^}_SAIF
   saif=${!saif:-$out/$window.saif}
   [ -f "$saif" ] || fail "no activity $saif for the $window window"
-  NETLIST=$netlist SPEF=$spef SAIF=$saif REPORT=$out/$window.power FLOW_HOME=$flow_home \
-    timeout "${STA_TIMEOUT:-1800}" sta -no_splash -threads 2 -exit scripts/power_ratio.tcl > "$out/$window.log" 2>&1
+  NETLIST=$netlist SPEF=$spef ODB=$odb SAIF=$saif REPORT=$out/$window.power FLOW_HOME=$flow_home \
+    timeout "${STA_TIMEOUT:-1800}" openroad -no_init -no_splash -threads 2 -exit scripts/power_ratio.tcl \
+    > "$out/$window.log" 2>&1
   status=$?
   [ $status -eq 124 ] && fail "power of the $window window timed out"
   [ $status -eq 0 ] || { tail -n 5 "$out/$window.log"; fail "power of the $window window did not run"; }

@@ -1,5 +1,5 @@
-# standard-cell power of one window: sta -exit scripts/power_ratio.tcl with
-# NETLIST, SPEF, SAIF and REPORT set in the environment
+# standard-cell power of one window: openroad -exit scripts/power_ratio.tcl
+# with NETLIST, SPEF or ODB, SAIF and REPORT set in the environment
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # typical corner
@@ -12,16 +12,21 @@ foreach flavour {L R SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
-read_verilog $::env(NETLIST)
-link_design dpd_observer
-read_sdc constraints/func.sdc
-
+# routed parasitics, or estimates from the placed database that the netlist was written from
 if {$::env(SPEF) ne ""} {
+  read_verilog $::env(NETLIST)
+  link_design dpd_observer
+  read_sdc constraints/func.sdc
   read_spef $::env(SPEF)
   puts "parasitics: $::env(SPEF)"
 } else {
-  puts "parasitics: none, wire loads estimated"
+  read_db $::env(ODB)
+  read_sdc constraints/func.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics: none, wire loads estimated from the placement of $::env(ODB)"
 }
+set_propagated_clock [all_clocks]
 
 read_saif -scope power_window/bench/dut $::env(SAIF)
 
