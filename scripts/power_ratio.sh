@@ -1,7 +1,5 @@
 #!/bin/bash
-# idle-to-full standard-cell power ratio on the final netlist
-#   bash scripts/power_ratio.sh activity   gate-level workload run, one SAIF per window
-#   bash scripts/power_ratio.sh ratio      power of both windows and the check
+# idle-to-full standard-cell power ratio: bash scripts/power_ratio.sh activity, then ratio
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -58,6 +56,13 @@ if [ "$step" = activity ]; then
   # gate-level bench
   sources="tests/power/power_window.sv tb/dpd_observer_tb.sv $out/netlist.v $out/models/*.v tests/power/fakeram7_256x32.v"
   digest=$(cat $sources | sha256sum | cut -c1-64)
+  activity_digest=$( { echo "$digest"; cat tests/cases/workload_*; } | sha256sum | cut -c1-64)
+  if [ -f "$out/idle.saif" ] && [ -f "$out/full.saif" ] &&
+    [ "$activity_digest" = "$(cat "$out/activity.sha256" 2>/dev/null)" ]; then
+    echo "activity: inputs unchanged, $out/idle.saif and $out/full.saif kept"
+    exit 0
+  fi
+  rm -f "$out/activity.sha256"
   if [ ! -x "$out/obj/power_sim" ] || [ "$digest" != "$(cat "$out/obj/sources.sha256" 2>/dev/null)" ]; then
     echo "building the gate-level bench, log in $out/build.log"
     rm -f "$out/obj/sources.sha256"
@@ -109,11 +114,14 @@ if [ "$step" = activity ]; then
     wait $second || exit 1
   done
 
-  python3 scripts/power_ratio_window.py "$out/to_$idle_end_ns.saif" "$out/to_$idle_start_ns.saif" "$out/idle.saif" ||
-    exit 1
-  python3 scripts/power_ratio_window.py "$out/to_$full_end_ns.saif" "$out/to_$full_start_ns.saif" "$out/full.saif" ||
-    exit 1
+  for window in idle full; do
+    start=${window}_start_ns
+    end=${window}_end_ns
+    python3 scripts/power_ratio_window.py "$out/to_${!end}.saif" "$out/to_${!start}.saif" "$out/$window.saif" ||
+      exit 1
+  done
   rm -f "$out"/to_*.saif
+  echo "$activity_digest" > "$out/activity.sha256"
   exit 0
 fi
 

@@ -12,6 +12,13 @@ def fail(message):
 
 def main():
     end_name, start_name, out_name = sys.argv[1:4]
+    try:
+        subtract(end_name, start_name, out_name)
+    except (OSError, ValueError) as error:
+        fail(f"no window activity from {end_name} and {start_name}: {error}")
+
+
+def subtract(end_name, start_name, out_name):
     with open(end_name) as end_file, open(start_name) as start_file, open(out_name, "w") as out:
         line_number = 0
         nets = 0
