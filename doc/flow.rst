@@ -118,6 +118,9 @@ and a stage whose output is unchanged stops the rebuild there.
    * - ``SPEF``
      - ``BUILD/6_final.spef``
      - Parasitics for ``power-ratio``, used when the file exists
+   * - ``POWER_ODB``
+     - ``BUILD/6_final.odb``
+     - Database that ``NETLIST`` was written from, read by ``power-ratio`` when there is no SPEF file
    * - ``POWER_LIMIT_PCT``
      - 15
      - Largest idle-to-full ratio that ``power-ratio`` passes
@@ -307,6 +310,8 @@ also fails on a missing netlist, model or activity file, a workload run that
 does not pass or prints no window, a run or analysis that exceeds its time
 limit, and a line of the power or annotation report that it cannot read. It
 prints ``POWER RATIO PASS`` or ``POWER RATIO FAIL``. Without a SPEF file the
-wire loads come from placement estimates, and the log says so. The first build
-of the gate-level bench takes about 20 minutes, and the five runs take a few
-minutes together.
+analysis reads ``POWER_ODB`` instead of the netlist and estimates the wire
+loads from its placement, and the log says so. The gate-level bench is built
+without C++ optimisation, which halves its build to about 11 minutes, and the
+five runs then take about 6 minutes. Both window files are kept while the
+netlist, the models, the testbench and the workload cases stay unchanged.
