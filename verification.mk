@@ -61,6 +61,6 @@ power-ratio-fails: power-activity
 	  bash scripts/power_ratio.sh ratio > $(POWER_OUT)/ratio_fails.log 2>&1; then \
 	  echo "power ratio check passed a limit of $(POWER_FAILING_LIMIT_PCT)%"; exit 1; \
 	fi
-	@grep -E '^idle ' $(POWER_OUT)/ratio_fails.log
+	@grep -E '^idle [0-9]' $(POWER_OUT)/ratio_fails.log
 	@grep -qx 'POWER RATIO FAIL' $(POWER_OUT)/ratio_fails.log || { tail -n 3 $(POWER_OUT)/ratio_fails.log; exit 1; }
 	@echo "power ratio check fails a limit of $(POWER_FAILING_LIMIT_PCT)% as it must"
