@@ -133,7 +133,7 @@ module estimation_engine #(
 
   fractional_delay u_fractional_delay (
     .clk             (engine_clk),
-    .load_products   (tag_valid[4:2]),
+    .load_taps       (tag_valid[3:1]),
     .load_sums       (tag_valid[5:3]),
     .feedback_sample (feedback_sample),
     .tap0            (tap0),

@@ -1,6 +1,6 @@
 module fractional_delay (
   input  logic        clk,
-  input  logic [2:0]  load_products,
+  input  logic [2:0]  load_taps,
   input  logic [2:0]  load_sums,
   input  logic [31:0] feedback_sample,
   input  logic [15:0] tap0,
@@ -10,6 +10,7 @@ module fractional_delay (
 );
 
   logic [15:0]            tap;
+  logic                   multiply;
   logic [33:0]            sum_rows_real;
   logic [33:0]            carry_rows_real;
   logic [33:0]            sum_rows_imag;
@@ -18,28 +19,34 @@ module fractional_delay (
   logic signed [33:0]     sum_imag;
   logic signed [33:0]     older_real;
   logic signed [33:0]     older_imag;
+  logic [33:0]            older_sum_real;
+  logic [33:0]            older_carry_real;
+  logic [33:0]            older_sum_imag;
+  logic [33:0]            older_carry_imag;
   logic signed [33:0]     oldest_real;
   logic signed [33:0]     oldest_imag;
   logic signed [33:0]     total_real;
   logic signed [33:0]     total_imag;
-  logic signed [33:0]     next_older_real;
-  logic signed [33:0]     next_older_imag;
   logic [3:0][33:0]       three_sum;
   logic [3:0][33:0]       three_carry;
 
   // one multiplier pair takes the three taps in turn, newest tap first
-  always_comb begin
-    if (load_products[0])
-      tap = tap2;
-    else if (load_products[1])
-      tap = tap1;
-    else
-      tap = tap0;
+  always_ff @(posedge clk) begin
+    if (load_taps[0])
+      tap <= tap2;
+    else if (load_taps[1])
+      tap <= tap1;
+    else if (load_taps[2])
+      tap <= tap0;
+  end
+
+  always_ff @(posedge clk) begin
+    multiply <= |load_taps;
   end
 
   partial_products #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(34)) u_real (
     .clk    (clk),
-    .enable (|load_products),
+    .enable (multiply),
     .a      (feedback_sample[15:0]),
     .b      (tap),
     .negate (1'b0),
@@ -49,7 +56,7 @@ module fractional_delay (
 
   partial_products #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(34)) u_imag (
     .clk    (clk),
-    .enable (|load_products),
+    .enable (multiply),
     .a      (feedback_sample[31:16]),
     .b      (tap),
     .negate (1'b0),
@@ -87,19 +94,28 @@ module fractional_delay (
 
   assign total_real = three_sum[0] + three_carry[0];
   assign total_imag = three_sum[1] + three_carry[1];
-  assign next_older_real = three_sum[2] + three_carry[2];
-  assign next_older_imag = three_sum[3] + three_carry[3];
 
   always_ff @(posedge clk) begin
     if (load_sums[0]) begin
       aligned[15:0] <= saturate(total_real >>> 14);
       aligned[31:16] <= saturate(total_imag >>> 14);
     end
+  end
+
+  // the middle sum stays in carry-save form for a cycle, because the next sample needs it only three cycles later
+  always_ff @(posedge clk) begin
     if (load_sums[1]) begin
-      older_real <= next_older_real;
-      older_imag <= next_older_imag;
+      older_sum_real <= three_sum[2];
+      older_carry_real <= three_carry[2];
+      older_sum_imag <= three_sum[3];
+      older_carry_imag <= three_carry[3];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (load_sums[2]) begin
+      older_real <= older_sum_real + older_carry_real;
+      older_imag <= older_sum_imag + older_carry_imag;
       oldest_real <= sum_real;
       oldest_imag <= sum_imag;
     end

@@ -37,16 +37,21 @@ module product_scheduler #(
   logic [2:0][31:0]   job_current;
   logic [2:0][31:0]   job_previous;
   logic [5:0][31:0]   terms;
-  logic signed [35:0] model_sum;
-  logic signed [35:0] model_next;
-  logic signed [35:0] model_sum_imag;
-  logic signed [35:0] model_next_imag;
-  logic [35:0]        model_previous;
-  logic [35:0]        model_previous_imag;
+  logic               model_first;
+  logic [35:0]        model_sum;
+  logic [35:0]        model_carry;
+  logic [35:0]        model_sum_imag;
+  logic [35:0]        model_carry_imag;
+  logic [35:0]        previous_sum;
+  logic [35:0]        previous_carry;
+  logic [35:0]        previous_sum_imag;
+  logic [35:0]        previous_carry_imag;
   logic [35:0]        model_rows_sum;
   logic [35:0]        model_rows_carry;
   logic [35:0]        model_rows_sum_imag;
   logic [35:0]        model_rows_carry_imag;
+  logic signed [35:0] model_total;
+  logic signed [35:0] model_total_imag;
   logic [31:0]        output_sample;
 
   // coefficients in use, loaded the cycle before the switch sample issues its first model product
@@ -117,37 +122,45 @@ module product_scheduler #(
     end
   end
 
-  // model sum over three issue cycles
-  assign model_previous = tag_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum;
-  assign model_previous_imag = tag_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum_imag;
+  // model sum in carry-save form over three issue cycles, added once at the end
+  always_ff @(posedge clk) begin
+    model_first <= tag_valid[MODEL_OFFSET+PRODUCT_LATENCY-1];
+  end
 
-  carry_save_tree #(.WIDTH(36), .ROWS(3)) u_model_real (
-    .rows  ({36'(signed'(product_real[0])), 36'(signed'(product_real[1])), model_previous}),
+  assign previous_sum = model_first ? '0 : model_sum;
+  assign previous_carry = model_first ? '0 : model_carry;
+  assign previous_sum_imag = model_first ? '0 : model_sum_imag;
+  assign previous_carry_imag = model_first ? '0 : model_carry_imag;
+
+  carry_save_tree #(.WIDTH(36), .ROWS(4)) u_model_real (
+    .rows  ({36'(signed'(product_real[0])), 36'(signed'(product_real[1])), previous_sum, previous_carry}),
     .sum   (model_rows_sum),
     .carry (model_rows_carry)
   );
 
-  carry_save_tree #(.WIDTH(36), .ROWS(3)) u_model_imag (
-    .rows  ({36'(signed'(product_imag[0])), 36'(signed'(product_imag[1])), model_previous_imag}),
+  carry_save_tree #(.WIDTH(36), .ROWS(4)) u_model_imag (
+    .rows  ({36'(signed'(product_imag[0])), 36'(signed'(product_imag[1])), previous_sum_imag, previous_carry_imag}),
     .sum   (model_rows_sum_imag),
     .carry (model_rows_carry_imag)
   );
 
-  assign model_next = model_rows_sum + model_rows_carry;
-  assign model_next_imag = model_rows_sum_imag + model_rows_carry_imag;
-
   always_ff @(posedge clk) begin
     if (|tag_valid[MODEL_OFFSET+PRODUCT_LATENCY +: 3]) begin
-      model_sum <= model_next;
-      model_sum_imag <= model_next_imag;
+      model_sum <= model_rows_sum;
+      model_carry <= model_rows_carry;
+      model_sum_imag <= model_rows_sum_imag;
+      model_carry_imag <= model_rows_carry_imag;
     end
   end
+
+  assign model_total = model_sum + model_carry;
+  assign model_total_imag = model_sum_imag + model_carry_imag;
 
   // model output and error
   always_ff @(posedge clk) begin
     if (tag_valid[14]) begin
-      output_sample[15:0] <= saturate_wide(model_sum >>> 14);
-      output_sample[31:16] <= saturate_wide(model_sum_imag >>> 14);
+      output_sample[15:0] <= saturate_wide(model_total >>> 14);
+      output_sample[31:16] <= saturate_wide(model_total_imag >>> 14);
     end
   end
 
