@@ -1,12 +1,7 @@
 module basis_generator (
   input  logic        clk,
   input  logic [31:0] aligned,
-  input  logic        load_squares,
-  input  logic        load_magnitude,
-  input  logic        load_cubic_products,
-  input  logic        load_cubic,
-  input  logic        load_quintic_products,
-  input  logic        load_quintic,
+  input  logic [5:0]  stage_early,
   output logic [14:0] magnitude,
   output logic [31:0] delayed,
   output logic [31:0] current_linear,
@@ -14,6 +9,13 @@ module basis_generator (
   output logic [31:0] current_quintic
 );
 
+  logic [5:0]         stage;
+  logic               load_squares;
+  logic               load_magnitude;
+  logic               load_cubic_products;
+  logic               load_cubic;
+  logic               load_quintic_products;
+  logic               load_quintic;
   logic [32:0]        square_sum_real;
   logic [32:0]        square_carry_real;
   logic [32:0]        square_sum_imag;
@@ -39,6 +41,18 @@ module basis_generator (
   logic [32:0]        cubic_imag;
   logic [31:0]        quintic_real;
   logic [31:0]        quintic_imag;
+
+  // stage enables registered here, one cycle after the tags that announce them
+  always_ff @(posedge clk) begin
+    stage <= stage_early;
+  end
+
+  assign load_squares = stage[0];
+  assign load_magnitude = stage[1];
+  assign load_cubic_products = stage[2];
+  assign load_cubic = stage[3];
+  assign load_quintic_products = stage[4];
+  assign load_quintic = stage[5];
 
   assign magnitude_operand = {1'b0, magnitude};
   assign fourth_operand = {1'b0, fourth};

@@ -143,19 +143,14 @@ module estimation_engine #(
   );
 
   basis_generator u_basis_generator (
-    .clk                   (engine_clk),
-    .aligned               (aligned),
-    .load_squares          (tag_valid[4]),
-    .load_magnitude        (tag_valid[5]),
-    .load_cubic_products   (tag_valid[6]),
-    .load_cubic            (tag_valid[7]),
-    .load_quintic_products (tag_valid[8]),
-    .load_quintic          (tag_valid[9]),
-    .magnitude             (magnitude),
-    .delayed               (delayed),
-    .current_linear        (current_linear),
-    .current_cubic         (current_cubic),
-    .current_quintic       (current_quintic)
+    .clk             (engine_clk),
+    .aligned         (aligned),
+    .stage_early     (tag_valid[8:3]),
+    .magnitude       (magnitude),
+    .delayed         (delayed),
+    .current_linear  (current_linear),
+    .current_cubic   (current_cubic),
+    .current_quintic (current_quintic)
   );
 
   cordic u_cordic (

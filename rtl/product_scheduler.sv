@@ -32,12 +32,14 @@ module product_scheduler #(
   localparam int MODEL_OFFSET = 8;
   localparam int PRODUCT_LATENCY = 3;
 
+  logic [TAG_DEPTH-1:0] local_valid;
+  logic [TAG_DEPTH-1:0] local_processed;
+  logic [TAG_DEPTH-1:0] local_first;
   logic [5:0][31:0]   active;
   logic [2:0][31:0]   bank;
   logic [2:0][31:0]   job_current;
   logic [2:0][31:0]   job_previous;
   logic [5:0][31:0]   terms;
-  logic               model_first;
   logic [35:0]        model_sum;
   logic [35:0]        model_carry;
   logic [35:0]        model_sum_imag;
@@ -54,6 +56,13 @@ module product_scheduler #(
   logic signed [35:0] model_total_imag;
   logic [31:0]        output_sample;
 
+  // local tag copies, so that the wide registers below take their enables from nearby flops
+  always_ff @(posedge clk) begin
+    local_valid <= {tag_valid[TAG_DEPTH-2:0], 1'b0};
+    local_processed <= {tag_processed[TAG_DEPTH-2:0], 1'b0};
+    local_first <= {tag_first[TAG_DEPTH-2:0], 1'b0};
+  end
+
   // coefficients in use, loaded the cycle before the switch sample issues its first model product
   always_ff @(posedge clk) begin
     if (start || tag_switch[7])
@@ -62,7 +71,7 @@ module product_scheduler #(
 
   // terms of a sample wait in the bank and the job until its error is known
   always_ff @(posedge clk) begin
-    if (tag_valid[12]) begin
+    if (local_valid[12]) begin
       bank[0] <= current_linear;
       bank[1] <= current_cubic;
       bank[2] <= current_quintic;
@@ -70,7 +79,7 @@ module product_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    if (tag_valid[15]) begin
+    if (local_valid[15]) begin
       job_current <= bank;
       job_previous <= job_current;
     end
@@ -89,21 +98,21 @@ module product_scheduler #(
     end
 
     // model products on the first two multipliers
-    if (tag_valid[MODEL_OFFSET]) begin
+    if (local_valid[MODEL_OFFSET]) begin
       issue[1:0] = 2'b11;
       operand_a[0] = active[3];
       operand_b[0] = current_linear;
       operand_a[1] = active[4];
       operand_b[1] = current_cubic;
     end
-    if (tag_valid[MODEL_OFFSET+1]) begin
+    if (local_valid[MODEL_OFFSET+1]) begin
       issue[1:0] = 2'b11;
       operand_a[0] = active[5];
       operand_b[0] = current_quintic;
       operand_a[1] = active[0];
       operand_b[1] = delayed;
     end
-    if (tag_valid[MODEL_OFFSET+2]) begin
+    if (local_valid[MODEL_OFFSET+2]) begin
       issue[1:0] = 2'b11;
       operand_a[0] = active[1];
       operand_b[0] = current_cubic;
@@ -113,7 +122,7 @@ module product_scheduler #(
 
     // gradient products in the free slots
     for (int k = 0; k < 6; k++) begin
-      if (tag_valid[gradient_offset(k)]) begin
+      if (local_valid[gradient_offset(k)]) begin
         issue[gradient_multiplier(k)] = 1'b1;
         conjugate[gradient_multiplier(k)] = 1'b1;
         operand_a[gradient_multiplier(k)] = error;
@@ -123,14 +132,10 @@ module product_scheduler #(
   end
 
   // model sum in carry-save form over three issue cycles, added once at the end
-  always_ff @(posedge clk) begin
-    model_first <= tag_valid[MODEL_OFFSET+PRODUCT_LATENCY-1];
-  end
-
-  assign previous_sum = model_first ? '0 : model_sum;
-  assign previous_carry = model_first ? '0 : model_carry;
-  assign previous_sum_imag = model_first ? '0 : model_sum_imag;
-  assign previous_carry_imag = model_first ? '0 : model_carry_imag;
+  assign previous_sum = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum;
+  assign previous_carry = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_carry;
+  assign previous_sum_imag = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum_imag;
+  assign previous_carry_imag = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_carry_imag;
 
   carry_save_tree #(.WIDTH(36), .ROWS(4)) u_model_real (
     .rows  ({36'(signed'(product_real[0])), 36'(signed'(product_real[1])), previous_sum, previous_carry}),
@@ -145,7 +150,7 @@ module product_scheduler #(
   );
 
   always_ff @(posedge clk) begin
-    if (|tag_valid[MODEL_OFFSET+PRODUCT_LATENCY +: 3]) begin
+    if (|local_valid[MODEL_OFFSET+PRODUCT_LATENCY +: 3]) begin
       model_sum <= model_rows_sum;
       model_carry <= model_rows_carry;
       model_sum_imag <= model_rows_sum_imag;
@@ -158,14 +163,14 @@ module product_scheduler #(
 
   // model output and error
   always_ff @(posedge clk) begin
-    if (tag_valid[14]) begin
+    if (local_valid[14]) begin
       output_sample[15:0] <= saturate_wide(model_total >>> 14);
       output_sample[31:16] <= saturate_wide(model_total_imag >>> 14);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_valid[15]) begin
+    if (local_valid[15]) begin
       error[15:0] <= saturate_difference(rotated[15:0], output_sample[15:0]);
       error[31:16] <= saturate_difference(rotated[31:16], output_sample[31:16]);
     end
@@ -174,14 +179,9 @@ module product_scheduler #(
   // gradient sums, one product per sample and coefficient
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++) begin
-      if (tag_processed[gradient_offset(k)+PRODUCT_LATENCY]) begin
-        if (tag_first[gradient_offset(k)+PRODUCT_LATENCY]) begin
-          gradient_real[k] <= 38'(signed'(product_real[gradient_multiplier(k)]));
-          gradient_imag[k] <= 38'(signed'(product_imag[gradient_multiplier(k)]));
-        end else begin
-          gradient_real[k] <= gradient_real[k] + 38'(signed'(product_real[gradient_multiplier(k)]));
-          gradient_imag[k] <= gradient_imag[k] + 38'(signed'(product_imag[gradient_multiplier(k)]));
-        end
+      if (local_processed[gradient_offset(k)+PRODUCT_LATENCY]) begin
+        gradient_real[k] <= (local_first[gradient_offset(k)+PRODUCT_LATENCY] ? 38'd0 : gradient_real[k]) + 38'(signed'(product_real[gradient_multiplier(k)]));
+        gradient_imag[k] <= (local_first[gradient_offset(k)+PRODUCT_LATENCY] ? 38'd0 : gradient_imag[k]) + 38'(signed'(product_imag[gradient_multiplier(k)]));
       end
     end
   end
