@@ -284,6 +284,63 @@ Internal structure
      - wrappers
      - The only modules that name kit cells or macros
 
+Engine schedule
+~~~~~~~~~~~~~~~
+
+The engine works to fixed offsets from each sample's read strobe, which is
+cycle 0. The table gives the first cycle in which each result is held in a
+register. The offsets are the same at every multiplier count except for the
+gradient sums, whose products take the free multiplier slots. The model sum
+stays in carry-save form until its last stage, and the correlation and error
+power sums are split into halves with a registered carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Result
+     - Cycle
+   * - Read data
+     - 2
+   * - Newest tap product, carry-save
+     - 3
+   * - Aligned feedback x
+     - 4
+   * - m2
+     - 6
+   * - x3 and m4
+     - 8
+   * - x5 and the term bank
+     - 10
+   * - Model products (issued in cycles 8, 9 and 10)
+     - 11 to 13
+   * - Model sum, carry-save
+     - 14
+   * - Model output y
+     - 15
+   * - Rotated reference u (issued in cycle 2)
+     - 13
+   * - Error e
+     - 16
+   * - Gradient sums complete
+     - 21 to 23 (2 multipliers), 20 to 23 (3), 20 to 22 (4)
+   * - Correlation sum, lower and upper half
+     - 7 and 8
+   * - Error power, lower and upper half
+     - 21 and 22
+   * - Block thresholds, after a block's last sample
+     - 11
+   * - Vectoring issued, after a block's last sample
+     - 12
+   * - Block phase
+     - 22
+   * - Log entry written
+     - 22
+
+The vectoring waits until cycle 12 because cycles 10 and 11 meet a rotation
+slot at S = 4 and S = 3. The block phase is therefore ready 3 cycles before
+the switch loads it, in cycle 25.
+
 ``estimation_engine`` ports:
 
 .. list-table::
