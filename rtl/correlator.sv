@@ -99,8 +99,15 @@ module correlator #(
   end
 
   // correlation sums in two halves, the upper half one cycle later with the carry of the lower
-  assign lower_real = (tag_first[6] ? 20'd0 : 20'(correlation_real[18:0])) + 20'(product_real[18:0]);
-  assign lower_imag = (tag_first[6] ? 20'd0 : 20'(correlation_imag[18:0])) + 20'(product_imag[18:0]);
+  always_comb begin
+    if (tag_first[6]) begin
+      lower_real = 20'(product_real[18:0]);
+      lower_imag = 20'(product_imag[18:0]);
+    end else begin
+      lower_real = 20'(correlation_real[18:0]) + 20'(product_real[18:0]);
+      lower_imag = 20'(correlation_imag[18:0]) + 20'(product_imag[18:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (tag_processed[6]) begin
@@ -139,7 +146,12 @@ module correlator #(
 
   // the real part of e conj(e) is the error power, summed in two halves like the correlation
   assign power_term = 37'(unsigned'(product_real[31:0]));
-  assign lower_power = (tag_first[20] ? 20'd0 : 20'(error_power[18:0])) + 20'(power_term[18:0]);
+  always_comb begin
+    if (tag_first[20])
+      lower_power = 20'(power_term[18:0]);
+    else
+      lower_power = 20'(error_power[18:0]) + 20'(power_term[18:0]);
+  end
 
   always_ff @(posedge clk) begin
     if (tag_processed[20]) begin

@@ -180,8 +180,13 @@ module product_scheduler #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++) begin
       if (local_processed[gradient_offset(k)+PRODUCT_LATENCY]) begin
-        gradient_real[k] <= (local_first[gradient_offset(k)+PRODUCT_LATENCY] ? 38'd0 : gradient_real[k]) + 38'(signed'(product_real[gradient_multiplier(k)]));
-        gradient_imag[k] <= (local_first[gradient_offset(k)+PRODUCT_LATENCY] ? 38'd0 : gradient_imag[k]) + 38'(signed'(product_imag[gradient_multiplier(k)]));
+        if (local_first[gradient_offset(k)+PRODUCT_LATENCY]) begin
+          gradient_real[k] <= 38'(signed'(product_real[gradient_multiplier(k)]));
+          gradient_imag[k] <= 38'(signed'(product_imag[gradient_multiplier(k)]));
+        end else begin
+          gradient_real[k] <= gradient_real[k] + 38'(signed'(product_real[gradient_multiplier(k)]));
+          gradient_imag[k] <= gradient_imag[k] + 38'(signed'(product_imag[gradient_multiplier(k)]));
+        end
       end
     end
   end
