@@ -291,8 +291,7 @@ The engine works to fixed offsets from each sample's read strobe, which is
 cycle 0. The table gives the first cycle in which each result is held in a
 register. The offsets are the same at every multiplier count except for the
 gradient sums, whose products take the free multiplier slots. The model sum
-stays in carry-save form until its last stage, and the correlation and error
-power sums are split into halves with a registered carry.
+stays in carry-save form until its last stage.
 
 .. list-table::
    :header-rows: 1
@@ -324,22 +323,23 @@ power sums are split into halves with a registered carry.
      - 16
    * - Gradient sums complete
      - 21 to 23 (2 multipliers), 20 to 23 (3), 20 to 22 (4)
-   * - Correlation sum, lower and upper half
-     - 7 and 8
-   * - Error power, lower and upper half
-     - 21 and 22
+   * - Correlation sum
+     - 7
+   * - Error power sum
+     - 21
    * - Block thresholds, after a block's last sample
-     - 11
+     - 10
    * - Vectoring issued, after a block's last sample
-     - 12
-   * - Block phase
-     - 22
+     - 9
+   * - Block phase, after a block's last sample
+     - 19
    * - Log entry written
-     - 22
+     - 21
 
-The vectoring waits until cycle 12 because cycles 10 and 11 meet a rotation
-slot at S = 4 and S = 3. The block phase is therefore ready 3 cycles before
-the switch loads it, in cycle 25.
+Counted from the read strobe of a block's last sample, the phase in use is
+loaded in cycle 25 and the coefficients in use in cycle 31, one cycle before
+sample A issues its first model product. The block phase is therefore ready 6
+cycles early.
 
 ``estimation_engine`` ports:
 

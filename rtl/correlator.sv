@@ -39,16 +39,6 @@ module correlator #(
   logic signed [32:0]     product_imag;
   logic signed [37:0]     correlation_real;
   logic signed [37:0]     correlation_imag;
-  logic                   correlation_carry_real;
-  logic                   correlation_carry_imag;
-  logic [18:0]            upper_product_real;
-  logic [18:0]            upper_product_imag;
-  logic [19:0]            lower_real;
-  logic [19:0]            lower_imag;
-  logic [36:0]            power_term;
-  logic                   power_carry;
-  logic [17:0]            upper_power_term;
-  logic [19:0]            lower_power;
   logic [37:0]            magnitude_real;
   logic [37:0]            magnitude_imag;
   logic [36:0]            folded;
@@ -91,43 +81,14 @@ module correlator #(
 
   always_ff @(posedge clk) begin
     if (tag_processed[6]) begin
-      if (tag_first[6])
+      if (tag_first[6]) begin
         power_current <= 20'(magnitude);
-      else
-        power_current <= power_current + 20'(magnitude);
-    end
-  end
-
-  // correlation sums in two halves, the upper half one cycle later with the carry of the lower
-  always_comb begin
-    if (tag_first[6]) begin
-      lower_real = 20'(product_real[18:0]);
-      lower_imag = 20'(product_imag[18:0]);
-    end else begin
-      lower_real = 20'(correlation_real[18:0]) + 20'(product_real[18:0]);
-      lower_imag = 20'(correlation_imag[18:0]) + 20'(product_imag[18:0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_processed[6]) begin
-      correlation_real[18:0] <= lower_real[18:0];
-      correlation_imag[18:0] <= lower_imag[18:0];
-      correlation_carry_real <= lower_real[19];
-      correlation_carry_imag <= lower_imag[19];
-      upper_product_real <= 19'(product_real >>> 19);
-      upper_product_imag <= 19'(product_imag >>> 19);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_processed[7]) begin
-      if (tag_first[7]) begin
-        correlation_real[37:19] <= upper_product_real;
-        correlation_imag[37:19] <= upper_product_imag;
+        correlation_real <= 38'(product_real);
+        correlation_imag <= 38'(product_imag);
       end else begin
-        correlation_real[37:19] <= correlation_real[37:19] + upper_product_real + 19'(correlation_carry_real);
-        correlation_imag[37:19] <= correlation_imag[37:19] + upper_product_imag + 19'(correlation_carry_imag);
+        power_current <= power_current + 20'(magnitude);
+        correlation_real <= correlation_real + 38'(product_real);
+        correlation_imag <= correlation_imag + 38'(product_imag);
       end
     end
   end
@@ -144,29 +105,13 @@ module correlator #(
     end
   end
 
-  // the real part of e conj(e) is the error power, summed in two halves like the correlation
-  assign power_term = 37'(unsigned'(product_real[31:0]));
-  always_comb begin
-    if (tag_first[20])
-      lower_power = 20'(power_term[18:0]);
-    else
-      lower_power = 20'(error_power[18:0]) + 20'(power_term[18:0]);
-  end
-
+  // the real part of e conj(e) is the error power
   always_ff @(posedge clk) begin
     if (tag_processed[20]) begin
-      error_power[18:0] <= lower_power[18:0];
-      power_carry <= lower_power[19];
-      upper_power_term <= power_term[36:19];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_processed[21]) begin
-      if (tag_first[21])
-        error_power[36:19] <= upper_power_term;
+      if (tag_first[20])
+        error_power <= 37'(unsigned'(product_real[31:0]));
       else
-        error_power[36:19] <= error_power[36:19] + upper_power_term + 18'(power_carry);
+        error_power <= error_power + 37'(unsigned'(product_real[31:0]));
     end
   end
 
@@ -182,7 +127,7 @@ module correlator #(
   end
 
   always_ff @(posedge clk) begin
-    if (tag_last[8]) begin
+    if (tag_last[7]) begin
       magnitude_real <= correlation_real[37] ? 38'(-correlation_real) : 38'(correlation_real);
       magnitude_imag <= correlation_imag[37] ? 38'(-correlation_imag) : 38'(correlation_imag);
       low_excitation <= power_current < excitation_threshold;
@@ -191,7 +136,7 @@ module correlator #(
   end
 
   always_ff @(posedge clk) begin
-    if (tag_last[9]) begin
+    if (tag_last[8]) begin
       if (magnitude_real > magnitude_imag)
         low_correlation <= (magnitude_real >> 6) < 38'(phase_threshold);
       else
@@ -205,7 +150,7 @@ module correlator #(
     if (rst) begin
       block_valid <= 1'b0;
       block_update <= 1'b0;
-    end else if (tag_last[10]) begin
+    end else if (tag_last[9]) begin
       block_valid <= !low_correlation && !low_excitation;
       block_update <= !low_correlation && !low_excitation && block_index >= 6'd2;
     end
