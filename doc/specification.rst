@@ -290,8 +290,7 @@ Engine schedule
 The engine works to fixed offsets from each sample's read strobe, which is
 cycle 0. The table gives the first cycle in which each result is held in a
 register. The offsets are the same at every multiplier count except for the
-gradient sums, whose products take the free multiplier slots. The model sum
-stays in carry-save form until its last stage.
+gradient sums, whose products take the free multiplier slots.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +312,7 @@ stays in carry-save form until its last stage.
      - 10
    * - Model products (issued in cycles 8, 9 and 10)
      - 11 to 13
-   * - Model sum, carry-save
+   * - Model sum
      - 14
    * - Model output y
      - 15

@@ -40,20 +40,16 @@ module product_scheduler #(
   logic [2:0][31:0]   job_current;
   logic [2:0][31:0]   job_previous;
   logic [5:0][31:0]   terms;
-  logic [35:0]        model_sum;
-  logic [35:0]        model_carry;
-  logic [35:0]        model_sum_imag;
-  logic [35:0]        model_carry_imag;
-  logic [35:0]        previous_sum;
-  logic [35:0]        previous_carry;
-  logic [35:0]        previous_sum_imag;
-  logic [35:0]        previous_carry_imag;
+  logic signed [35:0] model_sum;
+  logic signed [35:0] model_next;
+  logic signed [35:0] model_sum_imag;
+  logic signed [35:0] model_next_imag;
+  logic [35:0]        model_previous;
+  logic [35:0]        model_previous_imag;
   logic [35:0]        model_rows_sum;
   logic [35:0]        model_rows_carry;
   logic [35:0]        model_rows_sum_imag;
   logic [35:0]        model_rows_carry_imag;
-  logic signed [35:0] model_total;
-  logic signed [35:0] model_total_imag;
   logic [31:0]        output_sample;
 
   // local tag copies, so that the wide registers below take their enables from nearby flops
@@ -131,41 +127,37 @@ module product_scheduler #(
     end
   end
 
-  // model sum in carry-save form over three issue cycles, added once at the end
-  assign previous_sum = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum;
-  assign previous_carry = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_carry;
-  assign previous_sum_imag = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum_imag;
-  assign previous_carry_imag = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_carry_imag;
+  // model sum over three issue cycles
+  assign model_previous = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum;
+  assign model_previous_imag = local_valid[MODEL_OFFSET+PRODUCT_LATENCY] ? '0 : model_sum_imag;
 
-  carry_save_tree #(.WIDTH(36), .ROWS(4)) u_model_real (
-    .rows  ({36'(signed'(product_real[0])), 36'(signed'(product_real[1])), previous_sum, previous_carry}),
+  carry_save_tree #(.WIDTH(36), .ROWS(3)) u_model_real (
+    .rows  ({36'(signed'(product_real[0])), 36'(signed'(product_real[1])), model_previous}),
     .sum   (model_rows_sum),
     .carry (model_rows_carry)
   );
 
-  carry_save_tree #(.WIDTH(36), .ROWS(4)) u_model_imag (
-    .rows  ({36'(signed'(product_imag[0])), 36'(signed'(product_imag[1])), previous_sum_imag, previous_carry_imag}),
+  carry_save_tree #(.WIDTH(36), .ROWS(3)) u_model_imag (
+    .rows  ({36'(signed'(product_imag[0])), 36'(signed'(product_imag[1])), model_previous_imag}),
     .sum   (model_rows_sum_imag),
     .carry (model_rows_carry_imag)
   );
 
+  assign model_next = model_rows_sum + model_rows_carry;
+  assign model_next_imag = model_rows_sum_imag + model_rows_carry_imag;
+
   always_ff @(posedge clk) begin
     if (|local_valid[MODEL_OFFSET+PRODUCT_LATENCY +: 3]) begin
-      model_sum <= model_rows_sum;
-      model_carry <= model_rows_carry;
-      model_sum_imag <= model_rows_sum_imag;
-      model_carry_imag <= model_rows_carry_imag;
+      model_sum <= model_next;
+      model_sum_imag <= model_next_imag;
     end
   end
-
-  assign model_total = model_sum + model_carry;
-  assign model_total_imag = model_sum_imag + model_carry_imag;
 
   // model output and error
   always_ff @(posedge clk) begin
     if (local_valid[14]) begin
-      output_sample[15:0] <= saturate_wide(model_total >>> 14);
-      output_sample[31:16] <= saturate_wide(model_total_imag >>> 14);
+      output_sample[15:0] <= saturate_wide(model_sum >>> 14);
+      output_sample[31:16] <= saturate_wide(model_sum_imag >>> 14);
     end
   end
 
