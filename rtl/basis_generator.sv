@@ -42,7 +42,7 @@ module basis_generator (
   logic [31:0]        quintic_real;
   logic [31:0]        quintic_imag;
 
-  // stage enables registered here, one cycle after the tags that announce them
+  // stage enables, registered beside their loads
   always_ff @(posedge clk) begin
     stage <= stage_early;
   end

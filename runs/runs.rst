@@ -40,8 +40,18 @@ Runs
      - 0 (estimate)
      - not run
      - 11,571 (with scan flops, before placement)
+   * - 4
+     - Datapath stages, synthesis only
+     - synthesis
+     - -145.7 (synthesis, ideal)
+     - -43.9
+     - not run
+     - not run
+     - not run
+     - 10,982 (without scan flops)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
-uncertainty and 5% derates, from each run's placement report. Hold, routing
-and DRC have not been reached. CI runs the flow through global placement on
-every landing and does not appear here.
+uncertainty and 5% derates, from each run's placement report. Run 4 was timed
+on the synthesised netlist with the clocks, uncertainty and cell derates only.
+Hold, routing and DRC have not been reached. CI runs the flow through global
+placement on every landing and does not appear here.
