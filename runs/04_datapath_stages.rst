@@ -148,3 +148,7 @@ Verilator, at three multipliers in all nine runs. At four multipliers eight
 of nine runs pass. ``reset_random`` with seed 1 reports an unexpected
 ``coef_strobe`` after a core reset during processing, and the RTL before this
 change fails it in the same way at the same time, so it is not caused here.
+The mutant run passes. Its survivors are those of the RTL before the change
+(among them the reset of the complex multiplier's ``parts_valid``) and one
+more in ``rls_update``, a changed state constant in the matrix refresh, which
+this change does not touch.
