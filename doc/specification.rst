@@ -324,6 +324,62 @@ Internal structure
      - wrappers
      - The only modules that name kit cells or macros
 
+Engine schedule
+~~~~~~~~~~~~~~~
+
+The engine works to fixed offsets from each sample's read strobe, which is
+cycle 0. The table gives the first cycle in which each result is held in a
+register. The offsets are the same at every multiplier count except for the
+gradient sums, whose products take the free multiplier slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Result
+     - Cycle
+   * - Read data
+     - 2
+   * - Newest tap product, carry-save
+     - 3
+   * - Aligned feedback x
+     - 4
+   * - m2
+     - 6
+   * - x3 and m4
+     - 8
+   * - x5 and the term bank
+     - 10
+   * - Model products (issued in cycles 8, 9 and 10)
+     - 11 to 13
+   * - Model sum
+     - 14
+   * - Model output y
+     - 15
+   * - Rotated reference u (issued in cycle 2)
+     - 13
+   * - Error e
+     - 16
+   * - Gradient sums complete
+     - 21 to 23 (2 multipliers), 20 to 23 (3), 20 to 22 (4)
+   * - Correlation sum
+     - 7
+   * - Error power sum
+     - 21
+   * - Block thresholds, after a block's last sample
+     - 10
+   * - Vectoring issued, after a block's last sample
+     - 9
+   * - Block phase, after a block's last sample
+     - 19
+   * - Log entry written
+     - 21
+
+Counted from the read strobe of a block's last sample, the phase in use is
+loaded in cycle 25 and the coefficients in use in cycle 31, one cycle before
+sample A issues its first model product. The block phase is therefore ready 6
+cycles early.
+
 ``estimation_engine`` ports:
 
 .. list-table::
