@@ -172,8 +172,10 @@ Synthesis
 The SystemVerilog is read by ``read_slang`` and flattened. Register cells are
 renamed after the wires that they drive before mapping, so that the netlist
 keeps the RTL register names. No adder map is used. ABC maps for a delay
-target of 941 ps against LVT, RVT and SLVT cells at the slow corner, and the
-flops map to the LVT library. DFFHQx4 is never used, because it has no scan
+target of 650 ps against LVT, RVT and SLVT cells at the slow corner, and the
+flops map to the LVT library. The target lies below the 941 ps period because
+ABC stretches every stage to its target, and placement then adds 150 to 200 ps
+of wire to the paths. DFFHQx4 is never used, because it has no scan
 twin, and neither are the kit's ``*xp*``, scan and clock-gate cells. The
 statistics in ``synth_stats.txt`` give the cell count and area.
 

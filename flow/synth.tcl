@@ -3,7 +3,6 @@ yosys -import
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 set top dpd_observer
-set period 941
 
 # liberty, slow corner, every threshold flavour
 file mkdir $build/lib
@@ -63,7 +62,10 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.9"
 close $constraints
-abc -D $period {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr
+# ABC maps to 650 ps and not to the 941 ps period, because it stretches every
+# stage to its target and placement then adds 150 to 200 ps of wire
+set mapping_target 650
+abc -D $mapping_target {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr
 
 setundef -zero
 splitnets
