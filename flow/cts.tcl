@@ -239,10 +239,107 @@ read_sdc constraints/func.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# latency balance
+# the regions' subtrees differ in size and the capture subtree wraps the notch,
+# so a leaf net whose sinks arrive early gets a buffer at its driver, round by
+# round, until it lies within 20 ps of the target
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0 && $buffers == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc mean_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$count > 0 ? $total / $count : ""}]
+}
+
+set report [open $build/4_cts_structure.txt a]
+set roots {capture_clk engine_clk solver_clk log_clk control_clk}
+proc leaf_means {roots} {
+  global block
+  set means {}
+  foreach root $roots {
+    foreach net [leaf_nets [$block findNet $root]] {
+      set mean [mean_arrival $net]
+      if {$mean ne ""} {
+        dict set means [$net getName] $mean
+      }
+    }
+  }
+  return $means
+}
+
+# the target is the median leaf of the engine subtree, the largest and deepest
+# one, so that the insertion delay grows only where a region arrives early
+set engine_means {}
+foreach net [leaf_nets [$block findNet engine_clk]] {
+  lappend engine_means [mean_arrival $net]
+}
+set engine_means [lsort -real $engine_means]
+set target [lindex $engine_means [expr {[llength $engine_means] / 2}]]
+puts $report "balance target [format %.1f $target] ps"
+
+set balance_count 0
+for {set round 1} {$round <= 8} {incr round} {
+  set means [leaf_means $roots]
+  puts $report "balance round $round: leaf means [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps over [dict size $means] leaves"
+  set inserted 0
+  dict for {name mean} $means {
+    if {$mean >= $target - 20.0} continue
+    # a copy of the leaf's own driver adds about one stage of delay and drives the same load
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    incr balance_count
+    insert_buffer -net $name -buffer_cell [[$driver getMaster] getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+    incr inserted
+  }
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+}
+set means [leaf_means $roots]
+puts $report "balanced: leaf means [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps"
+puts $report "balance buffers: $balance_count"
+close $report
+
 # repair
 # electrical repair and hold at both corners, with the delay cells that the
-# platform bars freed. setup is repaired once, on global-route parasitics,
-# because a two-corner setup repair here made no pass in 20 minutes.
+# platform bars freed. setup is repaired at placement only, because a
+# two-corner setup repair of the whole block here made no pass in 20 minutes.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_design
 repair_timing -hold -hold_margin 15 -allow_setup_violations

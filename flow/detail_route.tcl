@@ -5,8 +5,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
