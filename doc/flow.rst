@@ -297,10 +297,16 @@ buffers, with sinks clustered in groups of up to 20 within 30 um. Clock wires
 are estimated on M5 (``set_wire_rc -clock -layer M5``), where they are routed,
 and not at the platform's average. After the tree every memory's clock pin
 joins the output net of the nearest leaf buffer of its own region, and the
-distance is written to ``4_cts_structure.txt``. Timing is then propagated, the
-SDC is read again so that port budgets count from the built tree, and
-``repair_design`` and a hold repair at both corners with 15 ps of margin
-follow. The HB delay cells, which the platform bars, are allowed for hold.
+distance is written to ``4_cts_structure.txt``. Timing is then propagated and
+the SDC is read again, so that port budgets count from the built tree.
+
+The subtrees differ in size, and the capture subtree wraps the notch corner,
+so their leaves arrive at different times. The stage therefore balances the
+leaves of the five ``core_clk`` taps against the median leaf of the engine
+subtree, the largest and deepest one. In each of up to eight rounds, every
+leaf net whose sinks arrive more than 20 ps before that target gets a copy of
+its own driver at the driver's place. ``repair_design`` and a hold repair at
+both corners with 15 ps of margin follow. The HB delay cells, which the platform bars, are allowed for hold.
 
 Routing
 ~~~~~~~
