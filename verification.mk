@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: bench mutants coverage four-state four-state-fails model-check slvt-share signoff ci
+.PHONY: bench mutants coverage four-state four-state-fails model-check slvt-share slvt-share-fails signoff ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -33,11 +33,32 @@ model-check:
 	  echo "model check fails with fault $$fault as it must"; \
 	done
 
-slvt-share: place
-	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/slvt_share.tcl
+slvt-share:
+	DATABASE=$(DATABASE) $(OPENROAD) scripts/slvt_share.tcl
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# the check must fail a limit of 5%
+slvt-share-fails:
+	@if DATABASE=$(DATABASE) LIMIT_PCT=5 $(OPENROAD) scripts/slvt_share.tcl > $(BUILD)/logs/slvt_share_fails.log 2>&1; then \
+	  echo "SLVT share check passed a limit of 5%"; exit 1; \
+	fi
+	@echo "SLVT share check fails a limit of 5% as it must"
+
+# the whole sign-off: every stage to the views, the sign-off command on this
+# build, then the project's own checks, each of which runs whatever the others gave
+OWN_CHECKS = four-state four-state-fails scan-shift scan-shift-fails clock-report clock-report-fails \
+  power-ratio power-ratio-fails slvt-share slvt-share-fails check-floorplan
+
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/3_place.odb > $(BUILD)/logs/own_$$check.log 2>&1; then \
+	    echo "own check $$check: pass"; \
+	  else \
+	    echo "own check $$check: FAIL (log in $(BUILD)/logs/own_$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
