@@ -89,7 +89,7 @@
       "+test=trigger",
       "+test=crossing",
       "+test=corners",
-      "+test=estimation +phase_cases=crossing +power_cases=phase_step",
+      "+test=estimation +phase_cases=silent_block +power_cases=power_step",
       "+test=crossing_edge",
       "+test=reset_strobe"
     ],

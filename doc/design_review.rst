@@ -45,12 +45,12 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - After a silent block 0, block 1 gave the first phase and block 2 updated the coefficients, although its first A samples were still rotated by the start phase. With the LO moved by half a turn their error was about minus twice the reference, which drove c0 towards -c0.
      - A block updates only if it is valid and a block no later than b-2 of the same capture was valid, so every one of its samples used a phase of this capture.
-     - Model self-check (silent block 0 and a half-turn LO, failing under the old rule); bench run ``test=corners`` (``silent_block`` starts with a silent block 0, bit-exact)
+     - Model self-check (silent block 0 and a half-turn LO, failing under the old rule); bench runs ``test=corners`` and ``test=estimation`` (``silent_block`` starts with a silent block 0, bit-exact, and is captured again after a half turn of the LO)
    * - O7
      - high
      - The gain step of block b used the matrix of block b-1. For one linear tap with stored energy 1 and block energy 4 the step took an error e to -3e, so any block with more than twice the energy of the previous one increased the error.
      - The matrix is computed from the block's own sums before its gain step, on six shared multipliers and a radix-8 reciprocal of a divisor normalised to 16 bits. The coefficients are complete in cycle 30 at every multiplier count.
-     - Model self-check (block energy stepping by four, diverging under the old rule); estimation loop assertion in every run (bench at two multipliers, also built once at three and four)
+     - Model self-check (block energy stepping by four, diverging under the old rule); bench run ``test=estimation`` (``power_step``, bit-exact, all six coefficient words differ under the old rule); estimation loop assertion in every run (bench at two multipliers, also run at three and four)
    * - L1
      - high
      - Synchronous resets never reached registers behind closed gates, so ``coef_data`` kept random values after power-up.

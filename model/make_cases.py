@@ -169,6 +169,18 @@ def build_cases():
     cases.append(Case("low_level", reference, feedback,
                       settings(11, phase_threshold=0x400, excitation_threshold=0x10, regularization=0),
                       note="low level, determinant below 2^16"))
+
+    # constant envelope, so that the step at block 30 is the only change of block energy. A full Newton step
+    # (RLS shift 0) taken with the matrix of the block before would overshoot the step's gain change by four.
+    generator = random.Random(410)
+    step_sample = HISTORY + observer.FIRST_SAMPLE + 30 * observer.BLOCK_SAMPLES
+    source = []
+    for n in range(HISTORY + observer.CAPTURE_SAMPLES + 512):
+        amplitude = 0.15 if n < step_sample else 0.3
+        source.append(amplitude * cmath.exp(2j * math.pi * generator.random()))
+    reference, feedback = transmit(410, 14, constant_phase(0.5), source=source)
+    cases.append(Case("power_step", reference, feedback, settings(14, rls=0),
+                      note="block energy four times higher from block 30, RLS shift 0"))
     return cases
 
 
