@@ -75,7 +75,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - A silent block vectored to 99.88 degrees, a full-scale sum overflowed the CORDIC, and a single tone made the linear terms' matrix singular.
      - Block thresholds keep the phase and skip updates with a log flag; regularised and bounded inverse; CORDIC guard bits and gain compensation.
-     - Bench run ``test=corners`` (silent block, all-zero capture, single tone, full scale, bit-exact against the model)
+     - Bench run ``test=corners`` (silent block, all-zero capture, single tone, a tone without regularisation whose determinant is clamped, full scale, bit-exact against the model)
    * - B1
      - high
      - Enable registers clocked at the tap broke the 80 ps skew target.

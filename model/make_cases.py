@@ -181,6 +181,12 @@ def build_cases():
     reference, feedback = transmit(410, 14, constant_phase(0.5), source=source)
     cases.append(Case("power_step", reference, feedback, settings(14, rls=0),
                       note="block energy four times higher from block 30, RLS shift 0"))
+
+    # without regularisation the floored sums of a clean tone make the determinant zero or negative
+    source = transmitter.tone(HISTORY + observer.CAPTURE_SAMPLES + 512)
+    reference, feedback = transmit(420, 2, constant_phase(2.2), noise=0.0, source=source)
+    cases.append(Case("tone_no_regularization", reference, feedback, settings(2, regularization=0),
+                      note="single tone without regularisation, determinant clamped to 1"))
     return cases
 
 
