@@ -35,7 +35,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - medium
      - Reading a four-lane word made the last sample of a block leave SRAM 3S cycles early, so the loop missed 36 cycles at two multipliers.
      - Each sample is read from its lane bank in the cycle before use; the loop counts from the last sample's read strobe.
-     - Estimation loop assertion in every run (bench at two multipliers; the engine alone was also simulated bit-exact at three and four, in a harness outside the repository)
+     - Estimation loop assertion in every run (bench at two multipliers; every bench run has also passed once with the top's ``MULTIPLIER_COUNT`` default set to three and to four)
    * - O5
      - medium
      - Frames held for the core and frames passed at a fixed latency overlapped on ``ring_out``.
@@ -50,7 +50,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - The gain step of block b used the matrix of block b-1. For one linear tap with stored energy 1 and block energy 4 the step took an error e to -3e, so any block with more than twice the energy of the previous one increased the error.
      - The matrix is computed from the block's own sums before its gain step, on six shared multipliers and a radix-8 reciprocal of a divisor normalised to 16 bits. The coefficients are complete in cycle 30 at every multiplier count.
-     - Model self-check (block energy stepping by four, diverging under the old rule); bench run ``test=estimation`` (``power_step``, bit-exact, all six coefficient words differ under the old rule); estimation loop assertion in every run (bench at two multipliers, also run at three and four)
+     - Model self-check (block energy stepping by four, diverging under the old rule); bench run ``test=estimation`` (``power_step``, bit-exact, all six coefficient words differ under the old rule); estimation loop assertion in every run (bench at two multipliers, every run also passed once at three and four)
    * - L1
      - high
      - Synchronous resets never reached registers behind closed gates, so ``coef_data`` kept random values after power-up.
