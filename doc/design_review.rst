@@ -35,7 +35,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - medium
      - Reading a four-lane word made the last sample of a block leave SRAM 3S cycles early, so the loop missed 36 cycles at two multipliers.
      - Each sample is read from its lane bank in the cycle before use; the loop counts from the last sample's read strobe.
-     - Estimation loop assertion in every run (bench at two multipliers; the engine alone was also simulated bit-exact at three and four, in a harness outside the repository)
+     - Estimation loop assertion in every run (bench at two multipliers; every bench run has also passed once with the top's ``MULTIPLIER_COUNT`` default set to three and to four)
    * - O5
      - medium
      - Frames held for the core and frames passed at a fixed latency overlapped on ``ring_out``.
@@ -45,12 +45,12 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - After a silent block 0, block 1 gave the first phase and block 2 updated the coefficients, although its first A samples were still rotated by the start phase. With the LO moved by half a turn their error was about minus twice the reference, which drove c0 towards -c0.
      - A block updates only if it is valid and a block no later than b-2 of the same capture was valid, so every one of its samples used a phase of this capture.
-     - Model self-check (silent block 0 and a half-turn LO, failing under the old rule); bench run ``test=corners`` (``silent_block`` starts with a silent block 0, bit-exact)
+     - Model self-check (silent block 0 and a half-turn LO, failing under the old rule); bench runs ``test=corners`` and ``test=estimation`` (``silent_block`` starts with a silent block 0, bit-exact, and is captured again after a half turn of the LO)
    * - O7
      - high
      - The gain step of block b used the matrix of block b-1. For one linear tap with stored energy 1 and block energy 4 the step took an error e to -3e, so any block with more than twice the energy of the previous one increased the error.
      - The matrix is computed from the block's own sums before its gain step, on six shared multipliers and a radix-8 reciprocal of a divisor normalised to 16 bits. The coefficients are complete in cycle 30 at every multiplier count.
-     - Model self-check (block energy stepping by four, diverging under the old rule); estimation loop assertion in every run (bench at two multipliers, also built once at three and four)
+     - Model self-check (block energy stepping by four, diverging under the old rule); bench run ``test=estimation`` (``power_step``, bit-exact, all six coefficient words differ under the old rule); estimation loop assertion in every run (bench at two multipliers, every run also passed once at three and four)
    * - L1
      - high
      - Synchronous resets never reached registers behind closed gates, so ``coef_data`` kept random values after power-up.
@@ -75,7 +75,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - A silent block vectored to 99.88 degrees, a full-scale sum overflowed the CORDIC, and a single tone made the linear terms' matrix singular.
      - Block thresholds keep the phase and skip updates with a log flag; regularised and bounded inverse; CORDIC guard bits and gain compensation.
-     - Bench run ``test=corners`` (silent block, all-zero capture, single tone, full scale, bit-exact against the model)
+     - Bench run ``test=corners`` (silent block, all-zero capture, single tone, a tone without regularisation whose determinant is clamped, full scale, bit-exact against the model)
    * - B1
      - high
      - Enable registers clocked at the tap broke the 80 ps skew target.
@@ -115,7 +115,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - A core reset falling just before the edge that loads ``coef_strobe`` reached the 193 output registers and the gate enables untimed, so a partly cleared coefficient set could be sent.
      - Two ordinary flops after every reset synchroniser, so both reset edges are timed; the figures and minimum lengths follow from the added edges.
-     - Bench runs ``test=reset_strobe`` (falls from two periods before to 300 ps after the strobe edge), ``test=resets``, ``test=reset_random`` and ``test=ring_resets`` (first access at the fifth edge, ``coef_`` zero and ``ring_out`` idle from the third); four-state simulation after reset
+     - Bench runs ``test=reset_strobe`` (falls from two periods before to 300 ps after the strobe edge), ``test=resets``, ``test=reset_random`` and ``test=ring_resets`` (first access at the fifth edge, ``ring_out`` idle from the third, ``coef_`` zero from the third with the solver gate open and from the fourth with it closed); four-state simulation after reset
    * - T1
      - medium
      - The fanout of ``ref_valid_port`` and of the write decision gave -156 ps into the capture control and -33 ps into the feedback lane registers at placement.
