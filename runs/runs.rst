@@ -49,6 +49,15 @@ Runs
      - not run
      - not run
      - 10,982 (without scan flops)
+   * - 6
+     - Placement of the RTL with the second review's fixes
+     - detailed placement
+     - -96.0
+     - -22.7
+     - not run
+     - 0 (estimate)
+     - not run
+     - 12,379 (placed)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

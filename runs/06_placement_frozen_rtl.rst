@@ -1,0 +1,84 @@
+Placement of the RTL with the second review's fixes
+===================================================
+
+This run places the RTL that carries the fixes of the second design review
+(O6, O7, L6, L8 and T1 in the review table), the held ring answer, the engine
+datapath stages of run 4 and a new mapping target. Run 4 had shown that ABC,
+asked for 941 ps, stretched every stage until it just met the period by its
+own estimate, so that the wires of placement pushed every path over it.
+Synthesis now maps to 650 ps. The flow's placement also lets the resizer size
+the scan flops (SDFHx2 to SDFHx4), which were barred before. The run is
+``make place BUILD=build/flow THREADS=6`` and took about 80 minutes, most of
+it in timing-driven global placement and setup repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Run 6
+   * - Synthesised cells
+     - 86,661
+     - 91,918
+   * - Cell area with scan flops (um2)
+     - 11,570.7
+     - 12,259.0
+   * - Outline (um, square)
+     - 196.56
+     - 200.88
+   * - Utilisation over the L at the start of placement
+     - 53.79%
+     - 53.61%
+   * - Worst setup slack before setup repair (ps)
+     - -476.1
+     - -448.4
+   * - Worst setup slack at SS, ideal clocks (ps)
+     - -190.0
+     - -96.0
+   * - Total negative slack (ns)
+     - -162.6
+     - -22.7
+   * - Violating endpoints
+     - 2,170
+     - 897
+   * - SLVT share
+     - 12.7%
+     - 18.4%
+   * - Global route estimate, overflow
+     - 0
+     - 0 (M2 44%, M3 45%)
+
+The placement report (``06_place_timing.txt``) begins::
+
+    worst_setup_slack_ps -96.0
+    total_negative_slack_ps -22736.2
+    violating_endpoints 897
+
+and gives, by module (endpoints, worst slack in ps)::
+
+    u_estimation_engine.u_cordic 152 -96.0
+    u_estimation_engine.g_multiplier[1] 84 -89.3
+    u_estimation_engine 150 -82.2
+    u_estimation_engine.u_basis_generator 45 -75.4
+    u_estimation_engine.g_multiplier[0] 67 -74.7
+    u_estimation_engine.u_rls_update 224 -72.9
+    u_estimation_engine.u_correlator 111 -60.4
+
+The worst path is now the CORDIC, which runs two iterations a stage, from its
+mode register through one stage's two adders. Next come the final add of the
+shared complex multiplier, the fractional delay's sum into the aligned sample,
+the Booth digits of the fourth power behind the square's carry, and the
+solver's new matrix scaling. The capture control paths of run 3 (-156 ps)
+are gone after the port register split.
+
+The target of -47 ps is not met; the gap is 49 ps. One CORDIC iteration a
+stage needs eight more stages, which the estimation loop does not have: the
+rotation keeps 2 spare cycles and the vectoring 6, and the coefficient side 1
+since the gain step moved into the loop. The multiplier's final add and the
+fractional delay's output stage each need one more register, which would move
+the switch sample A. These are the next RTL changes, and each needs the loop
+budget in the specification to be worked again.
+
+The SLVT share grew from 12.7% to 18.4%, because ABC maps the 650 ps target
+with more SLVT cells. Not run here: clock tree, hold repair and routing,
+which follow in the same build folder.
