@@ -295,9 +295,13 @@ makes one subtree below each gate, below the control tap and below the
 ``obs_clk`` mux, the FIFO storage gate and the ``ring_clk`` mux, from SLVT
 buffers, with sinks clustered in groups of up to 20 within 30 um. Clock wires
 are estimated on M5 (``set_wire_rc -clock -layer M5``), where they are routed,
-and not at the platform's average. After the tree every memory's clock pin
-joins the output net of the nearest leaf buffer of its own region, and the
-distance is written to ``4_cts_structure.txt``. Timing is then propagated and
+and not at the platform's average. After the tree every memory gets a BUFx4 SLVT clock
+buffer of its own beside its clock pin, fed from the input net of the nearest
+leaf buffer of its own region, so that it arrives with the flops of that leaf.
+Hung directly on the leaf, the long wire to a memory gave the leaf 240 ps of
+slew and clocked the memory 100 ps late, and the hold repair then filled its
+enable path with delay cells. The choices are written to
+``4_cts_structure.txt``. Timing is then propagated and
 the SDC is read again, so that port budgets count from the built tree.
 
 The subtrees differ in size, and the capture subtree wraps the notch corner,
@@ -306,7 +310,8 @@ leaves of the five ``core_clk`` taps against the median leaf of the engine
 subtree, the largest and deepest one. In each of up to eight rounds, every
 leaf net whose sinks arrive more than 20 ps before that target gets a copy of
 its own driver at the driver's place. ``repair_design`` and a hold repair at
-both corners with 15 ps of margin follow. The HB delay cells, which the platform bars, are allowed for hold.
+both corners with 15 ps of margin follow. The hold repair may not make a
+setup path worse. The HB delay cells, which the platform bars, are allowed for hold.
 
 Routing
 ~~~~~~~

@@ -228,9 +228,19 @@ dict for {macro region_net} $macro_clocks {
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect [output_net $best]
-  puts $report "macro $macro on [$best getName] at [format %.1f [expr {$best_distance / double($dbu)}]] um"
+  # a buffer of its own beside the pin, fed from the leaf buffer's input, so that
+  # the long wire to the memory does not load the leaf and slow its slew
+  set feed [expr {[string match BUF* [[$best getMaster] getName]] ? [[$best findITerm A] getNet] : [output_net $best]}]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] clock_macro_[llength [dict keys $macro_clocks]]_[string map {. _} $macro]]
+  place_at $buffer [expr {double([$pin_box xMin]) / $dbu - 1.0}] [expr {double([$pin_box yMin]) / $dbu}]
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block [$buffer getName]_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  puts $report "macro $macro on [$feed getName] through [$buffer getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from [$best getName]"
 }
+detailed_placement
 close $report
 
 # propagated clocks from here on
@@ -342,7 +352,7 @@ close $report
 # two-corner setup repair of the whole block here made no pass in 20 minutes.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_design
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 

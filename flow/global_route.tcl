@@ -26,7 +26,7 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_repa
 # hold only: setup is repaired at placement on one corner, because a
 # two-corner setup repair of the whole block made no pass in 20 minutes
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
