@@ -5,8 +5,9 @@ read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 
 # fill
-# filler cells only, because decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# filler cells only, because decap cells placed after routing can break spacing
+# to the wires, in every flavour, because a gap takes the implant of its neighbours
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 
@@ -21,7 +22,15 @@ foreach net [$block getNets] {
 # the database and the DEF are written before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build/6_final.v
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/6_final.v
 
 # parasitics
 define_process_corner -ext_model_index 0 typical

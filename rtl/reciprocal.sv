@@ -17,6 +17,8 @@ module reciprocal (
   logic [7:1][19:0]   difference;
   logic [7:1]         fits;
   logic [7:0]         chosen;
+  logic [7:0][2:0]    digit_sum;
+  logic [7:0][15:0]   remainder_sum;
   logic [2:0]         digit;
   logic [15:0]        remainder_next;
 
@@ -53,14 +55,16 @@ module reciprocal (
     assign chosen[k] = fits[k] && !fits[k+1];
   end
 
-  always_comb begin
-    digit = '0;
-    remainder_next = chosen[0] ? trial[15:0] : '0;
-    for (int k = 1; k < 8; k++) begin
-      digit = digit | (chosen[k] ? 3'(k) : 3'd0);
-      remainder_next = remainder_next | (chosen[k] ? difference[k][15:0] : 16'd0);
-    end
+  assign digit_sum[0] = '0;
+  assign remainder_sum[0] = chosen[0] ? trial[15:0] : '0;
+
+  for (genvar k = 1; k < 8; k++) begin : g_select
+    assign digit_sum[k] = digit_sum[k-1] | (chosen[k] ? 3'(k) : 3'd0);
+    assign remainder_sum[k] = remainder_sum[k-1] | (chosen[k] ? difference[k][15:0] : 16'd0);
   end
+
+  assign digit = digit_sum[7];
+  assign remainder_next = remainder_sum[7];
 
   // the first partial remainder is 2^31 >> 18, below every normalised divisor
   always_ff @(posedge clk) begin
