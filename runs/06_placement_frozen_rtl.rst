@@ -82,3 +82,55 @@ budget in the specification to be worked again.
 The SLVT share grew from 12.7% to 18.4%, because ABC maps the 650 ps target
 with more SLVT cells. Not run here: clock tree, hold repair and routing,
 which follow in the same build folder.
+
+Clock tree and global route
+---------------------------
+
+The same build then went through the clock tree and global route
+(``make global-route BUILD=build/flow THREADS=6``). The first attempt failed
+on timing, and its cause changed the clock stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First tree
+     - Second tree
+   * - Worst setup slack after the tree (ps)
+     - -629.3
+     - -121.7
+   * - Worst setup slack at global route (ps)
+     - -703.9
+     - -159.6
+   * - Total negative slack at global route (ns)
+     - -130.3
+     - -115.9
+   * - Worst hold slack at global route, both corners (ps)
+     - 10.0
+     - 11.5
+   * - Global route overflow
+     - 0
+     - 0
+
+In the first tree the worst path ran into a feedback bank's ``ce_in``::
+
+    12  173.5  241.3  103.2 1203.1 ^ clkbuf_leaf_18_capture_clk/Y (BUFx8_ASAP7_75t_SL)
+               312.8  105.7 1308.9 ^ u_capture_memory.u_feedback_bank_0.u_macro/clk (fakeram7_256x32)
+    ...
+     1    7.5  181.0  166.4 1873.3 ^ hold26050/Y (HB4xp67_ASAP7_75t_R)
+                            -629.3   slack (VIOLATED)
+
+The memory's clock pin had been hung on the nearest leaf buffer of the
+capture region, 60 um away, and the wire gave that leaf 241 ps of slew and
+clocked the memory about 100 ps after the flops. The hold repair, which was
+allowed to break setup, then put seven HB4 delay cells on the enable path.
+Every memory now gets a clock buffer of its own beside its pin, fed from the
+leaf buffer's input, and the hold repair may no longer make a setup path
+worse. The second tree balanced its leaves with 152 buffers (leaf means 290
+to 328 ps against a target of 309 ps) and took 2,698 hold buffers at the tree
+and 4 at global route.
+
+At global route the slack is 64 ps worse than at placement with ideal
+clocks, mainly from the clock skew of the balanced tree and the hold buffers.
+Detailed routing of this build was not started, because it takes about two
+hours and a full sign-off run could not have followed it in this session.
