@@ -72,6 +72,8 @@ if {$spef ne "" && [file readable $spef]} {
   set parasitics "estimated from the placement, since no SPEF was found at '$spef'"
 }
 set_propagated_clock [all_clocks]
+# a full timing update first: read after a SPEF, an arrival property alone crashed OpenSTA
+sta::worst_slack -max
 
 set block [ord::get_db_block]
 say "clock report, corner $corner"
