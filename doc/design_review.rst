@@ -115,9 +115,9 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - high
      - A core reset falling just before the edge that loads ``coef_strobe`` reached the 193 output registers and the gate enables untimed, so a partly cleared coefficient set could be sent.
      - Two ordinary flops after every reset synchroniser, so both reset edges are timed; the figures and minimum lengths follow from the added edges.
-     - Bench runs ``test=reset_strobe`` (falls from two periods before to 300 ps after the strobe edge), ``test=resets``, ``test=reset_random`` and ``test=ring_resets`` (first access at the fifth edge, ``ring_out`` idle from the third, ``coef_`` zero from the third with the solver gate open and from the fourth with it closed); four-state simulation after reset
+     - Bench runs ``test=reset_strobe`` (falls from two periods before to 300 ps after the strobe edge), ``test=resets``, ``test=reset_random`` and ``test=ring_resets`` (first access at the fifth edge, ``ring_out`` idle from the third, ``coef_`` zero from the third with the solver gate open and from the fourth with it closed); four-state simulation after reset. The zero-delay bench cannot show a partial load, so the fix rests on the reset paths now being timed as register paths in the sign-off slack check (run 6 placed them; run 5 is of the earlier RTL)
    * - T1
      - medium
      - The fanout of ``ref_valid_port`` and of the write decision gave -156 ps into the capture control and -33 ps into the feedback lane registers at placement.
      - A trigger port register of its own, capture end decided from registered flags, lane registers without a load enable.
-     - Placement timing at the slow corner, not yet run on this RTL
+     - Placement run 6: the capture control paths left the violating list (worst -34.7 ps, from the crossing's synchronised pointer)

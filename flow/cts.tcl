@@ -140,6 +140,8 @@ foreach iterm $sinks {
 }
 
 # trunk cells stay where they are placed
+# their supply pins are tied now, because a later global connect skips dont_touch cells
+global_connect
 detailed_placement
 set clock_structure [list $core_mux $control_buffer]
 for {set stage 1} {$stage <= $trunk_stages} {incr stage} {

@@ -49,18 +49,28 @@ Runs
      - not run
      - not run
      - 10,982 (without scan flops)
+   * - 5
+     - First full pass to a routed GDS
+     - GDS, views, full sign-off
+     - -249.9 (routed, extracted)
+     - -224.1
+     - -2.4 (1 endpoint)
+     - 0
+     - 0 (router), clean in sign-off
+     - 12,138 (sign-off)
    * - 6
      - Placement of the RTL with the second review's fixes
-     - detailed placement
-     - -96.0
-     - -22.7
-     - not run
-     - 0 (estimate)
+     - global route
+     - -96.0 (placed), -159.6 (global route)
+     - -22.7, -115.9
+     - +11.5
+     - 0
      - not run
      - 12,379 (placed)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed
 on the synthesised netlist with the clocks, uncertainty and cell derates only.
-Hold, routing and DRC have not been reached. CI runs the flow through global
+Runs 5 and 6 give slack with propagated clocks after the tree, hold over both
+corners. CI runs the flow through global
 placement on every landing and does not appear here.
