@@ -265,9 +265,11 @@ the same density. The resizer's trial buffering is dropped after each net
 reweighting (``-keep_resize_below_overflow 0``), because keeping it added about
 34,000 buffers at the first synthesis and did not finish in half an hour. The
 chains keep the order of the wirelength placement. ``repair_design``, tie
-fan-out repair and detailed placement follow, then ``repair_timing -setup`` on
-the worst 20% of the violating endpoints with at most four passes, and detailed
-placement again. ``check_placement`` must pass. Timing is reported at the slow
+fan-out repair and detailed placement follow. For them ``scan_en`` is
+released from case analysis and every port gets a buffer, so that the scan
+enable net gets a buffer tree. This was added after runs 5 and 6 and has not
+run yet. Then ``repair_timing -setup`` works on the worst 20% of the violating
+endpoints with at most four passes, and detailed placement follows again. ``check_placement`` must pass. Timing is reported at the slow
 corner with ideal clocks, the SDC's uncertainty and 5% derates, together with
 the violating endpoints by module, the utilisation over the L and the share of
 each threshold flavour. A global route with ``-allow_congestion`` at the end

@@ -17,8 +17,13 @@ set density 0.60
 global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 
 # electrical repair
+# scan_en is left free here, because under the SDC's case analysis the resizer
+# leaves the net of 8,754 scan enables unbuffered. every port gets a buffer.
+unset_case_analysis [get_ports scan_en]
+buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout $tie_low/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 detailed_placement
