@@ -134,3 +134,29 @@ At global route the slack is 64 ps worse than at placement with ideal
 clocks, mainly from the clock skew of the balanced tree and the hold buffers.
 Detailed routing of this build was not started, because it takes about two
 hours and a full sign-off run could not have followed it in this session.
+
+The own clock report on the global-route database, with parasitics estimated
+from the placement (``make clock-report BUILD=build/flow
+DATABASE=build/flow/5_1_global_route.odb SPEF=none``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Insertion, flops / memories (ps)
+     - 230.6 / 230.3
+     - 147.4 / 141.3
+   * - Skew over all core_clk sinks (ps)
+     - 97.2, fail
+     - 63.5, pass
+   * - Gate spread (ps)
+     - 0.0
+     - 0.0
+
+Skew fell from 138.0 ps (run 5, same estimate, unbalanced) to 97.2 ps at SS.
+What remains is inside the capture (133 to 223 ps), log and control regions,
+whose flops on one leaf spread over long wires, so balancing leaf means does
+not reach them. The next step is a smaller cluster diameter for those three
+subtrees.
