@@ -40,7 +40,7 @@ carries this table.
 | Utilisation over the L at the start of placement | 54% | 53.61% | run 6 |
 | SLVT share | at most 32% | 12.9% routed (run 5), 18.4% placed (run 6) | runs 5, 6 |
 | `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 312.4 ps flops, 348.0 ps memories (SS) | run 5 |
-| `core_clk` skew | at most 80 ps | 173.6 ps (SS), 121.5 ps (FF), not met | run 5 |
+| `core_clk` skew | at most 80 ps | 173.6 ps (SS), 121.5 ps (FF) routed, not met; 97.2 ps (SS), 63.5 ps (FF) at global route after the latency balance | runs 5, 6 |
 | Spread of the four gates' arrivals | at most 25 ps | 0.5 ps (SS), 0.6 ps (FF) | run 5 |
 | Idle to full standard-cell power | at most 15% | 13.7% (estimate: clock-tree netlist, estimated wires) | run 5 |
 | Testbench, twelve runs | BENCH PASS | 12 of 12 pass | `make bench` |
