@@ -61,9 +61,31 @@ straps over the whole L, fed from above by the top level. The block's share
 of the static IR-drop limit is 2% per rail with 1.5 mW for each SRAM, and the
 top level's own drop adds to it.
 
-Status
-------
+Hand-off views
+--------------
 
-The hand-off views (GDS, LEF abstract, Liberty, netlist, SPEF and both modes'
-SDC) are not built yet, because the block is placed but not routed. The
-README lists what is open.
+``make views`` writes the views into ``BUILD/views`` from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``dpd_observer.gds``
+     - Layout streamed by KLayout from the DEF and the kit's cell layouts. The memories' cells are empty, because the kit has no layout for them.
+   * - ``dpd_observer.lef``
+     - Abstract with every used layer blocked over the block
+   * - ``dpd_observer_ss.lib``, ``dpd_observer_ff.lib``
+     - Timing models at the slow and the fast corner, each written in a session that loaded that corner only, with ideal port drive
+   * - ``dpd_observer.v``
+     - Netlist without filler and tap cells
+   * - ``dpd_observer.spef``
+     - Parasitics extracted by OpenRCX with the platform's rules
+   * - ``dpd_observer_func.sdc``, ``dpd_observer_shift.sdc``
+     - Constraints of each mode with every port budget resolved against the built tree
+
+The views of the only routed build so far (run 5) come from the RTL before
+the reset delay stages and the crossing window, so their reset figures and
+timing do not match the current interface page. They are not for integration.
+The README lists what is open.
