@@ -184,3 +184,19 @@ Power grid
 The grid generator leaves the notch free, because it honours the routing
 blockages there. The row just below the notch also stops at the notch line,
 since its upper rail would lie on the blockage edge and be cut.
+
+Clock trunk
+-----------
+
+The ``core_clk`` pin sits at the middle of the south edge, and the clock mux
+stands beside it. Three BUFx12f SLVT buffers carry the clock straight north,
+the first at the mux and the others about 48 um apart, to the tap point at
+half the die height. At 200.88 um that point lies at (100.5, 100.4) um, south
+of the row of reference banks and south-west of the notch corner (121.0,
+129.6) um. The last trunk buffer drives the four regional gates and the
+control group's tap buffer, which stand within 5 um around it, so every tap
+has the same trunk length. Each gate's enable register stands 3.2 um beyond
+its gate. The regions' subtrees start at the taps. Their flops are spread by
+placement over much of the die, since placement does not keep a region
+together, so the subtrees reach up to about 140 um from the tap.
+
