@@ -34,3 +34,19 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# setup and hold summary of a stage after the tree, then its worst paths
+proc report_stage_timing {report heading} {
+  set channel [open $report w]
+  puts $channel "corners slow and fast, propagated clocks, $heading"
+  puts $channel "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
+  puts $channel "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
+  puts $channel "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
+  puts $channel "hold_violating_endpoints [sta::endpoint_violation_count min]"
+  close $channel
+  report_checks -path_delay max -group_path_count 10 -format summary >> $report
+  report_checks -path_delay min -group_path_count 10 -format summary >> $report
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+}
+

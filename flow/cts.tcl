@@ -361,17 +361,8 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 set report $build/4_cts_timing.txt
-set channel [open $report w]
-puts $channel "corners slow and fast, propagated clocks, placement parasitics"
-puts $channel "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
-puts $channel "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
-puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
-puts $channel "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
-puts $channel "hold_violating_endpoints [sta::endpoint_violation_count min]"
-close $channel
+report_stage_timing $report "placement parasitics"
 report_clock_skew >> $report
-report_checks -path_delay max -group_path_count 10 -format summary >> $report
-report_checks -path_delay min -group_path_count 10 -format summary >> $report
 
 write_db $build/4_cts.odb
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/4_cts.png

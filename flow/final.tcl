@@ -43,16 +43,7 @@ read_sdc constraints/func.sdc
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 set report $build/6_final_timing.txt
-set channel [open $report w]
-puts $channel "corners slow and fast, propagated clocks, extracted parasitics, functional mode"
-puts $channel "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
-puts $channel "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
-puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
-puts $channel "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
-puts $channel "hold_violating_endpoints [sta::endpoint_violation_count min]"
-close $channel
-report_checks -path_delay max -group_path_count 10 -format summary >> $report
-report_checks -path_delay min -group_path_count 10 -format summary >> $report
+report_stage_timing $report "extracted parasitics, functional mode"
 report_clock_skew >> $report
 report_design_area >> $report
 

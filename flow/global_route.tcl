@@ -40,16 +40,6 @@ repair_antennas
 # reports
 estimate_parasitics -global_routing
 set report $build/5_1_global_route_timing.txt
-set channel [open $report w]
-puts $channel "corners slow and fast, propagated clocks, global-route parasitics"
-puts $channel "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
-puts $channel "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
-puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
-puts $channel "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
-puts $channel "hold_violating_endpoints [sta::endpoint_violation_count min]"
-close $channel
-report_checks -path_delay max -group_path_count 10 -format summary >> $report
-report_checks -path_delay min -group_path_count 10 -format summary >> $report
-report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_stage_timing $report "global-route parasitics"
 
 write_db $build/5_1_global_route.odb
