@@ -34,8 +34,8 @@ carries this table.
 |---|---|---|---|
 | Capture time (`bench_capture_cycles`) | at most 12,300 cycles | 12,139 | bench `+test=workload` |
 | Setup slack at SS, placed, ideal clocks | at least -47 ps (5% of the period) | -96.0 ps (TNS -22.7 ns), not met | run 6 |
-| Setup slack at SS, routed, extracted | at least 0 | -249.9 ps (TNS -224.1 ns), not met | run 5 |
-| Hold slack at FF and SS, routed | at least 0 | -2.4 ps at one endpoint, not met | run 5 |
+| Setup slack at SS, routed, extracted | at least 0 | -249.9 ps (TNS -224.1 ns), not met | run 5 (sign-off) |
+| Hold slack, routed, every corner | at least 0 | functional mode +4.6 ps (FF); shift mode -131.9 ps (SS) into synchroniser first stages, not met | run 5 (sign-off) |
 | Cells | about 50,000 (planned 100,000 in the limits) | 91,918 after synthesis | run 6 |
 | Utilisation over the L at the start of placement | 54% | 53.61% | run 6 |
 | SLVT share | at most 32% | 12.9% routed (run 5), 18.4% placed (run 6) | runs 5, 6 |
