@@ -4,11 +4,15 @@ SHELL := /bin/bash
 BUILD ?= build/flow
 THREADS ?= 8
 MULTIPLIER_COUNT ?= 2
+# ABC's delay target in ps (see flow/synth.tcl)
+MAPPING_TARGET ?= 650
+# 1: each unit of the plan gets an ABC run of its own (see flow/synth.tcl)
+SYNTH_PARTITIONS ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG ?= signoff/dpd_observer.toml
 
-export BUILD THREADS MULTIPLIER_COUNT RTL_FILES FLOW_HOME
+export BUILD THREADS MULTIPLIER_COUNT MAPPING_TARGET SYNTH_PARTITIONS RTL_FILES FLOW_HOME
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -36,7 +40,7 @@ define stage
 endef
 
 synth:
-	$(call stage,synth,$(RTL_FILES) flow/synth.tcl,$(MULTIPLIER_COUNT),$(BUILD)/1_synth.v,$(YOSYS) $(BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
+	$(call stage,synth,$(RTL_FILES) flow/synth.tcl,$(MULTIPLIER_COUNT) $(MAPPING_TARGET) $(SYNTH_PARTITIONS),$(BUILD)/1_synth.v,$(YOSYS) $(BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
 	@grep -E 'cells$$|Chip area' $(BUILD)/synth_stats.txt
 
 floorplan: synth
@@ -58,9 +62,11 @@ place: scan
 cts: place
 	$(call stage,cts,$(BUILD)/3_place.odb flow/common.tcl flow/cts.tcl constraints/func.sdc,,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 	@head -n 7 $(BUILD)/4_cts_timing.txt
+	$(call stage,shift_hold,$(BUILD)/4_cts.odb flow/common.tcl flow/shift_hold.tcl constraints/shift.sdc,,$(BUILD)/4_2_shift_hold.odb,$(OPENROAD) flow/shift_hold.tcl)
+	@head -n 3 $(BUILD)/4_2_shift_hold.txt
 
 global-route: cts
-	$(call stage,global_route,$(BUILD)/4_cts.odb flow/common.tcl flow/global_route.tcl constraints/func.sdc,,$(BUILD)/5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,global_route,$(BUILD)/4_2_shift_hold.odb flow/common.tcl flow/global_route.tcl constraints/func.sdc,,$(BUILD)/5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
 	@head -n 6 $(BUILD)/5_1_global_route_timing.txt
 
 route: global-route

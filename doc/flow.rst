@@ -133,6 +133,12 @@ and a stage whose output is unchanged stops the rebuild there.
    * - ``MULTIPLIER_COUNT``
      - 2
      - Top parameter of the same name, given to synthesis
+   * - ``MAPPING_TARGET``
+     - 650
+     - ABC's delay target in ps
+   * - ``SYNTH_PARTITIONS``
+     - 1
+     - 1 maps each unit in an ABC run of its own, 0 maps the block flat
    * - ``RTL_FILES``
      - ``rtl/*.sv``
      - Sources read by synthesis
@@ -169,13 +175,26 @@ Settings by stage
 Synthesis
 ~~~~~~~~~
 
-The SystemVerilog is read by ``read_slang`` and flattened. Register cells are
+The SystemVerilog is read by ``read_slang``. Register cells are
 renamed after the wires that they drive before mapping, so that the netlist
 keeps the RTL register names. No adder map is used. ABC maps for a delay
-target of 650 ps against LVT, RVT and SLVT cells at the slow corner, and the
-flops map to the LVT library. The target lies below the 941 ps period because
-ABC stretches every stage to its target, and placement then adds 150 to 200 ps
-of wire to the paths. DFFHQx4 is never used, because it has no scan
+target of ``MAPPING_TARGET`` (650 ps unless set) against LVT, RVT and SLVT
+cells at the slow corner, and the flops map to the LVT library. The target
+lies below the 941 ps period because ABC stretches every stage to its target,
+and placement then adds 150 to 230 ps of wire to the paths.
+
+Each unit of the internal-structure table of the specification is mapped in
+an ABC run of its own (``SYNTH_PARTITIONS=1``, the default), and the netlist
+is flattened after mapping. Where the target is out of reach, ABC relaxes
+every path of its run to the delay of the slowest one. Mapped flat, the whole
+block was therefore relaxed to the CORDIC's 745 ps (ABC's estimate, run 6),
+and every unit missed timing after placement by about the same amount. With a
+run per unit, only the unit that misses the target is relaxed. The small
+arithmetic modules (``partial_products``, ``carry_save_tree``,
+``prefix_adder``) and the wrappers are flattened into their units before
+mapping, so that constant operands still fold. ``prefix_adder`` keeps its
+carry levels as nets, so that ABC keeps its logarithmic depth; without them
+ABC rebuilt the CORDIC's adders as carry chains of 13 to 15 cells. DFFHQx4 is never used, because it has no scan
 twin, and neither are the kit's ``*xp*``, scan and clock-gate cells. The
 statistics in ``synth_stats.txt`` give the cell count and area.
 
@@ -309,11 +328,28 @@ the SDC is read again, so that port budgets count from the built tree.
 The subtrees differ in size, and the capture subtree wraps the notch corner,
 so their leaves arrive at different times. The stage therefore balances the
 leaves of the five ``core_clk`` taps against the median leaf of the engine
-subtree, the largest and deepest one. In each of up to eight rounds, every
+subtree, the largest and deepest one. The tree builder leaves a few sinks on
+nets that also drive buffers (in run 6 one capture and one control flop on
+second-level nets and three log nets of eight or nine flops, 70 to 90 ps
+early); such a net is no leaf, and delaying it would delay the branch below
+it. Those sinks are first moved behind a BUFx4 SLVT buffer of their own at
+their centroid (``clock_split_N``). The tree builder's dummy loads
+(``clkload*``) drive nothing and count as no branch. In each of up to eight rounds, every
 leaf net whose sinks arrive more than 20 ps before that target gets a copy of
 its own driver at the driver's place. ``repair_design`` and a hold repair at
 both corners with 15 ps of margin follow. The hold repair may not make a
 setup path worse. The HB delay cells, which the platform bars, are allowed for hold.
+
+A second session (``flow/shift_hold.tcl``, checkpoint ``4_2_shift_hold.odb``)
+then repairs hold in shift mode, with the shift mode's own constraints at
+both corners and 15 ps of margin. In shift mode every clock mux passes
+``scan_clk``, so a path between two functional clocks, which the functional
+mode times only as a crossing with no hold check, becomes a hold path inside
+one clock. Run 5 missed hold there by up to 132 ps, into the first stages of
+the FIFO pointer synchronisers and into the FIFO's read registers. The buffers
+lengthen only such crossing paths, whose functional bound is a
+``set_max_delay``. On the tree of run 6 the stage took the shift-mode hold
+slack from -97.8 ps (122 endpoints) to +15.1 ps with 220 buffers.
 
 Routing
 ~~~~~~~

@@ -183,6 +183,13 @@ each i: if ``Y >= 0``, ``X, Y, z = X + (Y >> i), Y - (X >> i), z + atan_i``,
 else ``X - (Y >> i), Y + (X >> i), z - atan_i``. The angle is
 ``((z + 2) >> 2) mod 2^16``.
 
+The pipeline has eight stages of two iterations each. The direction of a
+stage's first iteration is registered with the stage's input, and its second
+iteration is computed for both directions and selected by the sign that the
+first one gives, so that a stage holds two carry-propagate adds and one
+select. Every add is a prefix adder whose carry levels synthesis keeps.
+The results and the latencies are those of a plain two-iteration stage.
+
 Estimation loop
 ---------------
 
@@ -296,6 +303,9 @@ Internal structure
    * - ``cordic``
      - engine
      - Pipelined rotation and vectoring
+   * - ``partial_products``, ``carry_save_tree``, ``prefix_adder``
+     - in their users
+     - Multiplier partial products, carry-save reduction, Kogge-Stone adder with kept carry levels
    * - ``lms_update``
      - solver
      - LMS accumulate and saturate of coefficients 1, 2, 4, 5

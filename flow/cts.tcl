@@ -267,9 +267,10 @@ proc leaf_nets {root} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        incr buffers
+        # the tree builder's dummy loads (clkload*) drive nothing and are no branch
         set next [output_net $inst]
         if {$next ne "NULL"} {
+          incr buffers
           lappend pending $next
         }
       } else {
@@ -323,6 +324,64 @@ foreach net [leaf_nets [$block findNet engine_clk]] {
 set engine_means [lsort -real $engine_means]
 set target [lindex $engine_means [expr {[llength $engine_means] / 2}]]
 puts $report "balance target [format %.1f $target] ps"
+
+# sinks on a branch net
+# the tree builder leaves a few sinks on nets that also drive buffers (run 6:
+# one capture flop and one control flop on second-level nets, and three log
+# nets of eight or nine flops, 70 to 90 ps early). Such a net is no leaf, so
+# the rounds below cannot delay its sinks without delaying the branch below it.
+# Its sinks get a buffer of their own at their centroid, and the net that it
+# drives is a leaf from then on.
+proc branch_nets {root} {
+  set branches {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        # the tree builder's dummy loads (clkload*) drive nothing and are no branch
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          incr buffers
+          lappend pending $next
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] > 0 && $buffers > 0} {
+      lappend branches [list $net $sinks]
+    }
+  }
+  return $branches
+}
+set split_count 0
+foreach root $roots {
+  foreach entry [branch_nets [$block findNet $root]] {
+    lassign $entry net sinks
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $sinks]
+    incr split_count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+    puts $report "branch net [$net getName]: $count sinks moved behind clock_split_$split_count"
+  }
+}
+estimate_parasitics -placement
 
 set balance_count 0
 for {set round 1} {$round <= 8} {incr round} {

@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/common.tcl
 
-read_db $build/4_cts.odb
+read_db $build/4_2_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl

@@ -44,6 +44,27 @@ read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions \
 setattr -unset init
 
 hierarchy -check -top $top
+
+# mapping partitions
+# ABC maps a module to the delay of its slowest path whenever the target is out
+# of reach, so mapped flat the whole block was relaxed to the single slowest
+# path (745 ps by ABC's estimate, run 6). Each unit of the plan is therefore
+# mapped in an ABC run of its own and flattened afterwards. The small
+# arithmetic modules and the wrappers are flattened into their units first,
+# so that constant operands still fold.
+set partitions {}
+if {$::env(SYNTH_PARTITIONS)} {
+  set partitions {basis_generator capture_control capture_memory coefficient_bank complex_multiplier
+                  cordic correlator estimation_engine fb_crossing fractional_delay lms_update log_writer
+                  product_scheduler reciprocal register_file ring_node rls_update sample_reader sequencer}
+}
+foreach module $partitions {
+  # the module exists, by name or by parameterised name
+  select -assert-min 1 $module*
+  select -clear
+  setattr -mod -set keep_hierarchy 1 $module*
+}
+
 # the stock carry lookahead is Brent-Kung. Kogge-Stone took the worst
 # unplaced path from -310 to -148 ps for 8% more cells.
 synth -top $top -flatten -noabc -booth -run :fine
@@ -64,9 +85,12 @@ puts $constraints "set_load 3.9"
 close $constraints
 # ABC maps to 650 ps and not to the 941 ps period, because it stretches every
 # stage to its target and placement then adds 150 to 200 ps of wire
-set mapping_target 650
+set mapping_target $::env(MAPPING_TARGET)
 abc -D $mapping_target {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr
 
+# one flat netlist again, with the instance path in every name
+setattr -mod -unset keep_hierarchy
+flatten
 setundef -zero
 splitnets
 opt_clean -purge

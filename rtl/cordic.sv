@@ -19,12 +19,35 @@ module cordic (
   localparam int GAIN_WIDTH = WIDTH + 17;
   localparam logic signed [16:0] GAIN = 17'sd39797;
 
+  // round(atan(2^-i) / (2 pi) * 2^18)
+  function automatic int arctangent(input int i);
+    case (i)
+      0: return 32768;
+      1: return 19344;
+      2: return 10221;
+      3: return 5188;
+      4: return 2604;
+      5: return 1303;
+      6: return 652;
+      7: return 326;
+      8: return 163;
+      9: return 81;
+      10: return 41;
+      11: return 20;
+      12: return 10;
+      13: return 5;
+      14: return 3;
+      default: return 1;
+    endcase
+  endfunction
+
   logic [15:0]                          phase_active;
   logic signed [WIDTH-1:0]              x [STAGES+1];
   logic signed [WIDTH-1:0]              y [STAGES+1];
   logic signed [ANGLE_WIDTH-1:0]        z [STAGES+1];
   logic [STAGES:0]                      valid;
   logic [STAGES:0]                      vectoring;
+  logic [STAGES:0]                      direction;
   logic signed [WIDTH-1:0]              next_x [STAGES];
   logic signed [WIDTH-1:0]              next_y [STAGES];
   logic signed [ANGLE_WIDTH-1:0]        next_z [STAGES];
@@ -72,6 +95,8 @@ module cordic (
 
   always_ff @(posedge clk) begin
     if (rotate || vectorise) begin
+      // the first iteration's direction, from the values being loaded
+      direction[0] <= vectorise ? start_imag[16] : !folded_phase[15];
       x[0] <= WIDTH'(start_real) <<< 2;
       y[0] <= WIDTH'(start_imag) <<< 2;
       if (vectorise)
@@ -98,40 +123,64 @@ module cordic (
   end
 
   // two iterations per stage
-  always_comb begin
-    for (int s = 0; s < STAGES; s++) begin
-      logic signed [WIDTH-1:0]       stage_x;
-      logic signed [WIDTH-1:0]       stage_y;
-      logic signed [ANGLE_WIDTH-1:0] stage_z;
-      logic                          positive;
-      logic signed [WIDTH-1:0]       shifted_x;
-      logic signed [WIDTH-1:0]       shifted_y;
-      stage_x = x[s];
-      stage_y = y[s];
-      stage_z = z[s];
-      for (int t = 0; t < 2; t++) begin
-        positive = vectoring[s] ? stage_y[WIDTH-1] : !stage_z[ANGLE_WIDTH-1];
-        shifted_x = stage_x >>> (2 * s + t);
-        shifted_y = stage_y >>> (2 * s + t);
-        if (positive) begin
-          stage_x = stage_x - shifted_y;
-          stage_y = stage_y + shifted_x;
-          stage_z = stage_z - ANGLE_WIDTH'(arctangent(2 * s + t));
-        end else begin
-          stage_x = stage_x + shifted_y;
-          stage_y = stage_y - shifted_x;
-          stage_z = stage_z + ANGLE_WIDTH'(arctangent(2 * s + t));
-        end
-      end
-      next_x[s] = stage_x;
-      next_y[s] = stage_y;
-      next_z[s] = stage_z;
-    end
+  // each iteration adds or subtracts through one prefix adder: the subtrahend
+  // is inverted and the carry-in set
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic signed [WIDTH-1:0]       mid_x;
+    logic signed [WIDTH-1:0]       mid_y;
+    logic signed [ANGLE_WIDTH-1:0] mid_z;
+    logic                          first_positive;
+    logic                          second_positive;
+    logic signed [WIDTH-1:0]       first_shifted_x;
+    logic signed [WIDTH-1:0]       first_shifted_y;
+    logic signed [WIDTH-1:0]       second_shifted_x;
+    logic signed [WIDTH-1:0]       second_shifted_y;
+    logic signed [WIDTH-1:0]       positive_x;
+    logic signed [WIDTH-1:0]       negative_x;
+    logic signed [WIDTH-1:0]       positive_y;
+    logic signed [WIDTH-1:0]       negative_y;
+    logic signed [ANGLE_WIDTH-1:0] positive_z;
+    logic signed [ANGLE_WIDTH-1:0] negative_z;
+
+    // registered with the stage's input: vectoring ? Y < 0 : z >= 0
+    assign first_positive = direction[s];
+    // the shifts are arithmetic, so they are taken apart from the unsigned inversion
+    assign first_shifted_x = x[s] >>> (2 * s);
+    assign first_shifted_y = y[s] >>> (2 * s);
+    prefix_adder #(.WIDTH(WIDTH)) u_first_x (
+      .a (x[s]), .b (first_shifted_y ^ {WIDTH{first_positive}}), .carry_in (first_positive), .sum (mid_x));
+    prefix_adder #(.WIDTH(WIDTH)) u_first_y (
+      .a (y[s]), .b (first_shifted_x ^ {WIDTH{!first_positive}}), .carry_in (!first_positive), .sum (mid_y));
+    prefix_adder #(.WIDTH(ANGLE_WIDTH)) u_first_z (
+      .a (z[s]), .b (ANGLE_WIDTH'(arctangent(2 * s)) ^ {ANGLE_WIDTH{first_positive}}), .carry_in (first_positive), .sum (mid_z));
+
+    // the second iteration is computed for both directions and selected once
+    // the first iteration's sign is known, so that no sign fans out between
+    // the two adders
+    assign second_positive = vectoring[s] ? mid_y[WIDTH-1] : !mid_z[ANGLE_WIDTH-1];
+    assign second_shifted_x = mid_x >>> (2 * s + 1);
+    assign second_shifted_y = mid_y >>> (2 * s + 1);
+    prefix_adder #(.WIDTH(WIDTH)) u_second_x_positive (
+      .a (mid_x), .b (~second_shifted_y), .carry_in (1'b1), .sum (positive_x));
+    prefix_adder #(.WIDTH(WIDTH)) u_second_x_negative (
+      .a (mid_x), .b (second_shifted_y), .carry_in (1'b0), .sum (negative_x));
+    prefix_adder #(.WIDTH(WIDTH)) u_second_y_positive (
+      .a (mid_y), .b (second_shifted_x), .carry_in (1'b0), .sum (positive_y));
+    prefix_adder #(.WIDTH(WIDTH)) u_second_y_negative (
+      .a (mid_y), .b (~second_shifted_x), .carry_in (1'b1), .sum (negative_y));
+    prefix_adder #(.WIDTH(ANGLE_WIDTH)) u_second_z_positive (
+      .a (mid_z), .b (~ANGLE_WIDTH'(arctangent(2 * s + 1))), .carry_in (1'b1), .sum (positive_z));
+    prefix_adder #(.WIDTH(ANGLE_WIDTH)) u_second_z_negative (
+      .a (mid_z), .b (ANGLE_WIDTH'(arctangent(2 * s + 1))), .carry_in (1'b0), .sum (negative_z));
+    assign next_x[s] = second_positive ? positive_x : negative_x;
+    assign next_y[s] = second_positive ? positive_y : negative_y;
+    assign next_z[s] = second_positive ? positive_z : negative_z;
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STAGES; s++) begin
       if (valid[s]) begin
+        direction[s+1] <= vectoring[s] ? next_y[s][WIDTH-1] : !next_z[s][ANGLE_WIDTH-1];
         x[s+1] <= next_x[s];
         y[s+1] <= next_y[s];
         z[s+1] <= next_z[s];
@@ -181,8 +230,10 @@ module cordic (
       gain_valid <= valid[STAGES] && !vectoring[STAGES];
   end
 
-  assign gain_real = gain_sum_real + gain_carry_real;
-  assign gain_imag = gain_sum_imag + gain_carry_imag;
+  prefix_adder #(.WIDTH(GAIN_WIDTH)) u_gain_add_real (
+    .a (gain_sum_real), .b (gain_carry_real), .carry_in (1'b0), .sum (gain_real));
+  prefix_adder #(.WIDTH(GAIN_WIDTH)) u_gain_add_imag (
+    .a (gain_sum_imag), .b (gain_carry_imag), .carry_in (1'b0), .sum (gain_imag));
 
   always_ff @(posedge clk) begin
     if (gain_valid) begin
@@ -191,27 +242,6 @@ module cordic (
     end
   end
 
-  // round(atan(2^-i) / (2 pi) * 2^18)
-  function automatic int arctangent(input int i);
-    case (i)
-      0: return 32768;
-      1: return 19344;
-      2: return 10221;
-      3: return 5188;
-      4: return 2604;
-      5: return 1303;
-      6: return 652;
-      7: return 326;
-      8: return 163;
-      9: return 81;
-      10: return 41;
-      11: return 20;
-      12: return 10;
-      13: return 5;
-      14: return 3;
-      default: return 1;
-    endcase
-  endfunction
 
   function automatic logic [15:0] saturate(input logic signed [GAIN_WIDTH-1:0] value);
     if (value > 38'sd32767)
