@@ -21,6 +21,7 @@
     "rtl/lms_update.sv",
     "rtl/log_writer.sv",
     "rtl/partial_products.sv",
+    "rtl/prefix_adder.sv",
     "rtl/product_scheduler.sv",
     "rtl/reciprocal.sv",
     "rtl/register_file.sv",
