@@ -7,13 +7,14 @@ module prefix_adder #(
   output logic [WIDTH-1:0] sum
 );
 
-  // Kogge-Stone carries. The levels are kept as nets, so that the mapper keeps
-  // the logarithmic depth and does not rebuild the adder as a ripple chain.
+  // Kogge-Stone carries. Each combined group generate is kept as a net, so
+  // that the mapper keeps the logarithmic depth and does not rebuild the adder
+  // as a chain. Positions that only pass a finished carry on are plain wires.
   localparam int LEVELS = $clog2(WIDTH + 1);
 
-  (* keep *) wire [LEVELS:0][WIDTH:0] generate_level;
-  (* keep *) wire [LEVELS:0][WIDTH:0] propagate_level;
-  wire [WIDTH-1:0] half_sum;
+  wire [LEVELS:0][WIDTH:0] generate_level;
+  wire [LEVELS:0][WIDTH:0] propagate_level;
+  wire [WIDTH-1:0]         half_sum;
 
   assign half_sum = a ^ b;
   // position 0 carries the carry-in, position k+1 the bit k
@@ -24,7 +25,9 @@ module prefix_adder #(
     localparam int SPAN = 1 << level;
     for (genvar k = 0; k <= WIDTH; k++) begin : g_bit
       if (k >= SPAN) begin : g_combine
-        assign generate_level[level+1][k] = generate_level[level][k] | (propagate_level[level][k] & generate_level[level][k-SPAN]);
+        (* keep *) wire group_generate;
+        assign group_generate = generate_level[level][k] | (propagate_level[level][k] & generate_level[level][k-SPAN]);
+        assign generate_level[level+1][k] = group_generate;
         assign propagate_level[level+1][k] = propagate_level[level][k] & propagate_level[level][k-SPAN];
       end else begin : g_pass
         assign generate_level[level+1][k] = generate_level[level][k];
