@@ -18,7 +18,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q -l
 
-.PHONY: synth floorplan global scan place cts global-route route final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
+.PHONY: synth floorplan global scan place cts global-route route eco final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
 
 # a stage runs again only when the content of its inputs or its settings change.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -71,6 +71,13 @@ global-route: cts
 
 route: global-route
 	$(call stage,detail_route,$(BUILD)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl,,$(BUILD)/5_2_route.odb,$(OPENROAD) flow/detail_route.tcl)
+
+# timing ECO on the routed database: repair on extracted parasitics and a
+# route of the nets that changed. Not yet in the chain to final: on this
+# OpenROAD the repair crashes on a routed database (see doc/flow.rst).
+eco: route
+	$(call stage,eco,$(BUILD)/5_2_route.odb flow/common.tcl flow/eco.tcl constraints/func.sdc,,$(BUILD)/5_3_eco.odb,$(OPENROAD) flow/eco.tcl)
+	@head -n 3 $(BUILD)/5_3_eco.txt
 
 final: route
 	$(call stage,final,$(BUILD)/5_2_route.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)

@@ -366,6 +366,19 @@ Setup is repaired only at placement, on one corner. A two-corner setup repair
 of the whole block after the tree made no pass in 20 minutes, so the later
 stages repair only hold.
 
+Timing ECO (``make eco``, ``flow/eco.tcl``, not yet in the chain to
+``final``): on the routed database the stage extracts parasitics, repairs
+setup and then hold on them with every existing cell locked in place, drops
+the wires of every net whose cells were added, resized or moved, routes the
+design globally again and routes those nets in detail. Its first figures
+equal sign-off's (run 5: -249.9 ps, TNS -224.1 ns). The stage does not run to
+its end on this OpenROAD build: the first cell swap of the setup repair
+crashes (signal 11 in the global router's ``addDirtyNet``), with or without
+the route's guides in the database, and with a global route made first the
+repair stops with RSZ-0074 (a net whose global route reaches 1 of its 10
+pins). ``final`` therefore reads the detailed route directly, and the last
+violations are not yet repaired by ECO.
+
 Finish and views
 ~~~~~~~~~~~~~~~~
 

@@ -19,10 +19,27 @@ global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 # electrical repair
 # scan_en is left free here, because under the SDC's case analysis the resizer
 # leaves the net of 8,754 scan enables unbuffered. every port gets a buffer.
+# the clock gates take scan_en at SE, and a dont_touch load stops the
+# buffering of the net (RSZ-3006), so their dont_touch is lifted for this
+# repair, and any gate that the repair resized gets its cell back.
 unset_case_analysis [get_ports scan_en]
+set gate_masters {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|\.)u_icg$} [$inst getName]]} {
+    dict set gate_masters [$inst getName] [$inst getMaster]
+    $inst setDoNotTouch 0
+  }
+}
 buffer_ports
 estimate_parasitics -placement
 repair_design
+dict for {name master} $gate_masters {
+  set inst [$block findInst $name]
+  if {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
+  }
+  $inst setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout $tie_low/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
