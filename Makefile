@@ -5,7 +5,7 @@ BUILD ?= build/flow
 THREADS ?= 8
 MULTIPLIER_COUNT ?= 2
 # ABC's delay target in ps (see flow/synth.tcl)
-MAPPING_TARGET ?= 650
+MAPPING_TARGET ?= 580
 # 1: each unit of the plan gets an ABC run of its own (see flow/synth.tcl)
 SYNTH_PARTITIONS ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))

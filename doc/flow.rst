@@ -134,7 +134,7 @@ and a stage whose output is unchanged stops the rebuild there.
      - 2
      - Top parameter of the same name, given to synthesis
    * - ``MAPPING_TARGET``
-     - 650
+     - 580
      - ABC's delay target in ps
    * - ``SYNTH_PARTITIONS``
      - 1
@@ -178,7 +178,7 @@ Synthesis
 The SystemVerilog is read by ``read_slang``. Register cells are
 renamed after the wires that they drive before mapping, so that the netlist
 keeps the RTL register names. No adder map is used. ABC maps for a delay
-target of ``MAPPING_TARGET`` (650 ps unless set) against LVT, RVT and SLVT
+target of ``MAPPING_TARGET`` (580 ps unless set) against LVT, RVT and SLVT
 cells at the slow corner, and the flops map to the LVT library. The target
 lies below the 941 ps period because ABC stretches every stage to its target,
 and placement then adds 150 to 230 ps of wire to the paths.

@@ -67,6 +67,15 @@ Runs
      - 0
      - not run
      - 12,379 (placed)
+   * - 7
+     - Placement with one mapping run per unit
+     - detailed placement (clock tree and routing follow in the same build)
+     - +2.4 (placed)
+     - 0.0
+     - not run
+     - 0 (estimate)
+     - not run
+     - 13,338 (placed)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

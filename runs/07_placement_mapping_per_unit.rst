@@ -1,0 +1,174 @@
+Placement with one mapping run per unit
+=======================================
+
+Run 6 missed the placed target by 49 ps, and every unit of the engine missed
+it by about the same amount (-60 to -96 ps). This run finds the cause in
+synthesis, changes the mapping and the CORDIC's adders, and meets the target
+without a new pipeline stage, so the loop budget of the specification is
+unchanged.
+
+Diagnosis
+---------
+
+Two trial syntheses of the RTL of run 6 at ABC delay targets of 450 and
+530 ps gave the same netlist, bit for bit (``cmp``), and ABC's own report
+read the same delay for both::
+
+    ABC: ... Area = 8921.37 ( 75.6 %)   Delay = 725.51 ps
+
+(run 6 at 650 ps: ``Delay = 744.79 ps``). Where the target is out of reach,
+ABC takes the delay of the slowest path as the required time of every path
+and recovers area up to it, so the whole flat block was mapped to the
+slowest path, and placement then added its wires to every unit alike. Those
+two trial placements were stopped, since their netlist was run 6's.
+
+Mapped with an ABC run for each unit of the internal-structure table
+(``SYNTH_PARTITIONS=1``, small arithmetic modules and wrappers flattened into
+their units first), ABC reported 727.5 ps for the CORDIC and at most
+649.1 ps for every other unit, at a target of 650 ps. The CORDIC was then
+the only unit that could not reach the target.
+
+OpenSTA on the CORDIC alone, mapped as in the flow and with no wires, showed
+why: the worst path (820.9 ps) was the two iterations of a stage, and ABC had
+rebuilt each 21-bit add as a chain of 13 to 15 AO/OA/MAJ cells. The CORDIC
+now uses ``prefix_adder``, a Kogge-Stone adder whose combined group
+generates are kept as nets, the first iteration's direction is registered
+with the stage's input, and the second iteration is computed for both
+directions and selected by the sign of the first. The results are those of
+the plain stage: the bench passed bit-exact against the model (18 of 18
+items of ``signoff run --only lock,design,bench``). The CORDIC alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORDIC version
+     - Worst path, OpenSTA, no wires (ps)
+     - Cell area (um2)
+   * - Run 6 (plain adds)
+     - 820.9
+     - 1,411.9
+   * - Prefix adders
+     - 790.9
+     - 1,610.8
+   * - Prefix adders on z and the gain add too
+     - 755.8
+     - 2,035.9
+   * - Second iteration for both directions
+     - 685.5
+     - 2,439.9
+   * - The same, only combined nodes kept, target 580 ps
+     - 664.6
+     - 2,061.8
+
+The first version kept whole level arrays, and synthesis then inserted a
+buffer for every carry passed on and every constant position (about 7,000
+BUFx2 in the CORDIC, after ABC's estimate). Keeping only the combined nodes
+left 544. A first placement of these netlists at targets of 650 and 580 ps
+was stopped for that reason.
+
+A second cause stopped the next attempt: placement now buffers ``scan_en``
+with the net free of case analysis, and ``repair_design`` failed on it::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_capture_gate.u_icg/SE' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_en
+
+The clock gates' dont_touch is now lifted for that repair and set again after
+it, and a gate that the repair resized gets its cell back.
+
+Result
+------
+
+``make place BUILD=build/flow-q580 MAPPING_TARGET=580 THREADS=6`` and the
+same at 520 ps into ``build/flow-q520``, side by side, about 70 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6
+     - Run 7, 580 ps
+     - Run 7, 520 ps
+   * - Synthesised cells
+     - 91,918
+     - 101,027
+     - 101,027
+   * - Synthesised area (um2, macros included)
+     - 17,777.8
+     - 18,628.9
+     - 18,632.3
+   * - ABC delay, slowest unit / the others (ps)
+     - 744.8 (flat)
+     - 660.3 (CORDIC) / at most 581.3
+     - 660.3 (CORDIC) / at most 581.3
+   * - Outline (um, square)
+     - 200.88
+     - 205.20
+     - 205.20
+   * - Utilisation over the L, start / end of placement
+     - 53.61% / not recorded
+     - 53.59% / 54.22%
+     - 53.59% / 54.26%
+   * - Worst setup slack before setup repair (ps)
+     - -448.4
+     - -261.5 (885 endpoints)
+     - not recorded
+   * - Worst setup slack at SS, ideal clocks (ps)
+     - -96.0
+     - +2.4
+     - +1.4
+   * - Total negative slack (ns), violating endpoints
+     - -22.7, 897
+     - 0.0, 0
+     - 0.0, 0
+   * - SLVT share
+     - 18.4%
+     - 23.5%
+     - not recorded
+   * - Global route estimate, overflow
+     - 0
+     - 0 (M2 43%, M3 42%)
+     - 0
+
+The placed target (at least -47 ps) is met at both targets, by 49 ps. The
+worst placed paths are now spread over the solver's LMS step, the
+correlator's multiplier, the coefficient bank and the CORDIC, each within
+10 ps of zero. The flow takes 580 ps as its default, since 520 ps gave no
+better slack. The layout picture ``layout_place.png`` is this run.
+
+The report (``3_place_timing.txt``) begins::
+
+    corner SS, ideal clocks, uncertainty and derates from the SDC
+    worst_setup_slack_ps 2.4
+    total_negative_slack_ps 0.0
+    violating_endpoints 0
+
+Clock stage on the placement of run 6
+-------------------------------------
+
+The new clock-stage steps (sinks on branch nets moved behind a buffer of
+their own, the tree builder's dummy loads no longer counted as branches)
+were first tried on the placement of run 6 with 3 threads, in a scratch
+folder. The stage moved sinks of 24 branch nets. The own clock report on
+that tree, with placement parasitics, against run 6's report on its global
+route (also placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6, global route
+     - New clock stage, after the tree
+   * - Skew over all core_clk sinks, SS / FF (ps)
+     - 97.2 / 63.5
+     - 48.4 / 32.7
+   * - Capture, log, control region skew at SS (ps)
+     - 89.2, 69.8, 87.6
+     - 41.5, 0.1, 39.7
+   * - Largest insertion at SS, flops / memories (ps)
+     - 230.6 / 230.3
+     - 228.3 / 228.7
+
+The two reports are of different stages (the global route adds repair
+buffers), so the comparison shows the direction and not the exact gain.
+The shift-mode hold stage on run 6's tree took the shift-mode hold slack
+from -97.8 ps (122 endpoints) to +15.1 ps with 220 buffers.
