@@ -176,6 +176,13 @@ foreach name $tree_nets {
     error "clock net $name not found"
   }
 }
+# the clock port nets are dont_touch since global placement, so that the
+# resizer leaves them as data. The tree builder's net repair must be free to
+# buffer them: in run 7 the ring_clk mux stood 190 um from its pin, and the
+# repair stopped on the port net (RSZ-3006).
+foreach name {core_clk obs_clk ring_clk scan_clk} {
+  [$block findNet $name] setDoNotTouch 0
+}
 clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL \
