@@ -109,6 +109,42 @@ foreach region $regions {
 # one input is the clock mux, whose port input names the clock. the result is
 # {clock gate buffers}, where buffers counts the cells below the gate or the mux.
 set traced {}
+# the clock port above a mux input, through the buffers and inverters that the
+# tree builder may put on a long port net
+proc port_above {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {core_clk obs_clk ring_clk}} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set next ""
+    foreach candidate [[$driver getInst] getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set next [$candidate getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc trace_clock {iterm} {
   global traced
   set net [$iterm getNet]
@@ -147,10 +183,9 @@ proc trace_clock {iterm} {
       }
     } else {
       foreach input $inputs {
-        foreach bterm [[$input getNet] getBTerms] {
-          if {[$bterm getName] in {core_clk obs_clk ring_clk}} {
-            set result [list [$bterm getName] "" 0]
-          }
+        set port [port_above [$input getNet]]
+        if {$port ne ""} {
+          set result [list $port "" 0]
         }
       }
     }

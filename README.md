@@ -14,33 +14,34 @@ is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
 ![Routed layout](runs/layout_route.png)
 
-**Status: not signed off.** The block has been routed to a GDS once (run 5)
-and a full `signoff run` made on it, on the RTL before the second review's
-fixes. Setup at the slow corner misses the period, and `core_clk` skew misses
-80 ps. The current RTL is placed and globally routed (run 6) at -96.0 ps
-placed and -159.6 ps after the tree, and not yet routed in detail. The RTL is
-not frozen, because run 6 still calls for pipeline stages in the CORDIC, the
-multipliers' final add and the fractional delay. `signoff/pending` lists every
-open check with its figure.
+**Status: not signed off.** Run 7 places the current RTL with a setup slack
+of +2.4 ps at the slow corner (ideal clocks), against the target of -47 ps,
+after synthesis began to map each unit in an ABC run of its own and the
+CORDIC's adders were rebuilt (same results, same latency). After the tree
+it reads -36.6 ps and at global route -71.8 ps, with hold met at both
+corners and no overflow. The earlier RTL was routed to a GDS once (run 5)
+and a full `signoff run` made on it. `signoff/pending` lists every open check
+with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; each run's record in
 `runs/` says which RTL and scripts it used. Run 5 is the routed build of the
-earlier RTL, run 6 the current RTL. Bench figures are from the commit that
+earlier RTL, run 7 the current RTL. Bench figures are from the commit that
 carries this table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Capture time (`bench_capture_cycles`) | at most 12,300 cycles | 12,139 | bench `+test=workload` |
-| Setup slack at SS, placed, ideal clocks | at least -47 ps (5% of the period) | -96.0 ps (TNS -22.7 ns), not met | run 6 |
+| Setup slack at SS, placed, ideal clocks | at least -47 ps (5% of the period) | +2.4 ps, no violating endpoint | run 7 |
+| Setup slack at SS after the tree / at global route | (none; sign-off wants 0 routed) | -36.6 ps / -71.8 ps (TNS -17.7 ns) | run 7 |
 | Setup slack at SS, routed, extracted | at least 0 | -249.9 ps (TNS -224.1 ns), not met | run 5 (sign-off) |
 | Hold slack, routed, every corner | at least 0 | functional mode +4.6 ps (FF); shift mode -131.9 ps (SS) into synchroniser first stages, not met | run 5 (sign-off) |
-| Cells | about 50,000 (planned 100,000 in the limits) | 91,918 after synthesis | run 6 |
-| Utilisation over the L at the start of placement | 54% | 53.61% | run 6 |
-| SLVT share | at most 32% | 12.9% routed (run 5), 18.4% placed (run 6) | runs 5, 6 |
-| `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 312.4 ps flops, 348.0 ps memories (SS) | run 5 |
-| `core_clk` skew | at most 80 ps | 173.6 ps (SS), 121.5 ps (FF) routed, not met; 97.2 ps (SS), 63.5 ps (FF) at global route after the latency balance | runs 5, 6 |
+| Cells | about 50,000 (planned 100,000 in the limits) | 101,027 after synthesis, 102,750 placed | run 7 |
+| Utilisation over the L at the start of placement | 54% | 53.59% (54.22% placed) | run 7 |
+| SLVT share | at most 32% | 12.9% routed (run 5), 23.5% placed (run 7) | runs 5, 7 |
+| `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 312.4 ps flops, 348.0 ps memories (SS, routed, run 5); 231.8 / 218.0 ps at global route (run 7) | runs 5, 7 |
+| `core_clk` skew | at most 80 ps | 173.6 ps (SS), 121.5 ps (FF) routed in run 5, not met; 71.6 ps (SS), 47.3 ps (FF) at global route, placement parasitics | runs 5, 7 |
 | Spread of the four gates' arrivals | at most 25 ps | 0.5 ps (SS), 0.6 ps (FF) | run 5 |
 | Idle to full standard-cell power | at most 15% | 13.7% (estimate: clock-tree netlist, estimated wires) | run 5 |
 | Testbench, twelve runs | BENCH PASS | 12 of 12 pass | `make bench` |
