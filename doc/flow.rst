@@ -286,8 +286,10 @@ reweighting (``-keep_resize_below_overflow 0``), because keeping it added about
 chains keep the order of the wirelength placement. ``repair_design``, tie
 fan-out repair and detailed placement follow. For them ``scan_en`` is
 released from case analysis and every port gets a buffer, so that the scan
-enable net gets a buffer tree. This was added after runs 5 and 6 and has not
-run yet. Then ``repair_timing -setup`` works on the worst 20% of the violating
+enable net gets a buffer tree. The clock gates take ``scan_en`` at SE, and
+their dont_touch stopped that buffering (RSZ-3006), so it is lifted for this
+repair and set again after it, and a gate that the repair resized gets its
+cell back. This first ran in run 7. Then ``repair_timing -setup`` works on the worst 20% of the violating
 endpoints with at most four passes, and detailed placement follows again. ``check_placement`` must pass. Timing is reported at the slow
 corner with ideal clocks, the SDC's uncertainty and 5% derates, together with
 the violating endpoints by module, the utilisation over the L and the share of
@@ -309,6 +311,11 @@ trunk length to every tap is the same. Each gate's enable register is moved
 beside its gate. SDFH has only a QN output, so one inverter stands between
 the register and the gate's enable, and it is placed between them. The muxes,
 trunk buffers, tap buffer and gates are then fixed in place.
+
+The clock port nets, dont_touch since global placement so that the resizer
+leaves them as data, are freed before the tree builder runs, whose net repair
+may buffer a long port net (in run 7 the ``ring_clk`` mux stood 190 um from
+its pin).
 
 The memories' clock pins are disconnected, because the tree builder would
 otherwise give the eighteen macros a tree of their own. The tree builder then
