@@ -172,3 +172,73 @@ The two reports are of different stages (the global route adds repair
 buffers), so the comparison shows the direction and not the exact gain.
 The shift-mode hold stage on run 6's tree took the shift-mode hold slack
 from -97.8 ps (122 endpoints) to +15.1 ps with 220 buffers.
+
+Clock tree and global route
+---------------------------
+
+The same build then went through the clock stage, the shift-mode hold stage
+and global route (``make global-route BUILD=build/flow-q580 THREADS=12``).
+The first clock stage stopped in the tree builder's net repair::
+
+    [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'ring_clk' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net ring_clk
+
+The ``ring_clk`` mux had been placed 190 um from its pin (at 6, 205 um, the
+mux at 89, 98 um). The clock port nets are now freed before the tree is
+built. The second attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6
+     - Run 7
+   * - Setup after the tree, both corners (ps), TNS (ns)
+     - -121.7
+     - -36.6, -1.7 (174 endpoints)
+   * - Hold after the tree (ps)
+     - clean
+     - +13.0, 0 endpoints
+   * - Branch nets split, balance buffers, hold buffers
+     - none, 152, 2,698
+     - 20, 201, 46
+   * - Shift-mode hold before / after its stage (ps)
+     - not run
+     - -136.0 (54 endpoints) / +15.0, 121 buffers
+   * - Setup at global route (ps), TNS (ns), endpoints
+     - -159.6, -115.9
+     - -71.8, -17.7, 786
+   * - Hold at global route (ps)
+     - +11.5
+     - +11.4
+   * - Overflow
+     - 0
+     - 0 (M2 44%, M3 42%)
+
+The own clock report on the global-route database, placement parasitics
+(``make clock-report BUILD=build/flow-q580 DATABASE=build/flow-q580/5_1_global_route.odb SPEF=none``,
+excerpt in ``07_clock_report_grt_SS.txt``): skew 71.6 ps at SS and 47.3 ps
+at FF (limit 80), largest insertion 231.8 ps at flops and 218.0 ps at
+memories (limit 350), gate spread 0.0 ps: CLOCK REPORT PASS at both corners.
+The report first failed with no ``ring_clk`` sinks, since it stopped at the
+buffer on the port net; it now traces a port through buffers and inverters.
+
+The setup misses are wires, not logic depth. Read with placement parasitics
+on the same database, the worst slack is -36.6 ps, and the violating paths
+spread over the basis generator into the correlator's multiplier (53
+endpoints, -36.6 ps), the solver (51, -18.6 ps), the LMS step into the
+coefficient bank (24, -22.8 ps) and smaller groups, all within 40 ps; the
+worst global-route path runs through a buffer tree of BUFx2 cells with
+110 ps slews on a Booth digit select. They are left to a setup repair after
+the tree and to the ECO stage, and call for no RTL change.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that carries this record. The runs of this
+record call for no more RTL change: the placed target is met with no
+violating endpoint, the bench passes bit-exact (18 of 18 items), coverage is
+99.3% of lines and 99.4% of branches, mutants are at 27 of 30 and 17 of 20
+(``signoff run --only mutants,coverage``, same survivors as before), and the
+remaining setup misses are physical. A later RTL change needs a reason from
+a report, a review or a failing test.
