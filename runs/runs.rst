@@ -69,11 +69,11 @@ Runs
      - 12,379 (placed)
    * - 7
      - Placement with one mapping run per unit
-     - detailed placement (clock tree and routing follow in the same build)
-     - +2.4 (placed)
-     - 0.0
-     - not run
-     - 0 (estimate)
+     - global route (detailed route follows in the same build)
+     - +2.4 (placed), -36.6 (tree), -71.8 (global route)
+     - 0.0, -1.7, -17.7
+     - +11.4
+     - 0
      - not run
      - 13,338 (placed)
 

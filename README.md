@@ -23,6 +23,11 @@ corners and no overflow. The earlier RTL was routed to a GDS once (run 5)
 and a full `signoff run` made on it. `signoff/pending` lists every open check
 with its figure.
 
+**RTL freeze** is declared from run 7 on (record `runs/07_placement_mapping_per_unit.rst`):
+the placed target is met, the bench, coverage and mutants pass, and the
+remaining setup misses come from wires. A later RTL change needs a reason from
+a report, a review or a failing test.
+
 ## Targets and results
 
 Figures come from the runs named in the last column; each run's record in
