@@ -1,6 +1,8 @@
 # testbench, own checks and sign-off
 
 SIGNOFF_OUT ?= build/signoff
+# more arguments for the full sign-off run, such as --record
+SIGNOFF_ARGS ?=
 
 .PHONY: bench mutants coverage four-state four-state-fails model-check slvt-share slvt-share-fails signoff ci
 
@@ -50,7 +52,7 @@ OWN_CHECKS = four-state four-state-fails scan-shift scan-shift-fails clock-repor
 
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/3_place.odb > $(BUILD)/logs/own_$$check.log 2>&1; then \
 	    echo "own check $$check: pass"; \
