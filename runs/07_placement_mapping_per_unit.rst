@@ -242,3 +242,30 @@ violating endpoint, the bench passes bit-exact (18 of 18 items), coverage is
 (``signoff run --only mutants,coverage``, same survivors as before), and the
 remaining setup misses are physical. A later RTL change needs a reason from
 a report, a review or a failing test.
+
+Detailed route and finish
+-------------------------
+
+Detailed routing was started at -71.8 ps at global route with no overflow,
+since the misses were physical and the routed build was needed for the
+gate-level checks of the frozen RTL (``make route BUILD=build/flow-q580
+THREADS=12``). It ended with 0 violations after 1 h 10 min, at a peak of
+33 GB::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:37:44, elapsed time = 01:09:51, memory = 29214.64 (MB), peak = 32947.34 (MB)
+
+The finish stage (fill, extraction, timing at both corners on the extracted
+parasitics, ``07_final_timing.txt``)::
+
+    worst_setup_slack_ps -80.3
+    total_negative_slack_ps -12997.2
+    violating_endpoints 648
+    worst_hold_slack_ps -0.9
+    hold_violating_endpoints 1
+
+against -249.9 ps and -224.1 ns in run 5. The worst path runs from the
+sample reader's block tag into the solver's third multiplier (-80.3 ps).
+The picture ``layout_route.png`` is this build. ``report_clock_skew`` in that
+file reads 223.2 ps for ``core_clk``; the own clock report on the routed
+database gives the skew by region (sign-off run of this build).

@@ -69,12 +69,12 @@ Runs
      - 12,379 (placed)
    * - 7
      - Placement with one mapping run per unit
-     - global route (detailed route follows in the same build)
-     - +2.4 (placed), -36.6 (tree), -71.8 (global route)
-     - 0.0, -1.7, -17.7
-     - +11.4
+     - GDS, views, full sign-off
+     - +2.4 (placed), -36.6 (tree), -71.8 (global route), -80.3 (routed, extracted)
+     - 0.0, -1.7, -17.7, -13.0
+     - -0.9 (1 endpoint, routed)
      - 0
-     - not run
+     - 0 (router)
      - 13,338 (placed)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's

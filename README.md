@@ -19,8 +19,10 @@ of +2.4 ps at the slow corner (ideal clocks), against the target of -47 ps,
 after synthesis began to map each unit in an ABC run of its own and the
 CORDIC's adders were rebuilt (same results, same latency). After the tree
 it reads -36.6 ps and at global route -71.8 ps, with hold met at both
-corners and no overflow. The earlier RTL was routed to a GDS once (run 5)
-and a full `signoff run` made on it. `signoff/pending` lists every open check
+corners and no overflow. It is routed with no violation, and its finished
+database reads -80.3 ps (TNS -13.0 ns) and a hold miss of -0.9 ps at one
+endpoint on extracted parasitics. The earlier RTL was routed to a GDS once
+(run 5) and a full `signoff run` made on it. `signoff/pending` lists every open check
 with its figure.
 
 **RTL freeze** is declared from run 7 on (record `runs/07_placement_mapping_per_unit.rst`):
@@ -40,7 +42,7 @@ carries this table.
 | Capture time (`bench_capture_cycles`) | at most 12,300 cycles | 12,139 | bench `+test=workload` |
 | Setup slack at SS, placed, ideal clocks | at least -47 ps (5% of the period) | +2.4 ps, no violating endpoint | run 7 |
 | Setup slack at SS after the tree / at global route | (none; sign-off wants 0 routed) | -36.6 ps / -71.8 ps (TNS -17.7 ns) | run 7 |
-| Setup slack at SS, routed, extracted | at least 0 | -249.9 ps (TNS -224.1 ns), not met | run 5 (sign-off) |
+| Setup slack at SS, routed, extracted | at least 0 | -80.3 ps (TNS -13.0 ns, finish stage), not met; run 5: -249.9 ps | run 7 |
 | Hold slack, routed, every corner | at least 0 | functional mode +4.6 ps (FF); shift mode -131.9 ps (SS) into synchroniser first stages, not met | run 5 (sign-off) |
 | Cells | about 50,000 (planned 100,000 in the limits) | 101,027 after synthesis, 102,750 placed | run 7 |
 | Utilisation over the L at the start of placement | 54% | 53.59% (54.22% placed) | run 7 |
