@@ -269,3 +269,32 @@ sample reader's block tag into the solver's third multiplier (-80.3 ps).
 The picture ``layout_route.png`` is this build. ``report_clock_skew`` in that
 file reads 223.2 ps for ``core_clk``; the own clock report on the routed
 database gives the skew by region (sign-off run of this build).
+
+Full sign-off
+-------------
+
+``make signoff BUILD=build/flow-q580 THREADS=12 SIGNOFF_ARGS="--record -j 12"``
+ran every check on the routed GDS of this build in both modes and ended in
+SIGNOFF FAIL, with 19 checks passed (lock, size, structure, design, bench,
+placement, coverage, equiv, lvs, parasitics, corners, macros, drc, mutants,
+constrained, exceptions, sdc, routing, goals). ``runs/signoff.csv`` holds the
+figures that this run recorded. The build folder, with the run's reports,
+was lost with its machine before excerpts of them were committed; the items
+below were read from the run's printed summary, and run 8 rebuilds the same
+design from the committed files to repeat them.
+
+- gatesim, grid, ir, power and record failed only because their pending rows
+  had nothing left to fail under them.
+- crossings: 6 of 13 items passed; the failing items were not read in full
+  before the reports were lost.
+- rtl: 531 of 9,350 registers' next states differ (the first ones named
+  are the register file's ``access_refused`` and ``read_value``), 264 RTL
+  registers and 115 netlist registers (the lockup latches among them) have
+  no partner.
+- slack: setup -80.3 ps at SS (648 endpoints); functional hold -2.9 ps
+  (``scan_in[6]`` into a CORDIC register's scan input); shift-mode hold
+  -23.8 ps at SS and up to -31 ps at TT and FF into the feedback crossing's
+  read data (130 endpoints).
+- clocks: port register skew 57.0 ps for ``obs_clk`` against 47.05 ps.
+- electrical: 52 pins over the slew limit (worst 0.459 ns against 0.32 ns),
+  and ``scan_clk`` meets logic with no port buffer.
