@@ -83,7 +83,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan chain segments of different gated regions"
 
-# crossings, as found in the final netlist in functional mode
+# crossings, as found in the final netlist in functional mode. Registers go by
+# the names that the netlist gives them: since each unit is mapped on its own
+# and flattened after, those are the units' own names (u_sequencer.capture_armed),
+# not the top level's wires (capture_armed)
 [[crossing]]
 scheme = "other"
 from = ["*"]
@@ -97,17 +100,17 @@ reason = "the Gray-coded FIFO write pointer enters core_clk through two stages, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["capture_armed"]
+from = ["u_sequencer.capture_armed"]
 reason = "a level that opens the FIFO storage gate; it enters obs_clk through two stages and changes only while the crossing's read side does not use the storage"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_request"]
+from = ["u_ring_node.request"]
 reason = "the ring node's four-phase request enters core_clk through two stages"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_acknowledge"]
+from = ["u_register_file.acknowledge"]
 reason = "the core's four-phase acknowledge enters ring_clk through two stages"
 
 [[crossing]]
@@ -128,15 +131,15 @@ reason = "asserted asynchronously and released through a two-stage reset synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_fb_crossing.storage"]
-to = ["fifo_data", "fifo_valid"]
+to = ["u_fb_crossing.read_data", "u_fb_crossing.read_valid"]
 reason = "FIFO words are read only from entries that the synchronised write pointer shows as written at least two periods earlier"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring_request_address", "ring_request_write", "ring_request_data"]
+from = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_data"]
 reason = "held by the ring node from before the request rises until the acknowledge is seen, and taken by the core only after its synchronised request rises"
 
 [[crossing]]
 scheme = "qualified"
-from = ["response_data", "response_refused"]
+from = ["u_register_file.response_data", "u_register_file.response_refused"]
 reason = "held by the core from before the acknowledge rises until the request falls, and taken by the ring node only after its synchronised acknowledge rises"
