@@ -72,15 +72,14 @@ global-route: cts
 route: global-route
 	$(call stage,detail_route,$(BUILD)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl,,$(BUILD)/5_2_route.odb,$(OPENROAD) flow/detail_route.tcl)
 
-# timing ECO on the routed database: repair on extracted parasitics and a
-# route of the nets that changed. Not yet in the chain to final: on this
-# OpenROAD the repair crashes on a routed database (see doc/flow.rst).
+# timing ECO on the routed database: the cells of the failing paths swapped
+# to SLVT on extracted parasitics, with every wire kept (see doc/flow.rst)
 eco: route
 	$(call stage,eco,$(BUILD)/5_2_route.odb flow/common.tcl flow/eco.tcl constraints/func.sdc,,$(BUILD)/5_3_eco.odb,$(OPENROAD) flow/eco.tcl)
-	@head -n 3 $(BUILD)/5_3_eco.txt
+	@grep -E '^(before|after|cells)' $(BUILD)/5_3_eco.txt
 
-final: route
-	$(call stage,final,$(BUILD)/5_2_route.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+final: eco
+	$(call stage,final,$(BUILD)/5_3_eco.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 	@head -n 6 $(BUILD)/6_final_timing.txt
 
 gds: final

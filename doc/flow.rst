@@ -343,13 +343,23 @@ it. Those sinks are first moved behind a BUFx4 SLVT buffer of their own at
 their centroid (``clock_split_N``). The tree builder's dummy loads
 (``clkload*``) drive nothing and count as no branch. In each of up to eight rounds, every
 leaf net whose sinks arrive more than 20 ps before that target gets a copy of
-its own driver at the driver's place. ``repair_design`` and a hold repair at
+its own driver at the driver's place. The ``obs_clk`` tree (the mux's
+output net and the feedback storage gate's net) is balanced the same way
+against its own median leaf, since the feedback port registers hang on it
+and sign-off holds registers on port paths within 5% of the period of their
+mean arrival (run 7: 57.0 ps against 47.05 ps, with that tree as built).
+``scan_clk`` then gets a BUFx4 SLVT buffer at its pin
+(``scan_clk_port_buffer``): it runs from the pin straight to the three clock
+muxes, the tree builder starts below them, and sign-off wants a buffer at
+every port that switches. ``repair_design`` and a hold repair at
 both corners with 15 ps of margin follow. The hold repair may not make a
 setup path worse. The HB delay cells, which the platform bars, are allowed for hold.
 
 A second session (``flow/shift_hold.tcl``, checkpoint ``4_2_shift_hold.odb``)
 then repairs hold in shift mode, with the shift mode's own constraints at
-both corners and 15 ps of margin. In shift mode every clock mux passes
+both corners and 50 ps of margin (run 7 left the stage at +15.0 ps with a
+margin of 15, and sign-off read -23.8 ps at SS and up to -31 ps at TT and FF
+on the routed design). In shift mode every clock mux passes
 ``scan_clk``, so a path between two functional clocks, which the functional
 mode times only as a crossing with no hold check, becomes a hold path inside
 one clock. Run 5 missed hold there by up to 132 ps, into the first stages of
@@ -362,29 +372,43 @@ Routing
 ~~~~~~~
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks with a 25%
-adjustment on every layer. Electrical and hold repair follow on global-route
-parasitics, each followed by an incremental route of the nets that moved. The
+adjustment on every layer. Electrical repair (20% slew and capacitance
+margin), hold repair at both corners (20 ps margin) and a second electrical
+repair for the hold buffers' nets follow on global-route parasitics, each
+followed by an incremental route of the nets that moved. The margins answer
+run 7's sign-off, which read 52 pins over the slew limit (worst 0.459 ns
+against 0.32 ns) and a hold miss of -2.9 ps at a scan input after a 10 ps
+margin here. The
 kit's technology view has no antenna rules, so ``repair_antennas`` inserts no
 diode. ``check_antennas`` is not run in the flow, because on this block it
 walked every wire for over 15 minutes to report nothing, and sign-off runs it. Detailed routing runs between M2
 and M7 with the router's default number of iterations.
 
-Setup is repaired only at placement, on one corner. A two-corner setup repair
-of the whole block after the tree made no pass in 20 minutes, so the later
-stages repair only hold.
+Setup is repaired at placement, on one corner, and by the threshold-voltage
+swap of the ECO stage below. A two-corner setup repair of the whole block
+after the tree made no pass in 20 minutes, so the stages between repair only
+hold.
 
-Timing ECO (``make eco``, ``flow/eco.tcl``, not yet in the chain to
-``final``): on the routed database the stage extracts parasitics, repairs
-setup and then hold on them with every existing cell locked in place, drops
-the wires of every net whose cells were added, resized or moved, routes the
-design globally again and routes those nets in detail. Its first figures
-equal sign-off's (run 5: -249.9 ps, TNS -224.1 ns). The stage does not run to
-its end on this OpenROAD build: the first cell swap of the setup repair
-crashes (signal 11 in the global router's ``addDirtyNet``), with or without
-the route's guides in the database, and with a global route made first the
-repair stops with RSZ-0074 (a net whose global route reaches 1 of its 10
-pins). ``final`` therefore reads the detailed route directly, and the last
-violations are not yet repaired by ECO.
+Timing ECO (``make eco``, ``flow/eco.tcl``, checkpoint ``5_3_eco.odb``,
+which the finish stage reads): on the routed database the stage extracts
+parasitics as the finish stage does, and swaps the logic cells of every
+failing setup path from RVT or LVT to the SLVT cell of the same function and
+drive, in up to six rounds. The flavours of a cell share its footprint and
+pin shapes, so every wire stays as routed and only the GDS changes.
+Registers, latches and clock gates keep their flavour, so that no register's
+clock-to-output, setup or hold figure moves. A cell is swapped only while
+the hold slack through its output stays above 25 ps at both corners, and
+only while the SLVT share of the logic cells stays under 30%, below the
+specification's 32%. ``5_3_eco.txt`` gives the figures before and after
+each round, and ``5_3_eco_swaps.txt`` lists every swap.
+
+The stage does not use the resizer: on this OpenROAD build its first cell
+swap on a routed database crashed (signal 11 in the global router's
+``addDirtyNet``), with or without the route's guides in the database, and
+with a global route made first the repair stopped with RSZ-0074 (a net whose
+global route reaches 1 of its 10 pins). Hold misses after routing, which
+need new cells and wires, are therefore left to the margins of the earlier
+stages.
 
 Finish and views
 ~~~~~~~~~~~~~~~~

@@ -308,11 +308,22 @@ proc mean_arrival {net} {
 
 set report [open $build/4_cts_structure.txt a]
 set roots {capture_clk engine_clk solver_clk log_clk control_clk}
-proc leaf_means {roots} {
+# with skip_gated set, a leaf net that clocks a clock gate is left out: its
+# delay would move the whole subtree behind the gate
+proc drives_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc leaf_means {roots {skip_gated 0}} {
   global block
   set means {}
   foreach root $roots {
     foreach net [leaf_nets [$block findNet $root]] {
+      if {$skip_gated && [drives_gate $net]} continue
       set mean [mean_arrival $net]
       if {$mean ne ""} {
         dict set means [$net getName] $mean
@@ -391,28 +402,71 @@ foreach root $roots {
 estimate_parasitics -placement
 
 set balance_count 0
-for {set round 1} {$round <= 8} {incr round} {
-  set means [leaf_means $roots]
-  puts $report "balance round $round: leaf means [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps over [dict size $means] leaves"
-  set inserted 0
-  dict for {name mean} $means {
-    if {$mean >= $target - 20.0} continue
-    # a copy of the leaf's own driver adds about one stage of delay and drives the same load
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    incr balance_count
-    insert_buffer -net $name -buffer_cell [[$driver getMaster] getName] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
-    incr inserted
+# every leaf net of the roots whose sinks arrive more than 20 ps before the
+# target gets a copy of its own driver, round by round
+proc balance_leaves {roots target {skip_gated 0}} {
+  global block dbu report balance_count
+  for {set round 1} {$round <= 8} {incr round} {
+    set means [leaf_means $roots $skip_gated]
+    puts $report "balance round $round ($roots): leaf means [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps over [dict size $means] leaves"
+    set inserted 0
+    dict for {name mean} $means {
+      if {$mean >= $target - 20.0} continue
+      # a copy of the leaf's own driver adds about one stage of delay and drives the same load
+      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      incr balance_count
+      insert_buffer -net $name -buffer_cell [[$driver getMaster] getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+      incr inserted
+    }
+    if {$inserted == 0} break
+    estimate_parasitics -placement
   }
-  if {$inserted == 0} break
-  estimate_parasitics -placement
+  set means [leaf_means $roots $skip_gated]
+  puts $report "balanced ($roots): leaf means [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps"
 }
-set means [leaf_means $roots]
-puts $report "balanced: leaf means [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps"
+balance_leaves $roots $target
+
+# the obs_clk tree on its own median
+# the feedback port registers hang on it, and sign-off holds registers on port
+# paths within 5% of the period of their mean arrival. Run 7 had them 57.0 ps
+# apart, against 47.05 ps, with this tree left as built. The leaf that clocks
+# the storage gate is left out, since its delay moves the storage subtree.
+set obs_roots {obs_tree_clk u_fb_crossing.storage_clk}
+set obs_means [lsort -real [dict values [leaf_means $obs_roots 1]]]
+set obs_target [lindex $obs_means [expr {[llength $obs_means] / 2}]]
+puts $report "obs_clk balance target [format %.1f $obs_target] ps"
+balance_leaves $obs_roots $obs_target 1
 puts $report "balance buffers: $balance_count"
 close $report
+
+# scan_clk port buffer
+# scan_clk runs from its pin straight to the three clock muxes, and sign-off
+# wants a buffer at every port that switches (run 7: scan_clk was the only
+# clock port without one, since the tree builder starts below the muxes). The
+# buffer stands at the pin, inside the core, and the repair below buffers its
+# net on to the muxes.
+set core [$block getCoreArea]
+set scan_pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set x [expr {min(max(([$scan_pin_box xMin] + [$scan_pin_box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+set y [expr {min(max(([$scan_pin_box yMin] + [$scan_pin_box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+insert_buffer -net [get_nets scan_clk] -buffer_cell BUFx4_ASAP7_75t_SL \
+  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  -buffer_name scan_clk_port_buffer -net_name scan_clk_port_net
+# insert_buffer appends a number to the names that it is given
+set scan_buffer ""
+foreach inst [$block getInsts] {
+  if {[string match scan_clk_port_buffer* [$inst getName]]} {
+    set scan_buffer $inst
+  }
+}
+if {$scan_buffer eq ""} {
+  error "the scan_clk port buffer was not inserted"
+}
+puts "scan_clk port buffer at [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]], input net [[[$scan_buffer findITerm A] getNet] getName], output net [[[$scan_buffer findITerm Y] getNet] getName]"
+estimate_parasitics -placement
 
 # repair
 # electrical repair and hold at both corners, with the delay cells that the

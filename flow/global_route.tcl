@@ -17,16 +17,22 @@ global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
 
 # repair on global-route parasitics
 # every repair is followed by an incremental route of the nets that moved
+# the margins: run 7, repaired without them, had 52 pins over the slew limit
+# at sign-off on the extracted routed design (worst 0.459 ns against 0.32 ns)
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 
 # hold only: setup is repaired at placement on one corner, because a
 # two-corner setup repair of the whole block made no pass in 20 minutes
+# the margin is 20 ps: with 10, run 7 lost 13 ps of hold to extraction and
+# sign-off read -2.9 ps at a scan input. The hold buffers are weak delay
+# cells, so their nets are repaired for slew once more
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
