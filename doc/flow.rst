@@ -373,12 +373,15 @@ Routing
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks with a 25%
 adjustment on every layer. Electrical repair (20% slew and capacitance
-margin), hold repair at both corners (20 ps margin) and a second electrical
+margin), hold repair at both corners (10 ps margin) and a second electrical
 repair for the hold buffers' nets follow on global-route parasitics, each
-followed by an incremental route of the nets that moved. The margins answer
-run 7's sign-off, which read 52 pins over the slew limit (worst 0.459 ns
-against 0.32 ns) and a hold miss of -2.9 ps at a scan input after a 10 ps
-margin here. The
+followed by an incremental route of the nets that moved. The slew margin
+answers run 7's sign-off, which read 52 pins over the slew limit (worst
+0.459 ns against 0.32 ns). The hold margin stays below the tree stage's
+15 ps: a first global route of run 8 with 20 ps took every path that the
+tree stage had left between 15 and 20 ps as a miss, inserted 2,728 hold
+buffers, up to five delay cells deep on the reference input paths, and
+left setup at -333.9 ps, against -71.8 ps with 10 ps in run 7. The
 kit's technology view has no antenna rules, so ``repair_antennas`` inserts no
 diode. ``check_antennas`` is not run in the flow, because on this block it
 walked every wire for over 15 minutes to report nothing, and sign-off runs it. Detailed routing runs between M2
