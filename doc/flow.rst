@@ -357,9 +357,12 @@ setup path worse. The HB delay cells, which the platform bars, are allowed for h
 
 A second session (``flow/shift_hold.tcl``, checkpoint ``4_2_shift_hold.odb``)
 then repairs hold in shift mode, with the shift mode's own constraints at
-both corners and 50 ps of margin (run 7 left the stage at +15.0 ps with a
-margin of 15, and sign-off read -23.8 ps at SS and up to -31 ps at TT and FF
-on the routed design). In shift mode every clock mux passes
+both corners and 15 ps of margin. Run 7 left the stage at +15.0 ps, and
+sign-off read -23.8 ps at SS and up to -31 ps at TT and FF on the routed
+design. Run 8 tried 50 ps: the stage buffered 1,422 endpoints with 1,602
+delay cells, the functional reference input paths among them, whose setup
+the shift mode does not see, and functional setup fell to -320.2 ps at
+global route; the margin went back to 15 ps. In shift mode every clock mux passes
 ``scan_clk``, so a path between two functional clocks, which the functional
 mode times only as a crossing with no hold check, becomes a hold path inside
 one clock. Run 5 missed hold there by up to 132 ps, into the first stages of
@@ -379,9 +382,8 @@ followed by an incremental route of the nets that moved. The slew margin
 answers run 7's sign-off, which read 52 pins over the slew limit (worst
 0.459 ns against 0.32 ns). The hold margin stays below the tree stage's
 15 ps: a first global route of run 8 with 20 ps took every path that the
-tree stage had left between 15 and 20 ps as a miss, inserted 2,728 hold
-buffers, up to five delay cells deep on the reference input paths, and
-left setup at -333.9 ps, against -71.8 ps with 10 ps in run 7. The
+tree stage had left between 15 and 20 ps as a miss and inserted 2,728 hold
+buffers, where 10 ps inserted 12 on the same tree. The
 kit's technology view has no antenna rules, so ``repair_antennas`` inserts no
 diode. ``check_antennas`` is not run in the flow, because on this block it
 walked every wire for over 15 minutes to report nothing, and sign-off runs it. Detailed routing runs between M2

@@ -28,10 +28,9 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_repa
 # hold only: setup is repaired at placement on one corner, because a
 # two-corner setup repair of the whole block made no pass in 20 minutes
 # the margin stays below the tree stage's 15 ps: run 8 tried 20, which took
-# every path that the tree stage had left between 15 and 20 ps as a miss,
-# inserted 2,728 hold buffers, five delay cells deep on reference input
-# paths, and left setup at -333.9 ps (run 7, with 10: -71.8 ps). The hold
-# buffers are weak delay cells, so their nets are repaired for slew once more
+# every path that the tree stage had left between 15 and 20 ps as a miss and
+# inserted 2,728 hold buffers, where 10 inserted 12 on the same tree. The
+# hold buffers are weak delay cells, so their nets are repaired for slew once more
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10
 repair_design -slew_margin 20 -cap_margin 20

@@ -9,9 +9,11 @@ source flow/common.tcl
 # shift mode's own constraints. Setup in shift mode has a 10 ns period, and the
 # buffers it adds lengthen only crossing paths, whose functional bound is a
 # set_max_delay with room to spare (the global-route report shows it).
-# The margin is 50 ps: with 15 ps, run 7 left this stage at +15.0 ps and
-# sign-off read -23.8 ps at SS and up to -31 ps at TT and FF on the extracted
-# routed design, about 45 ps lost between placement estimates and extraction.
+# The margin is 15 ps. Run 7 left this stage at +15.0 ps and sign-off read
+# -23.8 ps at SS and up to -31 ps at TT and FF on the routed design; run 8
+# tried 50 ps, which buffered 1,422 endpoints with 1,602 delay cells, the
+# functional reference input paths among them, whose setup this mode does
+# not see, and left functional setup at -320.2 ps at global route.
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
@@ -28,7 +30,7 @@ puts $channel "shift mode, corners slow and fast, placement parasitics"
 puts $channel "before: worst_hold_slack_ps [format %.1f [sta::worst_slack -min]] hold_violating_endpoints [sta::endpoint_violation_count min]"
 close $channel
 
-repair_timing -hold -hold_margin 50
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 
