@@ -75,8 +75,10 @@ route: global-route
 # timing ECO on the routed database: the cells of the failing paths swapped
 # to SLVT on extracted parasitics, with every wire kept (see doc/flow.rst)
 eco: route
-	$(call stage,eco,$(BUILD)/5_2_route.odb flow/common.tcl flow/eco.tcl constraints/func.sdc,,$(BUILD)/5_3_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/5_2_route.odb flow/common.tcl flow/eco.tcl constraints/func.sdc,,$(BUILD)/5_3_eco_swaps.txt,$(OPENROAD) flow/eco.tcl)
 	@grep -E '^(before|after|cells)' $(BUILD)/5_3_eco.txt
+	$(call stage,eco_apply,$(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_swaps.txt flow/common.tcl flow/eco_apply.tcl,,$(BUILD)/5_3_eco.odb,$(OPENROAD) flow/eco_apply.tcl)
+	@grep -E '^swaps applied' $(BUILD)/5_3_eco.txt
 
 final: eco
 	$(call stage,final,$(BUILD)/5_3_eco.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)

@@ -405,7 +405,15 @@ clock-to-output, setup or hold figure moves. A cell is swapped only while
 the hold slack through its output stays above 25 ps at both corners, and
 only while the SLVT share of the logic cells stays under 30%, below the
 specification's 32%. ``5_3_eco.txt`` gives the figures before and after
-each round, and ``5_3_eco_swaps.txt`` lists every swap.
+each round, and ``5_3_eco_swaps.txt`` lists every swap (instance, master,
+new master). Extraction drops the router's patches from the database in
+memory, so this session writes no database: a second session
+(``flow/eco_apply.tcl``) reads the routed database afresh, applies the
+listed swaps, and stops on a line that does not parse, a missing instance,
+an instance on another master or a missing master. Run 8's first finish,
+written from the extracting session, lost 12 wires and left 28,248 V1
+enclosure faults in the GDS, and 27,418 M2 minimum-area and 10,568 corner-spacing faults in the routing
+check.
 
 The stage does not use the resizer: on this OpenROAD build its first cell
 swap on a routed database crashed (signal 11 in the global router's

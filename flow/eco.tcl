@@ -69,7 +69,9 @@ for {set round 1} {$round <= 6} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0]
   if {[llength $ends] == 0} break
   if {[slvt_share] >= $share_ceiling_pct} {
-    puts $swap_log "round $round: SLVT share at the ceiling, no more swaps"
+    set channel [open $report a]
+    puts $channel "round $round: SLVT share at the ceiling, no more swaps"
+    close $channel
     break
   }
   # the output pins of the failing paths are gathered first: a hold query
@@ -103,7 +105,7 @@ for {set round 1} {$round <= 6} {incr round} {
   set count 0
   dict for {name entry} $candidates {
     lassign $entry inst target
-    puts $swap_log "$name [[$inst getMaster] getName] -> [$target getName]"
+    puts $swap_log "$name [[$inst getMaster] getName] [$target getName]"
     $inst swapMaster $target
     incr count
   }
@@ -124,4 +126,7 @@ close $channel
 report_checks -path_delay max -group_path_count 10 -format summary >> $report
 report_checks -path_delay min -group_path_count 10 -format summary >> $report
 
-write_db $build/5_3_eco.odb
+# the database is not written here: extraction drops the router's patches
+# from it (run 8's first finish lost 12 wires and left 28,248 V1 enclosure
+# faults in the GDS). flow/eco_apply.tcl applies the swaps of
+# 5_3_eco_swaps.txt to the routed database in a session of its own.

@@ -175,13 +175,30 @@ set plain {}
 set unconnected {}
 set scan_flops {}
 set synchroniser_flops 0
-set scan_enable [$block findNet scan_en]
+# the placement buffers scan_en, so its nets are those reached from the port
+# through buffers
+set scan_enable_nets {}
+set pending [list [$block findNet scan_en]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [dict exists $scan_enable_nets [$net getName]]} continue
+  dict set scan_enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     lappend scan_flops $inst
     set enable [[$inst findITerm SE] getNet]
-    if {$enable eq "NULL" || ($enable ne $scan_enable && ![string match *scan_en* [$enable getName]])} {
+    if {$enable eq "NULL" || ![dict exists $scan_enable_nets [$enable getName]]} {
       lappend unconnected [$inst getName]
     }
   } elseif {[string match DFFASRHQN* $master]} {

@@ -6,6 +6,19 @@ module SDFHx1_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK
   always @(posedge CLK) QN <= SE ? ~SI : ~D;
 endmodule
 
+// the larger drives, which the placement's repair sizes up to
+module SDFHx2_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK);
+  always @(posedge CLK) QN <= SE ? ~SI : ~D;
+endmodule
+
+module SDFHx3_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK);
+  always @(posedge CLK) QN <= SE ? ~SI : ~D;
+endmodule
+
+module SDFHx4_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK);
+  always @(posedge CLK) QN <= SE ? ~SI : ~D;
+endmodule
+
 module DFFASRHQNx1_ASAP7_75t_R (output reg QN, input D, input RESETN, input SETN, input CLK);
   always @(posedge CLK or negedge RESETN or negedge SETN) begin
     if (!SETN)
