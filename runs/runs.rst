@@ -76,10 +76,19 @@ Runs
      - 0
      - 0 (router)
      - 13,338 (placed)
+   * - 8
+     - Rebuild from the committed files, and a timing ECO
+     - GDS, views, full sign-off
+     - +2.4 (placed), -36.6 (tree), -71.4 (global route), -93.1 (routed, extracted), -12.0 (after the ECO; sign-off -12.0)
+     - 0.0, -1.7, -18.5, -13.9, -0.02
+     - -3.0 (4 endpoints, routed); sign-off -3.0 functional, -32.1 shift mode
+     - 0
+     - 0 (router, sign-off)
+     - 13,947 (sign-off)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed
 on the synthesised netlist with the clocks, uncertainty and cell derates only.
-Runs 5 and 6 give slack with propagated clocks after the tree, hold over both
+Runs 5 to 8 give slack with propagated clocks after the tree, hold over both
 corners. CI runs the flow through global
 placement on every landing and does not appear here.

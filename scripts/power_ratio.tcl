@@ -13,9 +13,10 @@ foreach flavour {L R SL} {
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
 # routed parasitics, or estimates from the placed database that the netlist was written from
+# (the routed database carries the netlist: this OpenROAD links a Verilog
+# netlist only once a technology view is read)
 if {$::env(SPEF) ne ""} {
-  read_verilog $::env(NETLIST)
-  link_design dpd_observer
+  read_db $::env(ODB)
   read_sdc constraints/func.sdc
   read_spef $::env(SPEF)
   puts "parasitics: $::env(SPEF)"

@@ -14,16 +14,21 @@ is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
 ![Routed layout](runs/layout_route.png)
 
-**Status: not signed off.** Run 7 places the current RTL with a setup slack
-of +2.4 ps at the slow corner (ideal clocks), against the target of -47 ps,
-after synthesis began to map each unit in an ABC run of its own and the
-CORDIC's adders were rebuilt (same results, same latency). After the tree
-it reads -36.6 ps and at global route -71.8 ps, with hold met at both
-corners and no overflow. It is routed with no violation, and its finished
-database reads -80.3 ps (TNS -13.0 ns) and a hold miss of -0.9 ps at one
-endpoint on extracted parasitics. The earlier RTL was routed to a GDS once
-(run 5) and a full `signoff run` made on it. `signoff/pending` lists every open check
-with its figure.
+**Status: not signed off.** Run 8 rebuilds the frozen RTL from the
+committed files (its placement repeats run 7's exactly: +2.4 ps at the slow
+corner with ideal clocks, against the target of -47 ps), routes it with no
+violation, and closes setup to -12.0 ps at two endpoints with a
+threshold-voltage ECO on the routed database (-93.1 ps before it). The full
+`signoff run` on its GDS, in both modes, passed 20 checks, DRC, LVS,
+routing, crossings and equivalence among them. Six more (`gatesim`, `grid`,
+`power`, `ir`, `clocks`, `record`) passed every item but their pending
+rows, which had outlived their misses and are now removed. Three checks
+stay open: `slack` (setup -12.0 ps; hold -3.0 ps in the functional mode and
+-32.1 ps in the shift mode), `rtl` (register correspondence with the RTL,
+held up by the naming of one register array) and `electrical` (8 pins at
+0.337 ns at most against a 0.32 ns slew limit). `signoff/pending` lists
+each with its figure, and `runs/08_rebuild_and_timing_eco.rst` gives the
+run.
 
 **RTL freeze** is declared from run 7 on (record `runs/07_placement_mapping_per_unit.rst`):
 the placed target is met, the bench, coverage and mutants pass, and the
@@ -34,30 +39,31 @@ a report, a review or a failing test.
 
 Figures come from the runs named in the last column; each run's record in
 `runs/` says which RTL and scripts it used. Run 5 is the routed build of the
-earlier RTL, run 7 the current RTL. Bench figures are from the commit that
-carries this table.
+earlier RTL; runs 7 and 8 are the current RTL, and run 8 is its routed,
+signed-off build. Bench figures are from the commit that carries this table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Capture time (`bench_capture_cycles`) | at most 12,300 cycles | 12,139 | bench `+test=workload` |
 | Setup slack at SS, placed, ideal clocks | at least -47 ps (5% of the period) | +2.4 ps, no violating endpoint | run 7 |
-| Setup slack at SS after the tree / at global route | (none; sign-off wants 0 routed) | -36.6 ps / -71.8 ps (TNS -17.7 ns) | run 7 |
-| Setup slack at SS, routed, extracted | at least 0 | -80.3 ps (TNS -13.0 ns, finish stage), not met; run 5: -249.9 ps | run 7 |
-| Hold slack, routed, every corner | at least 0 | functional mode +4.6 ps (FF); shift mode -131.9 ps (SS) into synchroniser first stages, not met | run 5 (sign-off) |
-| Cells | about 50,000 (planned 100,000 in the limits) | 101,027 after synthesis, 102,750 placed | run 7 |
-| Utilisation over the L at the start of placement | 54% | 53.59% (54.22% placed) | run 7 |
-| SLVT share | at most 32% | 12.9% routed (run 5), 23.5% placed (run 7) | runs 5, 7 |
-| `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 312.4 ps flops, 348.0 ps memories (SS, routed, run 5); 231.8 / 218.0 ps at global route (run 7) | runs 5, 7 |
-| `core_clk` skew | at most 80 ps | 173.6 ps (SS), 121.5 ps (FF) routed in run 5, not met; 71.6 ps (SS), 47.3 ps (FF) at global route, placement parasitics | runs 5, 7 |
-| Spread of the four gates' arrivals | at most 25 ps | 0.5 ps (SS), 0.6 ps (FF) | run 5 |
-| Idle to full standard-cell power | at most 15% | 13.7% (estimate: clock-tree netlist, estimated wires) | run 5 |
+| Setup slack at SS after the tree / at global route | (none; sign-off wants 0 routed) | -36.6 ps / -71.4 ps (TNS -18.5 ns) | run 8 |
+| Setup slack at SS, routed, extracted | at least 0 | -12.0 ps at 2 endpoints after the ECO (-93.1 ps before it), not met; run 7: -80.3 ps | run 8 (sign-off) |
+| Hold slack, routed, every corner | at least 0 | functional mode -3.0 ps (FF, memory write data) and -2.4 ps (SS, a scan input); shift mode -32.1 ps (FF, 135 endpoints), not met | run 8 (sign-off) |
+| Cells | about 50,000 (planned 100,000 in the limits) | 101,027 after synthesis (sign-off counts 101,009) | run 8 |
+| Utilisation over the L at the start of placement | 54% | 53.59% (54.22% placed) | runs 7, 8 |
+| SLVT share | at most 32% | 25.4% routed, after the ECO | run 8 |
+| `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 309.4 ps flops, 309.3 ps memories (SS, routed, extracted) | run 8 |
+| `core_clk` skew | at most 80 ps | 42.0 ps (SS), 40.6 ps (FF), routed, extracted | run 8 |
+| Spread of the four gates' arrivals | at most 25 ps | 0.6 ps (SS and FF) | run 8 |
+| Port register skew (sign-off `clocks`) | 5% of the period, 47.05 ps | passes (run 7: 57.0 ps for `obs_clk`) | run 8 (sign-off) |
+| Idle to full standard-cell power | at most 15% | 14.99% (idle 5.36 mW, full 35.75 mW, standard cells, TT, routed netlist with extracted parasitics); at the limit | run 8 |
 | Testbench, twelve runs | BENCH PASS | 12 of 12 pass | `make bench` |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.4% branches | `make coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make mutants` |
 | Four-state simulation after reset | no unknown control output | passes | `make four-state` |
-| Scan shift through all sixteen chains | every chain | 16 of 16 on the routed netlist | run 5 |
-| DRC, LVS, antennas, routing, equivalence, crossings | clean | pass in sign-off (DRC in the rules that stock blocks meet, LVS by connectivity) | run 5 |
-| Static IR drop | 2% per rail | not measured, the workload fails on the earlier RTL's netlist | run 5 |
+| Scan shift through all sixteen chains | every chain | 16 of 16 on the routed netlist | run 8 |
+| DRC, LVS, routing, equivalence, crossings, gate-level simulation | clean | pass in sign-off (DRC in the rules that stock blocks meet, LVS by connectivity; the kit has no antenna rules) | run 8 (sign-off) |
+| Static IR drop, total power | 2% per rail | pass in sign-off (`ir`, `power`: 116.6 mW over the bench's full-load window) | run 8 (sign-off) |
 
 ## Layout of the repository
 
