@@ -204,3 +204,11 @@ Findings for the next pass
   netlist and in the RTL (a packed array, or names kept through mapping).
   That is an RTL or synthesis change with a report behind it, and needs a
   new synthesis and layout.
+
+With the pending rows removed, ``signoff run ... --only
+grid,clocks,ir,power,gatesim,rtl,slack,electrical -j 12 --out
+build/signoff8c`` on the same build passed grid (7 of 7), gatesim (24 of
+24), power (6 of 6), ir (2 of 2) and clocks (16 of 16), and left rtl, slack
+and electrical open on their rows (SIGNOFF PARTIAL, as --only leaves checks
+out). CI on a fresh clone of the landing commit, with an empty HOME and
+three cores, gave ``5 passed, 0 failed``.
