@@ -45,7 +45,9 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # outline
-# the cell area A counts the scan flops, and the L holds A and the macros at 54%
+# frozen at the RTL freeze (205.2 by 205.2 um, notch 82.08 by 71.28 um), so that
+# a later synthesis cannot move the die. the cell area is still measured for the
+# starting utilisation over the L.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -57,22 +59,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilisation 0.54
-set l_area [expr {($cell_area + $macro_area) / $utilisation}]
-set box_area [expr {$l_area / 0.86}]
+set width 205.20
+set height 205.20
+set notch_width 82.08
+set notch_height 71.28
+set notch_left [expr {$width - $notch_width}]
+set notch_bottom [expr {$height - $notch_height}]
+set outline_area [expr {$width * $height - $notch_width * $notch_height}]
 
-# sizes snap to 2.16 um, which holds whole rows, sites and M4 tracks
+# placement sizes snap to 2.16 um, which holds whole rows, sites and M4 tracks
 set grid 2.16
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
-set width [snap [expr {sqrt($box_area)}] $grid]
-set height $width
-set notch_width [snap [expr {0.40 * $width}] $grid]
-set notch_height [snap [expr {0.35 * $height}] $grid]
-set notch_left [expr {$width - $notch_width}]
-set notch_bottom [expr {$height - $notch_height}]
-set outline_area [expr {$width * $height - $notch_width * $notch_height}]
 
 set report [open $build/floorplan_size.txt w]
 puts $report "cell_area_um2 [format %.1f $cell_area]"

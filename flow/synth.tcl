@@ -88,6 +88,9 @@ close $constraints
 set mapping_target $::env(MAPPING_TARGET)
 abc -D $mapping_target {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr
 
+# cells and area of each mapped unit, before the units are flattened
+tee -o $build/synth_units.txt stat {*}$liberty_args -liberty $memory_library
+
 # one flat netlist again, with the instance path in every name
 setattr -mod -unset keep_hierarchy
 flatten

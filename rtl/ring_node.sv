@@ -27,7 +27,7 @@ module ring_node (
   localparam logic [7:0] STATUS_NO_ANSWER = 8'h04;
 
   logic        stage_valid [LAST_STAGE + 1];
-  logic [7:0]  stage_data [LAST_STAGE + 1];
+  logic [LAST_STAGE:0][7:0] stage_data;
   logic [2:0]  in_position;
   logic [2:0]  out_position;
 
