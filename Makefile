@@ -2,7 +2,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 BUILD ?= build/flow
-THREADS ?= 8
+# every stage runs at a fixed thread count, since the placer and the repairs
+# give the same result again only at the same count
+override THREADS := 8
+TREE_SETUP_MARGIN ?= 20
 MULTIPLIER_COUNT ?= 2
 # ABC's delay target in ps (see flow/synth.tcl)
 MAPPING_TARGET ?= 580
@@ -12,13 +15,13 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG ?= signoff/dpd_observer.toml
 
-export BUILD THREADS MULTIPLIER_COUNT MAPPING_TARGET SYNTH_PARTITIONS RTL_FILES FLOW_HOME
+export BUILD THREADS TREE_SETUP_MARGIN MULTIPLIER_COUNT MAPPING_TARGET SYNTH_PARTITIONS RTL_FILES FLOW_HOME
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q -l
 
-.PHONY: synth floorplan global scan place cts global-route route eco final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
+.PHONY: synth floorplan global scan place cts corner-timing global-route route eco final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
 
 # a stage runs again only when the content of its inputs or its settings change.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -62,7 +65,9 @@ place: scan
 cts: place
 	$(call stage,cts,$(BUILD)/3_place.odb flow/common.tcl flow/cts.tcl constraints/func.sdc,,$(BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 	@head -n 7 $(BUILD)/4_cts_timing.txt
-	$(call stage,shift_hold,$(BUILD)/4_cts.odb flow/common.tcl flow/shift_hold.tcl constraints/shift.sdc,,$(BUILD)/4_2_shift_hold.odb,$(OPENROAD) flow/shift_hold.tcl)
+	$(call stage,tree_setup,$(BUILD)/4_cts.odb flow/common.tcl flow/tree_setup.tcl constraints/func.sdc,$(TREE_SETUP_MARGIN),$(BUILD)/4_cts_setup.odb,$(OPENROAD) flow/tree_setup.tcl)
+	@head -n 3 $(BUILD)/4_cts_setup.txt
+	$(call stage,shift_hold,$(BUILD)/4_cts_setup.odb flow/common.tcl flow/shift_hold.tcl constraints/shift.sdc,,$(BUILD)/4_2_shift_hold.odb,$(OPENROAD) flow/shift_hold.tcl)
 	@head -n 3 $(BUILD)/4_2_shift_hold.txt
 
 global-route: cts
@@ -83,6 +88,14 @@ eco: route
 final: eco
 	$(call stage,final,$(BUILD)/5_3_eco.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 	@head -n 6 $(BUILD)/6_final_timing.txt
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory corner-timing TIMING_MODE=$$mode TIMING_CORNER=$$corner; \
+	done; done
+
+# timing of one mode at one corner in a session of its own, as sign-off times it
+corner-timing:
+	$(call stage,timing_$(TIMING_MODE)_$(TIMING_CORNER),$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/common.tcl flow/corner_timing.tcl constraints/$(TIMING_MODE).sdc,,$(BUILD)/6_timing_$(TIMING_MODE)_$(TIMING_CORNER).txt,TIMING_MODE=$(TIMING_MODE) TIMING_CORNER=$(TIMING_CORNER) $(OPENROAD) flow/corner_timing.tcl)
+	@head -n 6 $(BUILD)/6_timing_$(TIMING_MODE)_$(TIMING_CORNER).txt
 
 gds: final
 	$(call stage,gds,$(BUILD)/6_final.def flow/gds.sh,,$(BUILD)/6_final.gds,bash flow/gds.sh)

@@ -139,6 +139,49 @@ foreach iterm $sinks {
   $iterm connect $control_net
 }
 
+# scan_mode select buffers
+# scan_mode reached the three muxes and their select inverters as one
+# unbuffered net across the die, which the repair leaves alone because the
+# wrappers are dont_touch (run 8 sign-off: 8 pins at 0.337 ns against 0.32 ns).
+# Each mux gets its inverter beside it and a buffer of its own that drives both
+# select pins, and the repair below is free to buffer the net up to the buffers.
+set scan_mode_net [$block findNet scan_mode]
+$scan_mode_net setDoNotTouch 0
+foreach wrapper {u_core_clock_mux u_obs_clock_mux u_ring_clock_mux} {
+  set mux [$block findInst $wrapper.u_mux]
+  set inverter [$block findInst $wrapper.u_select_inverter]
+  if {$mux eq "NULL" || $inverter eq "NULL"} {
+    error "$wrapper has no mux or select inverter"
+  }
+  lassign [$mux getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  place_at $inverter [expr {$x + 1.08}] $y
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${wrapper}_select_buffer]
+  place_at $buffer [expr {$x + 2.16}] $y
+  set select_net [odb::dbNet_create $block ${wrapper}_select]
+  set moved 0
+  set mux_kept [$mux isDoNotTouch]
+  set inverter_kept [$inverter isDoNotTouch]
+  $mux setDoNotTouch 0
+  $inverter setDoNotTouch 0
+  foreach iterm [$scan_mode_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] in [list [$mux getName] [$inverter getName]]} {
+      $iterm disconnect
+      $iterm connect $select_net
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    error "scan_mode does not reach $wrapper"
+  }
+  [$buffer findITerm A] connect $scan_mode_net
+  [$buffer findITerm Y] connect $select_net
+  $mux setDoNotTouch $mux_kept
+  $inverter setDoNotTouch $inverter_kept
+  puts $report "scan_mode buffer [$buffer getName] drives $moved select pins"
+}
+
 # trunk cells stay where they are placed
 # their supply pins are tied now, because a later global connect skips dont_touch cells
 global_connect
@@ -440,6 +483,31 @@ set obs_target [lindex $obs_means [expr {[llength $obs_means] / 2}]]
 puts $report "obs_clk balance target [format %.1f $obs_target] ps"
 balance_leaves $obs_roots $obs_target 1
 puts $report "balance buffers: $balance_count"
+
+# obs_clk root delay
+# in shift mode both trees carry scan_clk, so the feedback storage launches into
+# the core_clk read registers from a tree about 95 ps shorter, and every such
+# path becomes a hold path (run 8 sign-off: -32.1 ps at FF at 135 endpoints).
+# Buffers at the root bring the obs_clk leaves to the core_clk target, which
+# leaves the functional mode alone: its crossing paths ignore clock latency and
+# the feedback port budgets follow the tree's own mean arrival.
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set obs_mux [$block findInst u_obs_clock_mux.u_mux]
+lassign [$obs_mux getLocation] x y
+set root_delays 0
+for {set round 1} {$round <= 14} {incr round} {
+  set obs_mean [mean_of [dict values [leaf_means $obs_roots 1]]]
+  puts $report "obs_clk root delay round $round: leaf mean [format %.1f $obs_mean] ps against [format %.1f $target] ps"
+  if {$obs_mean >= $target - 10.0} break
+  incr root_delays
+  insert_buffer -net obs_tree_clk -buffer_cell BUFx4_ASAP7_75t_SL \
+    -location [list [expr {double($x) / $dbu + 1.08 * $round}] [expr {double($y) / $dbu}]] \
+    -buffer_name obs_clock_delay_$root_delays -net_name obs_clock_delay_net_$root_delays
+  estimate_parasitics -placement
+}
+puts $report "obs_clk root delay buffers: $root_delays"
 close $report
 
 # scan_clk port buffer
@@ -466,6 +534,35 @@ if {$scan_buffer eq ""} {
   error "the scan_clk port buffer was not inserted"
 }
 puts "scan_clk port buffer at [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]], input net [[[$scan_buffer findITerm A] getNet] getName], output net [[[$scan_buffer findITerm Y] getNet] getName]"
+
+# scan input delay
+# a scan input reaches its first flop in a few picoseconds, while the flop's
+# clock arrives late in the tree (run 8 sign-off: scan_in[6] missed hold by
+# 22.6 ps at SS in shift mode and 2.4 ps in the functional mode). One delay
+# cell behind each port buffer gives about 70 ps at SS and 35 ps at FF, and the
+# shift period leaves room for it.
+set scan_delays 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "[$bterm getName] has no port buffer"
+  }
+  lassign [$port_buffer getLocation] x y
+  incr scan_delays
+  insert_buffer -net [get_nets [[output_net $port_buffer] getName]] -buffer_cell HB4xp67_ASAP7_75t_R \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_input_delay_$scan_delays -net_name scan_input_delay_net_$scan_delays
+}
+if {$scan_delays != 16} {
+  error "$scan_delays scan input delays inserted, 16 expected"
+}
 estimate_parasitics -placement
 
 # repair

@@ -25,14 +25,48 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 
-# hold only: setup is repaired at placement on one corner, because a
-# two-corner setup repair of the whole block made no pass in 20 minutes
+# setup on global-route parasitics
+# run 8 lost 35 ps from the tree to this stage and had no repair here. The tree
+# stage now leaves few misses, so a bounded two-corner pass fits the stage.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 -max_iterations 400
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_setup.rpt
+
+# hold
 # the margin stays below the tree stage's 15 ps: run 8 tried 20, which took
 # every path that the tree stage had left between 15 and 20 ps as a miss and
 # inserted 2,728 hold buffers, where 10 inserted 12 on the same tree. The
 # hold buffers are weak delay cells, so their nets are repaired for slew once more
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10
+
+# memory write data
+# these pins held +10 ps here in run 8 and missed by up to 3.0 ps at FF once
+# routed and extracted. Each one under 30 ps gets a delay cell in front of it,
+# where 150 ps of setup slack leave room, in the bank channel kept for them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set write_delays 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match {wd_in\[*\]} $pin_name] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "" || $hold eq "INF" || $hold >= 30.0} continue
+    if {$setup ne "INF" && $setup < 150.0} continue
+    lassign [$iterm getAvgXY] found x y
+    incr write_delays
+    insert_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R \
+      -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
+      -buffer_name write_delay_$write_delays -net_name write_delay_net_$write_delays
+  }
+}
+puts "write-data delay cells: $write_delays"
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement

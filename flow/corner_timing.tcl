@@ -1,0 +1,46 @@
+set corners [list $::env(TIMING_CORNER)]
+source flow/common.tcl
+
+set mode $::env(TIMING_MODE)
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/6_final.odb"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/6_final.spef"}]
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build/6_timing_${mode}_$::env(TIMING_CORNER).txt"}]
+
+read_db $database
+read_spef $spef
+set ::clock_tree_built 1
+
+# clock gates in shift mode
+# scan_en holds every gate's test enable at 1, and OpenSTA then passes no clock
+# edge through the gate, which leaves the gated registers untimed. The test
+# enables are set to 0 here instead, with the functional enable left free, so
+# that the gated clocks propagate as sign-off times them.
+if {$mode eq "shift"} {
+  set gate_pins {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_pins [get_pins -of_objects $gate -filter "name == SE"]
+  }
+  if {[llength $gate_pins] == 0} {
+    puts "no clock gate test enable found"
+    exit 1
+  }
+  set_case_analysis 0 $gate_pins
+}
+
+# the port budgets take their reference register from the clock arrivals at
+# reading, so the parasitics and the gates come first
+read_sdc constraints/$mode.sdc
+
+# one corner a session, as sign-off times it
+set channel [open $report w]
+puts $channel "mode $mode, corner $::env(TIMING_CORNER), extracted parasitics of $spef"
+puts $channel "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
+puts $channel "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $channel "violating_endpoints [sta::endpoint_violation_count max]"
+puts $channel "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
+puts $channel "hold_violating_endpoints [sta::endpoint_violation_count min]"
+close $channel
+report_checks -path_delay max -group_path_count 10 -format summary >> $report
+report_checks -path_delay min -group_path_count 10 -format summary >> $report
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
