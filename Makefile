@@ -103,7 +103,7 @@ gds: final
 # hand-off views: Liberty at each corner in a session of its own, the LEF
 # abstract, netlist, parasitics and the constraints of both modes
 views: final gds
-	$(call stage,views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/common.tcl flow/views.tcl constraints/func.sdc,,$(BUILD)/views/dpd_observer_ss.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/common.tcl flow/views.tcl flow/abstract.tcl constraints/func.sdc,,$(BUILD)/views/dpd_observer_ss.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call stage,views_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/common.tcl flow/views.tcl constraints/func.sdc,,$(BUILD)/views/dpd_observer_ff.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 	$(call stage,sdc_func,$(BUILD)/6_final.odb flow/common.tcl flow/sdc_view.tcl constraints/func.sdc,,$(BUILD)/views/dpd_observer_func.sdc,VIEW_MODE=func $(OPENROAD) flow/sdc_view.tcl)
 	$(call stage,sdc_shift,$(BUILD)/6_final.odb flow/common.tcl flow/sdc_view.tcl constraints/shift.sdc,,$(BUILD)/views/dpd_observer_shift.sdc,VIEW_MODE=shift $(OPENROAD) flow/sdc_view.tcl)
@@ -137,3 +137,4 @@ clean-flow:
 
 # testbench and sign-off targets
 include verification.mk
+include handoff.mk

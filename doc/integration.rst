@@ -1,91 +1,604 @@
 Integration notes
 =================
 
-The radio places four copies of one ``dpd_observer`` layout, one for each
-transmit chain. The copies differ only in the ``ring_node_id`` strap, which
-must be tied to a distinct value for each copy on the same ring.
+``dpd_observer`` is a flat hard block with an L-shaped outline, hardened once
+and placed four times in the radio, once for each transmit chain. The copies
+share one layout and differ only in the ``ring_node_id`` strap. Every port is
+registered at the block boundary, and the block takes its supply from the top
+level through M7 straps.
 
-Clocks and resets
------------------
+The figures on this page come from run 8 (``build/flow-r8``, routed and taken
+through sign-off with the misses listed in ``signoff/pending``). The hand-off
+set of run 8 was built in ``build/h_handoff`` from links to that run's routed
+files. The final set is built the same way from the next routed run, and the
+tables here are then replaced.
 
-``core_clk`` comes from the sample-clock PLL and enters at the middle of the
-south edge. ``obs_clk`` is forwarded with the feedback from the observation
-ADC interface and enters at the east part of the south edge. It must share
-the PLL's reference, because the feedback crossing is a phase-compensation
-FIFO that assumes equal frequencies. ``obs_rst_n`` must be released only once
-``obs_clk`` is stable. The crossing's start distance reads 3 after every
-restart, so it cannot show a change of latency. After every restart, which
-``STATUS.FIFO_ERROR`` records, software must find ``DELAY`` again from a
-capture, because the feedback can then lie one beat (four samples) earlier or
-later than before. A single missing or extra ``obs_clk`` pulse, or a drift of
-``obs_clk`` across a ``core_clk`` edge, shifts the feedback by one beat without
-any status, so a delay found long ago should be checked from time to time.
+Hand-off set
+------------
 
-Each reset must be held for its minimum length (interface, Resets). A reset
-takes effect at the third edge of each clock after its pin falls, so a coefficient strobe or a
-ring byte can still appear in those cycles, and the first access after a
-release is taken at the fifth edge of its clock. The ring may keep running
-while one observer is held in core reset: its frames leave with status
-``0x04``.
-
-Ports and sides
----------------
+``make handoff BUILD=<build folder>`` builds the set
+into ``BUILD/handoff`` from ``6_final.odb``, ``6_final.gds``, ``6_final.spef``
+and ``6_final.v``. It runs no layout stage, and each of its steps runs again
+only when the content of its inputs changes. It stops when a view cannot be
+read back or a check fails, and when the power report
+(``BUILD/power/power_ratio.txt``, written by ``make power-ratio``) is missing.
 
 .. list-table::
    :header-rows: 1
-
-   * - Edge
-     - Ports
-   * - West, upper part
-     - ``ref_valid``, ``ref_data``, ``ref_trigger``
-   * - West, middle
-     - ``coef_strobe``, ``coef_data``
-   * - South, middle
-     - ``core_clk``, ``scan_clk``, ``core_rst_n``
-   * - South, east part
-     - ``obs_clk``, ``obs_rst_n``, ``fb_valid``, ``fb_data``
-   * - North
-     - ``ring_*``, ``scan_*``
-
-The actuator sits beside the west edge and owns 380 ps of the reference
-input path and 420 ps of the coefficient output path, counted from the mean
-clock arrival at the port registers. The ADC interface owns 470 ps of the
-feedback path against ``obs_clk``.
-
-Floorplan and power
--------------------
-
-The north-east notch of the L holds the DAC serializer and is blocked for
-placement and for routing on M1 to M7. The block's supply pins are its M7
-straps over the whole L, fed from above by the top level. The block's share
-of the static IR-drop limit is 2% per rail with 1.5 mW for each SRAM, and the
-top level's own drop adds to it.
-
-Hand-off views
---------------
-
-``make views`` writes the views into ``BUILD/views`` from the routed database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
+   :widths: 32 68
 
    * - File
      - Contents
    * - ``dpd_observer.gds``
-     - Layout streamed by KLayout from the DEF and the kit's cell layouts. The memories' cells are empty, because the kit has no layout for them.
+     - Layout streamed from the DEF with the kit's cell layouts. The banks' cell
+       ``fakeram7_256x32`` is empty, because the kit has no layout for it.
    * - ``dpd_observer.lef``
-     - Abstract with every used layer blocked over the block
+     - Abstract with the L outline, the signal pins, the M7 supply straps as
+       power pins and M1 to M7 blocked over the L (Abstract and notch below)
    * - ``dpd_observer_ss.lib``, ``dpd_observer_ff.lib``
-     - Timing models at the slow and the fast corner, each written in a session that loaded that corner only, with ideal port drive
+     - Timing models of the ``func`` mode at SS and FF (Timing models below)
    * - ``dpd_observer.v``
      - Netlist without filler and tap cells
    * - ``dpd_observer.spef``
-     - Parasitics extracted by OpenRCX with the platform's rules
+     - Parasitics extracted by OpenRCX with the kit's rules
    * - ``dpd_observer_func.sdc``, ``dpd_observer_shift.sdc``
-     - Constraints of each mode with every port budget resolved against the built tree
+     - Constraints of each mode, self-contained, with every port budget written
+       against a named register clock pin of the routed tree
+   * - ``dpd_observer_report.txt``
+     - Clock tree at SS and FF and the idle-to-full power ratio, each section
+       with its run and commit
+   * - ``readback.txt``
+     - What each view's reader took in and what it left out
 
-The views of the only routed build so far (run 5) come from the RTL before
-the reset delay stages and the crossing window, so their reset figures and
-timing do not match the current interface page. They are not for integration.
-The README lists what is open.
+Every view is read back once by the tool that would use it: OpenROAD reads the
+abstract, the timing models (in a wrapper that instantiates the block), the
+netlist and the parasitics, fresh ``sta`` sessions read each SDC with the
+netlist, parasitics and the kit's Liberty alone, and KLayout reads the GDS.
+In run 8 every view was read. OpenROAD left out the abstract's OVERLAP
+outline (Abstract and notch), and 1,765 drivers carry no parasitics, all of
+them on nets without a load.
+
+Ports
+-----
+
+Positions are the pin centres along their edge in run 8's abstract, measured
+from the south-west corner of the 205.2 by 205.2 um bounding box. Budgets are
+external delays (input delay, output delay) counted from the mean clock
+arrival at the block's registers, which the hand-off SDC names as one register
+clock pin near that mean. A top level that times the block through its timing
+model sees the same budget at the block's clock pin plus the mean insertion
+delay given under Clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 13 13 24 22
+
+   * - Ports
+     - Dir
+     - Edge, layer
+     - Position (um)
+     - ``func`` budget (max, min)
+     - ``shift`` budget (max, min)
+   * - ``core_clk``
+     - in
+     - south, M5
+     - 102.6
+     - clock, 941 ps
+     - 4 ns, 0 against ``scan_clk``
+   * - ``scan_clk``
+     - in
+     - south, M5
+     - 104.7
+     - 100 ps, 0 against ``core_clk`` (reaches only the clock muxes)
+     - clock, 10 ns
+   * - ``core_rst_n``
+     - in
+     - south, M5
+     - 100.6
+     - asynchronous (Resets)
+     - asynchronous (Resets)
+   * - ``obs_clk``
+     - in
+     - south, M5
+     - 112.9
+     - clock, 941 ps
+     - 4 ns, 0 against ``scan_clk``
+   * - ``obs_rst_n``
+     - in
+     - south, M5
+     - 114.9
+     - asynchronous (Resets)
+     - asynchronous (Resets)
+   * - ``fb_valid``, ``fb_data[127:0]``
+     - in
+     - south, M5
+     - 116.9 to 129.2
+     - 470 ps, 0 against ``obs_clk``
+     - 4 ns, 0 against ``scan_clk``
+   * - ``ref_valid``, ``ref_trigger``, ``ref_data[127:0]``
+     - in
+     - west, M4
+     - 133.9 to 146.3
+     - 380 ps, 0 against ``core_clk``
+     - 4 ns, 0 against ``scan_clk``
+   * - ``coef_strobe``, ``coef_data[191:0]``
+     - out
+     - west, M4
+     - 93.6 to 112.0
+     - 420 ps, 0 against ``core_clk``
+     - 4 ns, 0 against ``scan_clk``
+   * - ``ring_clk``
+     - in
+     - north, M5
+     - 6.1
+     - clock, 10 ns
+     - 4 ns, 0 against ``scan_clk``
+   * - ``ring_rst_n``
+     - in
+     - north, M5
+     - 8.1
+     - asynchronous (Resets)
+     - asynchronous (Resets)
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_node_id[3:0]``
+     - in
+     - north, M5
+     - 59.5 to 61.4
+     - 4.5 ns, 0 against ``ring_clk``
+     - 4 ns, 0 against ``scan_clk``
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - north, M5
+     - 59.9 to 61.5
+     - 4.5 ns, 0 against ``ring_clk``
+     - 4 ns, 0 against ``scan_clk``
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - north, M5
+     - 102.5, 101.8
+     - held at 0
+     - held at 1
+   * - ``scan_in[15:0]``
+     - in
+     - north, M5
+     - 117.6 to 119.1
+     - 100 ps, 0 against ``core_clk`` (static in this mode)
+     - 4 ns, 0 against ``scan_clk``
+   * - ``scan_out[15:0]``
+     - out
+     - north, M5
+     - 101.9 to 103.4
+     - 100 ps, 0 against ``core_clk`` (unused in this mode)
+     - 4 ns, 0 against ``scan_clk``
+
+Both modes take 30 ps of setup and 10 ps of hold uncertainty on every clock.
+The top level's jitter and its own skew to the block's clock pins must fit
+within them. Every input is budgeted for a BUFx4 driver and every output for a
+5 fF load.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 28 26 24
+
+   * - Clock
+     - Period
+     - Source
+     - What the block assumes
+     - Mean insertion, SS and FF (run 8)
+   * - ``core_clk``
+     - 941 ps
+     - Sample-clock PLL
+     - The actuator balances its own tree to this block's insertion delay
+     - 286.4 ps, 191.1 ps
+   * - ``obs_clk``
+     - 941 ps
+     - Forwarded by the observation ADC interface with the feedback
+     - Same reference as ``core_clk``, so the same frequency at an unknown
+       phase. It is timed as asynchronous, with one period of maximum delay on
+       every crossing path and no hold check between the clocks.
+     - 191.0 ps, 120.8 ps
+   * - ``ring_clk``
+     - 10 ns
+     - Register ring
+     - Asynchronous to both other clocks
+     - 159.9 ps, 100.3 ps
+   * - ``scan_clk``
+     - 10 ns
+     - Tester
+     - Used only while ``scan_mode`` is 1, when it reaches every register
+     - not reported
+
+The feedback crossing is a phase-compensation FIFO that needs equal
+frequencies. An ``obs_clk`` from another reference overruns or starves it and
+makes the block abort every capture. ``obs_rst_n`` must be released only once
+``obs_clk`` is stable.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously at its pin and released
+inside the block through reset synchronisers, so the top level need not time
+its release. In the ``func`` constraints the path from each reset pin to its
+synchronisers is bounded by one ``core_clk`` period (941 ps), and in ``shift``
+by one ``scan_clk`` period. The minimum lengths cover every clock, pipeline and
+handshake that the reset must clear (interface, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Domain
+   * - ``core_rst_n``
+     - 40 ns
+     - ``core_clk``, with its own synchronisers in the ``obs_clk`` and ``ring_clk`` domains
+   * - ``obs_rst_n``
+     - 4 ns
+     - ``obs_clk``, with a synchroniser in ``core_clk``
+   * - ``ring_rst_n``
+     - 40 ns
+     - ``ring_clk``
+
+A reset takes effect at the third edge of each clock after its pin falls, and
+the first access after its release is taken at the fifth edge. The ring may
+keep running while one observer is held in core reset, and frames for that node
+then leave with status ``0x04``.
+
+Ring node address
+-----------------
+
+``ring_node_id[3:0]`` is a strap, so the four copies share one layout. The top
+level ties it to a distinct value for each copy on the same ring (for example
+0 to 3) with tie cells beside the north edge. It is compared with byte 0 of
+every frame and must not change during operation. It is timed with the ring
+inputs (4.5 ns against ``ring_clk``) and in ``shift`` with the tester inputs, so
+a tie meets both.
+
+Feedback delay after a crossing restart
+---------------------------------------
+
+The crossing's latency is fixed from its start until the next restart, but it
+can differ by one beat (four samples) from one start to the next, and the start
+distance reads 3 every time. After every restart, which sets
+``STATUS.FIFO_ERROR``, software must find ``DELAY`` again from a capture before
+it trusts the coefficients. A restart follows a reset of either side or a fill
+outside the accepted range (specification, Feedback crossing). A single missing
+or extra ``obs_clk`` pulse, or a slow drift of ``obs_clk`` across a ``core_clk``
+edge, also shifts the feedback by one beat without any status, so software
+should check a ``DELAY`` found long ago from time to time.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in an OpenROAD session that
+loads only its own corner, on the routed database with its parasitics, from
+a copy of ``constraints/func.sdc`` without ``set_driving_cell``. Two hazards are
+avoided that way: with several corners loaded the fast model takes the slow
+clock-to-output delay, and a driving cell on the clock port is counted into
+every arc. Clocks are propagated, so each arc counts from the block's clock pin
+through the built tree to the port register, as the port budgets do.
+
+The models hold nominal delays: ``write_timing_model`` removes the derates
+before it measures. They also keep only the latest path of each
+clock-to-output arc, which the top level then uses for hold as well. The table
+compares a few arcs of run 8's models, read in OpenROAD through a wrapper,
+with the routed netlist and its parasitics timed in OpenROAD on the same
+paths, without and with the sign-off derates (5% on cells and nets, 10% on the
+banks). Inputs are launched and outputs are taken at the clock pin itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 26 12 12 14
+
+   * - Corner
+     - Port
+     - Arc (ps)
+     - Model
+     - Routed
+     - Routed with derates
+   * - SS
+     - ``ref_data[0]``
+     - setup, hold against ``core_clk``
+     - 191.8, -77.0
+     - 191.8, -77.0
+     - 226.6, -46.1
+   * - SS
+     - ``fb_data[0]``
+     - setup, hold against ``obs_clk``
+     - 25.8, 28.9
+     - 25.8, 28.9
+     - 41.7, 43.6
+   * - SS
+     - ``ring_in_data[0]``
+     - setup, hold against ``ring_clk``
+     - 28.0, 16.3
+     - 28.0, 16.3
+     - 40.5, 28.9
+   * - SS
+     - ``coef_data[0]``
+     - clock to output, latest and earliest
+     - 407.4, 404.6
+     - 407.8, 380.1
+     - 428.1, 361.1
+   * - SS
+     - ``coef_strobe``
+     - clock to output, latest and earliest
+     - 480.2, 460.2
+     - 480.5, 436.0
+     - 504.6, 414.2
+   * - FF
+     - ``ref_data[0]``
+     - setup, hold against ``core_clk``
+     - 27.8, 15.0
+     - 27.8, 15.0
+     - 46.7, 32.9
+   * - FF
+     - ``coef_data[0]``
+     - clock to output, latest and earliest
+     - 247.1, 246.3
+     - 247.4, 233.4
+     - 259.8, 221.7
+   * - FF
+     - ``coef_strobe``
+     - clock to output, latest and earliest
+     - 273.4, 272.7
+     - 273.8, 260.0
+     - 287.5, 247.0
+
+The 18 setup, hold and latest clock-to-output arcs compared at each corner
+agree within 0.4 ps with the routed timing without derates
+(``BUILD/handoff/readback.txt`` holds all of them). Note that the derates make
+the setup and hold arcs 8 to 35 ps worse and the latest clock-to-output delay
+12 to 24 ps longer, so the top level must apply its own derates to the models
+or keep that margin. The earliest clock-to-output delay lies up to 24 ps (SS)
+and 13 ps (FF) below the model's value without derates, and up to 46 ps and
+26 ps below it with them, so hold at the receivers of ``coef_`` and
+``ring_out_`` must be checked flat, with the netlist and parasitics, or with
+that margin. The models are of the
+``func`` mode only. Shift-mode timing at the top level uses the netlist,
+parasitics and ``dpd_observer_shift.sdc``.
+
+Constraints
+-----------
+
+The hand-off SDC of each mode is written by ``write_sdc`` from the session that
+reads the project's constraints, with both corners loaded, so each budget names
+a register whose clock arrival is near the mean at either corner. It sources no
+file and calls no helper. Fresh ``sta`` sessions with only the hand-off netlist,
+parasitics, SDC and the kit's Liberty gave the same worst slacks as that
+session on run 8, and the check fails beyond 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup slack
+     - Worst hold slack
+   * - ``func``, SS
+     - -11.96 ps
+     - -2.27 ps
+   * - ``func``, FF
+     - 285.79 ps
+     - -2.96 ps
+   * - ``shift``, SS
+     - 4,742.99 ps
+     - 31.30 ps
+   * - ``shift``, FF
+     - 4,839.63 ps
+     - 3.64 ps
+
+The negative slacks are run 8's open timing misses. Sign-off reads each corner
+in a session of its own, which can name another register near the mean, and
+gave -2.38 ps of hold in ``func`` at SS.
+
+Abstract and notch
+------------------
+
+The notch is the north-east corner of the bounding box, 82.08 um wide by 71.28
+um high, from (123.12, 133.92) to (205.2, 205.2) um. It holds the DAC
+serializer of the level above and is free in the block on every layer. The
+abstract describes the L as two rectangles on the OVERLAP layer, has no
+obstruction and no pin in the notch, and blocks M1 to M7 over the L except for
+an opening of one spacing around each pin on the pin's own layer. M8 and M9
+are free over the whole block.
+
+The kit's technology LEF has its OVERLAP layer commented out. OpenROAD then
+warns (ODB-0176), drops the OVERLAP rectangles and takes the bounding box as
+the outline, so its overlap checks report a block placed in the notch. It also
+drops every obstruction that follows an undefined layer, so OVERLAP is written
+last and the metal obstructions survive.
+The notch's block must then be placed and fixed by hand. A tool whose
+technology defines OVERLAP reads the L.
+
+Supply
+------
+
+The supply pins are ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``), each 19
+M7 straps of 0.544 um at a pitch of 10.8 um. ``VSS`` straps start at x = 2.268 um
+and ``VDD`` straps at x = 3.356 um. The twelve straps of each rail west of the
+notch run from y = 0.531 to 204.669 um, and the seven under the notch end at
+y = 133.848 um. The top level feeds every strap from M8 through V7.
+
+The static IR drop of the block alone, with ideal supplies on all 19 straps of
+each rail, 0.7 V and 117 mW in all with 1.5 mW for each bank, was 0.68% on ``VDD`` (4.77
+mV) and 0.64% on ``VSS`` (4.49 mV) in run 8's sign-off (``build/signoff8b/full``).
+The drops of block and top level add, and the specification's limit is 2% per
+rail, so the block uses 34% of it on ``VDD`` and 32% on ``VSS``. The top level's
+drop from its supply to the block's M7 straps may take the rest: 1.32% (9.2 mV)
+on ``VDD`` and 1.36% (9.5 mV) on ``VSS``. A top grid that leaves straps unfed
+raises the block's share.
+
+Clock tree
+----------
+
+From run 8's routed database with its extracted parasitics
+(``scripts/clock_report.tcl`` in ``build/h_handoff``, late arrivals of the rising
+edge with the sign-off derates, times in ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gate insertion SS, FF
+     - Flops, mean insertion SS, FF
+     - Banks, mean insertion SS, FF
+     - Skew within region SS, FF
+   * - capture
+     - 99.7, 66.8
+     - 312, 276.2, 192.0
+     - 16, 291.5, 198.2
+     - 41.9, 40.6
+   * - engine
+     - 99.6, 66.7
+     - 4,345, 292.5, 194.9
+     - none
+     - 29.3, 20.5
+   * - solver
+     - 99.8, 67.0
+     - 2,459, 276.2, 183.8
+     - none
+     - 25.1, 19.6
+   * - log
+     - 99.3, 66.3
+     - 62, 282.7, 188.7
+     - 2, 275.5, 177.0
+     - 8.6, 13.2
+   * - control
+     - ungated
+     - 635, 289.2, 192.5
+     - none
+     - 18.0, 18.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Largest insertion, flops and banks
+     - 309.4 ps
+     - 217.0 ps
+     - 350 ps
+   * - Skew over every ``core_clk`` sink
+     - 42.0 ps
+     - 40.6 ps
+     - 80 ps
+   * - Largest skew between two regions
+     - 42.0 ps (engine latest to capture earliest)
+     - 40.4 ps (capture latest to solver earliest)
+     -
+   * - Spread of the four gates
+     - 0.6 ps
+     - 0.6 ps
+     - 25 ps
+
+The skew between every pair of regions is in ``dpd_observer_report.txt``.
+
+Power
+-----
+
+Idle-to-full standard-cell power from the testbench's idle (no capture armed,
+every gate closed) and sustained windows on run 8's routed netlist
+(``build/h_power/power-r8``, collected into ``build/h_handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Idle
+     - Full load
+     - Ratio
+   * - TT
+     - 5.36 mW
+     - 35.75 mW
+     - 14.99%
+   * - SS
+     - 7.47 mW
+     - 31.80 mW
+     - 23.50%
+
+The specification sets the 15% limit at the typical corner. At SS the idle
+power is mostly leakage (3.38 mW, 2.94 mW of it in SLVT cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle power by group
+     - TT
+     - SS
+   * - ``control`` clock tree
+     - 1.275 mW
+     - 1.148 mW
+   * - ``obs_clk`` tree
+     - 0.869 mW
+     - 0.799 mW
+   * - Port registers
+     - 0.514 mW
+     - 0.433 mW
+   * - Feedback crossing
+     - 0.304 mW
+     - 0.284 mW
+   * - Gated region trees (capture, engine, solver, log)
+     - 0.038 mW
+     - 0.257 mW
+   * - ``core_clk`` trunk and ``ring_clk`` tree
+     - 0.065 mW
+     - 0.061 mW
+   * - Leakage of every cell
+     - 0.519 mW
+     - 3.377 mW
+   * - Every standard cell
+     - 5.359 mW
+     - 7.472 mW
+
+The groups overlap, since leakage is also part of each other group.
+
+Scan chains
+-----------
+
+The chains are stitched by placement, each within one functional clock domain,
+and every chain shifts on ``scan_clk`` while ``scan_mode`` and ``scan_en`` are
+1. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A load takes 600 shift
+cycles, the length of the longest chain. Lockup latches sit between segments
+of different gated regions and add no shift cycle. Run 8's chains
+(``build/flow-r8/scan_chains.txt`` and the scan stage's log) passed the scan
+shift simulation through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops
+     - Lockup latches (chain, position)
+   * - 0 to 12
+     - ``core_clk``
+     - 599 (chains 0, 2, 5, 7, 10) or 600, 7,795 in all
+     - (4, 60), (4, 122), (5, 141), (5, 453)
+   * - 13, 14
+     - ``obs_clk``
+     - 586, 587
+     - (13, 141)
+   * - 15
+     - ``ring_clk``
+     - 279
+     - none
+
+Synchroniser and reset-synchroniser stages are outside the chains. No hand-off
+SDC times the capture cycle (``scan_mode`` 1 with ``scan_en`` 0), so the tester
+captures at the 100 MHz shift clock.
+
+Estimates
+---------
+
+The kit's banks have only a typical Liberty view, which the constraints derate
+by 10% at every corner. Figures that rest on it are estimates: the timing of
+every path into or out of a bank (run 8's FF hold miss of -2.96 ps is at bank
+write data), the banks' clock insertion and its gap to the flops (through the
+banks' clock pin capacitance), and the banks' own power, which the
+standard-cell ratio leaves out. The IR drop takes an assumed 1.5 mW for each
+bank. The port arcs of the timing models pass through no bank, since every port
+is registered in standard cells.
