@@ -45,9 +45,17 @@ Stages
      - ``flow/cts.tcl``
      - ``3_place.odb``, ``constraints/func.sdc``
      - ``4_1_tree.odb``, ``4_cts.odb``, ``4_cts_structure.txt``, ``4_cts_timing.txt``, ``4_cts.png``
+   * - setup after the tree
+     - ``flow/tree_setup.tcl``
+     - ``4_cts.odb``, ``constraints/func.sdc``
+     - ``4_cts_setup.odb``, ``4_cts_setup.txt``
+   * - shift-mode hold
+     - ``flow/shift_hold.tcl``
+     - ``4_cts_setup.odb``, ``constraints/shift.sdc``
+     - ``4_2_shift_hold.odb``, ``4_2_shift_hold.txt``
    * - global route
      - ``flow/global_route.tcl``
-     - ``4_cts.odb``, ``constraints/func.sdc``
+     - ``4_2_shift_hold.odb``, ``constraints/func.sdc``
      - ``5_1_global_route.odb``, ``5_1_global_route_timing.txt``, congestion reports
    * - detailed route
      - ``flow/detail_route.tcl``
@@ -57,6 +65,10 @@ Stages
      - ``flow/final.tcl``
      - ``5_2_route.odb``, ``constraints/func.sdc``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final_timing.txt``, ``6_final.png``
+   * - timing by mode and corner
+     - ``flow/corner_timing.tcl``
+     - ``6_final.odb``, ``6_final.spef``, ``constraints/*.sdc``
+     - ``6_timing_MODE_CORNER.txt`` for ``func`` and ``shift`` at ``slow`` and ``fast``
    * - GDS
      - ``flow/gds.sh`` (KLayout)
      - ``6_final.def``
@@ -67,7 +79,9 @@ Stages
      - ``views/``: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of both modes
 
 Every file is written to the build folder (``BUILD``), and each stage's log to
-``BUILD/logs``. ``flow/common.tcl`` holds what every OpenROAD stage shares: the
+``BUILD/logs``. Every OpenROAD stage runs with eight threads, fixed in the
+Makefile, because the placer and the repairs give the same result again only
+at the same thread count. ``flow/common.tcl`` holds what every OpenROAD stage shares: the
 Liberty views, the cells that are never used, the routing layers and the
 thread count. Stages up to placement load the slow corner only. From the clock
 tree on, a stage sets ``corners`` to ``slow fast`` before it sources the file,
@@ -348,37 +362,80 @@ output net and the feedback storage gate's net) is balanced the same way
 against its own median leaf, since the feedback port registers hang on it
 and sign-off holds registers on port paths within 5% of the period of their
 mean arrival (run 7: 57.0 ps against 47.05 ps, with that tree as built).
+After that balance, BUFx4 SLVT buffers at the ``obs_clk`` mux output
+(``obs_clock_delay_N``) bring the mean ``obs_clk`` leaf to within 10 ps of
+the ``core_clk`` target. In shift mode both trees carry ``scan_clk``, so the
+feedback storage launches into the ``core_clk`` read registers, and with the
+``obs_clk`` tree about 95 ps shorter every such path was a hold path (run 8
+sign-off: -32.1 ps at FF at 135 endpoints). The functional mode does not see
+the extra latency, because its crossing paths are bounded with
+``-ignore_clock_latency`` and the feedback port budgets count from the tree's
+own mean arrival. On run 8's placement five buffers took the mean from
+204.6 ps to 302.9 ps against a target of 306.2 ps.
+
+``scan_mode`` reached the three clock muxes and their select inverters as one
+unbuffered net across the die, which the repair left alone because the
+wrappers are dont_touch (run 8 sign-off: 8 pins at 0.337 ns against 0.32 ns).
+Before the tree each mux gets its select inverter beside it and a BUFx2
+buffer of its own (``u_*_clock_mux_select_buffer``) that drives both select
+pins, and the repair is free to buffer the net up to the three buffers.
+
 ``scan_clk`` then gets a BUFx4 SLVT buffer at its pin
 (``scan_clk_port_buffer``): it runs from the pin straight to the three clock
 muxes, the tree builder starts below them, and sign-off wants a buffer at
-every port that switches. ``repair_design`` and a hold repair at
+every port that switches. Each ``scan_in`` port buffer drives an HB4xp67
+RVT delay cell (``scan_input_delay_N``, about 70 ps at SS and 35 ps at FF):
+a scan input reaches its first flop in a few picoseconds while the flop's
+clock arrives late in the tree, and run 8 missed hold at ``scan_in[6]`` by
+22.6 ps at SS in shift mode and 2.4 ps in the functional mode.
+``repair_design`` and a hold repair at
 both corners with 15 ps of margin follow. The hold repair may not make a
 setup path worse. The HB delay cells, which the platform bars, are allowed for hold.
 
-A second session (``flow/shift_hold.tcl``, checkpoint ``4_2_shift_hold.odb``)
-then repairs hold in shift mode, with the shift mode's own constraints at
-both corners and 15 ps of margin. Run 7 left the stage at +15.0 ps, and
-sign-off read -23.8 ps at SS and up to -31 ps at TT and FF on the routed
-design. Run 8 tried 50 ps: the stage buffered 1,422 endpoints with 1,602
-delay cells, the functional reference input paths among them, whose setup
-the shift mode does not see, and functional setup fell to -320.2 ps at
-global route; the margin went back to 15 ps. In shift mode every clock mux passes
-``scan_clk``, so a path between two functional clocks, which the functional
-mode times only as a crossing with no hold check, becomes a hold path inside
-one clock. Run 5 missed hold there by up to 132 ps, into the first stages of
-the FIFO pointer synchronisers and into the FIFO's read registers. The buffers
-lengthen only such crossing paths, whose functional bound is a
-``set_max_delay``. On the tree of run 6 the stage took the shift-mode hold
-slack from -97.8 ps (122 endpoints) to +15.1 ps with 220 buffers.
+A second session (``flow/tree_setup.tcl``, checkpoint ``4_cts_setup.odb``)
+repairs setup on the built tree at the slow corner alone, with a 20 ps
+margin (``TREE_SETUP_MARGIN``). The placement stage repairs setup on ideal
+clocks, and the tree's skew took run 8 from +2.4 ps to -36.6 ps with no repair
+until the ECO. On run 8's placement the stage took -36.6 ps to +19.9 ps with
+446 resized cells and 18 buffers in about three minutes.
+
+A third session (``flow/shift_hold.tcl``, checkpoint ``4_2_shift_hold.odb``)
+repairs hold in shift mode with the shift mode's own constraints, at the fast
+corner alone as sign-off times it, with 15 ps of margin. In shift mode every
+clock mux passes ``scan_clk``, so a path between two functional clocks, which
+the functional mode times only as a crossing with no hold check, becomes a
+hold path inside one clock. ``scan_en`` holds every clock gate's test enable
+at 1, and OpenSTA then passes no clock edge through the gate, so the gated
+registers were untimed in this stage until run 8. The stage therefore sets
+the test enables to 0 by case analysis, with the functional enables left
+free, before it reads the constraints, whose port budgets take their reference
+register from the clock arrivals at reading. With both corners loaded the mux
+clocks' latencies mix and run 8 read -67.4 ps where sign-off read -32.1 ps; the
+one-corner report of this stage's setting (``flow/corner_timing.tcl``) read
+-32.1 ps at FF at 135 endpoints and -22.6 ps at SS at 3 endpoints on run 8's
+routed design, exactly sign-off's figures. Run 8 tried a 50 ps margin: the
+stage buffered 1,422 endpoints with 1,602 delay cells, the functional
+reference input paths among them, whose setup the shift mode does not see, and
+functional setup fell to -320.2 ps at global route, so the margin stays at
+15 ps. On run 8's placement with the flow above the stage took -80.7 ps at
+54 endpoints to +15.0 ps with 129 delay cells, most of them on scan hops.
 
 Routing
 ~~~~~~~
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks with a 25%
 adjustment on every layer. Electrical repair (20% slew and capacitance
-margin), hold repair at both corners (10 ps margin) and a second electrical
-repair for the hold buffers' nets follow on global-route parasitics, each
-followed by an incremental route of the nets that moved. The slew margin
+margin), a setup repair at both corners (two passes of at most 400
+iterations), hold repair at both corners (10 ps margin), delay cells at the
+memory write-data pins and a second electrical repair for the hold buffers'
+nets follow on global-route parasitics, each followed by an incremental route
+of the nets that moved. Every write-data pin whose hold slack is under 30 ps
+gets an HB1xp67 RVT delay cell in front of it, where 150 ps of setup slack
+leave room: these pins held +10 ps at this stage in run 8 and missed by up to
+3.0 ps at FF once routed and extracted. On run 8's placement the stage took
+setup from -71.4 ps (run 8 as routed) to -0.5 ps at one endpoint, with 250
+resized cells and 19 buffers, hold at +11.5 ps, 189 write-data delay cells and
+no overflow. The slew margin
 answers run 7's sign-off, which read 52 pins over the slew limit (worst
 0.459 ns against 0.32 ns). The hold margin stays below the tree stage's
 15 ps: a first global route of run 8 with 20 ps took every path that the
@@ -389,10 +446,10 @@ diode. ``check_antennas`` is not run in the flow, because on this block it
 walked every wire for over 15 minutes to report nothing, and sign-off runs it. Detailed routing runs between M2
 and M7 with the router's default number of iterations.
 
-Setup is repaired at placement, on one corner, and by the threshold-voltage
-swap of the ECO stage below. A two-corner setup repair of the whole block
-after the tree made no pass in 20 minutes, so the stages between repair only
-hold.
+Setup is repaired at placement and after the tree on one corner, at global
+route on both, and by the ECO stage below. A two-corner setup repair of the
+whole block after the tree made no pass in 20 minutes in run 7, which is why
+the tree's repair runs on the slow corner alone.
 
 Timing ECO (``make eco``, ``flow/eco.tcl``, checkpoint ``5_3_eco.odb``,
 which the finish stage reads): on the routed database the stage extracts
@@ -431,7 +488,10 @@ are left out, because placed after routing they can break spacing to the
 wires. The database, the DEF and the netlist (without physical cells) are
 written before extraction, since extraction drops the router's patches. The
 SPEF comes from OpenRCX with the platform's rules, and ``6_final_timing.txt``
-gives setup and hold at both corners on it. KLayout streams the GDS from the
+gives setup and hold at both corners on it. ``flow/corner_timing.tcl`` then
+times each mode at each corner in a session of its own, as sign-off does
+(``6_timing_func_slow.txt`` and the three others): with several corners
+loaded, a mux clock's latency mixes the corners. KLayout streams the GDS from the
 DEF and the kit's cell layouts. The memory has no layout in the kit, so its
 cell stays empty.
 
@@ -439,8 +499,11 @@ The views are written from the final database. The Liberty model of each
 corner is written in an OpenROAD session that has loaded that corner only, so
 that the fast view cannot take the slow corner's delays. The SDC's driving
 cell would be counted into every arc of the model, so the ports are driven
-ideally while the model is written. The LEF abstract marks every layer that
-the block uses as blocked. The constraints of each mode are written from a
+ideally while the model is written. The LEF abstract (``flow/abstract.tcl``)
+describes the L with an OVERLAP obstruction, blocks M1 to M7 over the L
+except around each pin on its own layer, leaves the notch free, and carries
+the M7 supply straps as the power pins. The integration notes describe the
+hand-off set that ``make handoff`` builds from these views. The constraints of each mode are written from a
 session that has read that mode's SDC on the routed block, so the hand-off
 SDC has every port budget resolved against the built tree.
 
