@@ -21,7 +21,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q -l
 
-.PHONY: synth floorplan global scan place cts corner-timing global-route route eco final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
+.PHONY: synth floorplan global scan place cts corner-timing recover global-route route eco final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
 
 # a stage runs again only when the content of its inputs or its settings change.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -85,8 +85,20 @@ eco: route
 	$(call stage,eco_apply,$(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_swaps.txt flow/common.tcl flow/eco_apply.tcl,,$(BUILD)/5_3_eco.odb,$(OPENROAD) flow/eco_apply.tcl)
 	@grep -E '^swaps applied' $(BUILD)/5_3_eco.txt
 
-final: eco
-	$(call stage,final,$(BUILD)/5_3_eco.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+# leakage recovery: cells with setup slack to spare go back to a higher
+# threshold voltage, with every wire kept (see doc/flow.rst)
+RECOVER_MARGIN_PS ?= 25
+
+recover: eco
+	$(call stage,recover_setup,$(BUILD)/5_3_eco.odb flow/recover.tcl constraints/func.sdc,$(RECOVER_MARGIN_PS),$(BUILD)/5_4_recover_selected.txt,RECOVER_STEP=setup RECOVER_MARGIN_PS=$(RECOVER_MARGIN_PS) $(OPENROAD) flow/recover.tcl)
+	$(call stage,recover_hold,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover.spef $(BUILD)/5_4_recover_selected.txt flow/recover.tcl constraints/func.sdc,,$(BUILD)/5_4_recover_swaps.txt,RECOVER_STEP=hold $(OPENROAD) flow/recover.tcl)
+	$(call stage,recover_check,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover.spef $(BUILD)/5_4_recover_swaps.txt flow/recover.tcl constraints/func.sdc,$(RECOVER_MARGIN_PS),$(BUILD)/5_4_recover.txt,RECOVER_STEP=check RECOVER_MARGIN_PS=$(RECOVER_MARGIN_PS) $(OPENROAD) flow/recover.tcl)
+	$(call stage,recover_leakage,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover_swaps.txt flow/recover.tcl,,$(BUILD)/5_4_recover.txt,RECOVER_STEP=leakage $(OPENROAD) flow/recover.tcl)
+	$(call stage,recover_apply,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover_swaps.txt flow/common.tcl flow/recover_apply.tcl,,$(BUILD)/5_4_recover.odb,$(OPENROAD) flow/recover_apply.tcl)
+	@grep -E '^(SS|FF|TT|swaps)' $(BUILD)/5_4_recover.txt
+
+final: recover
+	$(call stage,final,$(BUILD)/5_4_recover.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 	@head -n 6 $(BUILD)/6_final_timing.txt
 	@for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory corner-timing TIMING_MODE=$$mode TIMING_CORNER=$$corner; \

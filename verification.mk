@@ -117,26 +117,42 @@ clock-report-fails:
 	@grep -E '^FAIL (insertion_flops|skew):' $(BUILD)/logs/clock_report_tight.log
 	@echo "clock report fails tightened limits as it must"
 
-# idle-to-full standard-cell power ratio on the final netlist
+# idle-to-full standard-cell power ratio on the final netlist, at TT and at SS
 POWER_ODB ?= $(BUILD)/6_final.odb
 POWER_OUT ?= $(BUILD)/power
 POWER_LIMIT_PCT ?= 15
-POWER_FAILING_LIMIT_PCT ?= 1
+POWER_THREADS ?= 2
+POWER_INPUTS = OUT=$(POWER_OUT) NETLIST=$(NETLIST) SPEF=$(SPEF) ODB=$(POWER_ODB) POWER_THREADS=$(POWER_THREADS)
 
 .PHONY: power-activity power-ratio power-ratio-fails
 
 power-activity:
-	OUT=$(POWER_OUT) NETLIST=$(NETLIST) bash scripts/power_ratio.sh activity
+	OUT=$(POWER_OUT) NETLIST=$(NETLIST) POWER_THREADS=$(POWER_THREADS) bash scripts/power_ratio.sh activity
 
 power-ratio: power-activity
-	OUT=$(POWER_OUT) NETLIST=$(NETLIST) SPEF=$(SPEF) ODB=$(POWER_ODB) LIMIT_PCT=$(POWER_LIMIT_PCT) bash scripts/power_ratio.sh ratio
+	$(POWER_INPUTS) LIMIT_PCT=$(POWER_LIMIT_PCT) bash scripts/power_ratio.sh ratio
 
-# the check must fail when the limit lies below the measured ratio
+# the check must fail a ratio of 15.01% against 15% and pass 15.00%, and it
+# must fail the measured figures at a limit 0.001 points below the lower ratio.
+# the measuring sessions of power-ratio are kept while their inputs stay unchanged.
 power-ratio-fails: power-activity
-	@if OUT=$(POWER_OUT) NETLIST=$(NETLIST) SPEF=$(SPEF) ODB=$(POWER_ODB) LIMIT_PCT=$(POWER_FAILING_LIMIT_PCT) \
-	  bash scripts/power_ratio.sh ratio > $(POWER_OUT)/ratio_fails.log 2>&1; then \
-	  echo "power ratio check passed a limit of $(POWER_FAILING_LIMIT_PCT)%"; exit 1; \
+	@if LIMIT_PCT=15 bash scripts/power_ratio.sh compare 15.01 100 > $(POWER_OUT)/compare_fails.log 2>&1; then \
+	  echo "power ratio check passed 15.01% against 15%"; exit 1; \
 	fi
-	@grep -E '^idle [0-9]' $(POWER_OUT)/ratio_fails.log
-	@grep -qx 'POWER RATIO FAIL' $(POWER_OUT)/ratio_fails.log || { tail -n 3 $(POWER_OUT)/ratio_fails.log; exit 1; }
-	@echo "power ratio check fails a limit of $(POWER_FAILING_LIMIT_PCT)% as it must"
+	@grep -x 'given: .* ratio 15.0100%, limit 15%, FAIL' $(POWER_OUT)/compare_fails.log
+	@LIMIT_PCT=15 bash scripts/power_ratio.sh compare 15.00 100 > $(POWER_OUT)/compare_pass.log 2>&1 || \
+	  { cat $(POWER_OUT)/compare_pass.log; echo "power ratio check failed 15.00% against 15%"; exit 1; }
+	@$(POWER_INPUTS) LIMIT_PCT=$(POWER_LIMIT_PCT) REPORT=$(POWER_OUT)/power_ratio_fails.txt \
+	  bash scripts/power_ratio.sh ratio > $(POWER_OUT)/ratio_measured.log 2>&1 || true
+	@[ "$$(awk '$$1 ~ /^(TT|SS)$$/ && $$2 ~ /^[0-9.]+$$/' $(POWER_OUT)/ratios.txt 2>/dev/null | wc -l)" = 2 ] || \
+	  { tail -n 5 $(POWER_OUT)/ratio_measured.log; echo "no measured ratio at both corners"; exit 1; }
+	@limit=$$(awk 'NR == 1 || $$2 < lowest { lowest = $$2 } END { printf "%.4f", lowest - 0.001 }' $(POWER_OUT)/ratios.txt); \
+	if $(POWER_INPUTS) LIMIT_PCT=$$limit REPORT=$(POWER_OUT)/power_ratio_fails.txt \
+	    bash scripts/power_ratio.sh ratio > $(POWER_OUT)/ratio_fails.log 2>&1; then \
+	  echo "power ratio check passed a limit of $$limit%"; exit 1; \
+	fi; \
+	grep -E '^(TT|SS): idle' $(POWER_OUT)/ratio_fails.log; \
+	grep -qx 'POWER RATIO FAIL' $(POWER_OUT)/ratio_fails.log || { tail -n 3 $(POWER_OUT)/ratio_fails.log; exit 1; }; \
+	[ "$$(grep -cE '^(TT|SS): idle .*, FAIL$$' $(POWER_OUT)/ratio_fails.log)" = 2 ] || \
+	  { echo "power ratio check failed at a limit of $$limit% for another reason"; exit 1; }; \
+	echo "power ratio check fails a limit of $$limit% as it must"

@@ -480,6 +480,23 @@ global route reaches 1 of its 10 pins). Hold misses after routing, which
 need new cells and wires, are therefore left to the margins of the earlier
 stages.
 
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+After the timing ECO, ``flow/recover.tcl`` swaps logic cells back to a higher
+threshold voltage (SL to L or R, L to R) wherever every path through the cell
+keeps at least 25 ps of setup slack at SS (``RECOVER_MARGIN_PS``), in rounds
+from the cells with the most slack down, with a full timing update after each
+round. Hold at FF is checked after the selection, and a swap that costs a
+neighbouring critical path slack through a slower slew is undone. Clock cells,
+registers, latches and clock gates keep their flavour. The swaps are applied
+to the routed database in a session of their own (``flow/recover_apply.tcl``,
+checkpoint ``5_4_recover.odb``, which the finish stage reads), because
+extraction drops the router's patches. At SS leakage is 6.5 times that at TT,
+and on run 8 the SLVT cells carried 87% of it. On run 8's ECO database the
+step swapped 16,970 cells, took the SLVT share from 25.4% to 12.7% and the
+idle-to-full ratio at SS from 23.50% to 20.40%, with setup unchanged.
+
 Finish and views
 ~~~~~~~~~~~~~~~~
 
@@ -559,7 +576,8 @@ The script first traces every chain of the chain file through the netlist,
 from ``scan_in[i]`` through SI pins, lockup latches and buffers to
 ``scan_out[i]``. It then builds the netlist in Verilator with the kit's
 combinational cell models and its own models of the sequential cells, the
-clock gates and the memory, which are in ``tests/scan_shift``. The kit ships
+clock gates and the memory, which are in ``tests/models`` and shared with the
+power ratio check. The kit ships
 Verilog for the RVT cells only, so the script renames copies of the models
 for the LVT and SLVT flavours in its build folder. The simulation holds
 ``scan_mode`` and ``scan_en`` at 1 with the functional clocks idle, and shifts
@@ -624,20 +642,26 @@ Power ratio check
 ``scripts/power_ratio.sh`` measures the idle-to-full standard-cell power ratio
 that the specification limits to 15%. The ``activity`` step builds the
 testbench with Verilator around ``NETLIST``, using the kit's combinational
-models for the L, R and SL flavours, and the models in ``tests/power`` for the
-sequential cells and the ``fakeram7_256x32`` banks. The workload run must pass
+models for the L, R and SL flavours, and the shared models in ``tests/models``
+for the sequential cells and the ``fakeram7_256x32`` banks. The workload run must pass
 on the netlist, and its ``FIGURE`` lines give the idle and full-load windows.
 For each window two runs are traced into SAIF from 1 us before the window, one
 to its start and one to its end, and ``scripts/power_ratio_window.py`` takes
 the difference. Every clock pin therefore carries its simulated toggles, and a
 closed gate leaves its region's clock pins still. The ``ratio`` step runs
-``scripts/power_ratio.tcl`` in OpenSTA once per window with the typical-corner
-Liberty views, ``constraints/func.sdc``, ``SPEF`` when that file exists, and
-the window's SAIF. The standard-cell power of a window is the sum of the
-sequential, combinational and clock groups of ``report_power``, without the
-banks.
+``scripts/power_ratio.tcl`` in OpenSTA once per window and corner, each in a
+session of its own, with the SS and the typical-corner Liberty views,
+``constraints/func.sdc``, ``SPEF`` when that file exists, and the window's
+SAIF. The standard-cell power of a window is the sum of the sequential,
+combinational and clock groups of ``report_power``, without the banks. The
+report also gives the idle and full power by group: each region's clock tree,
+the ``core_clk`` trunk, the ``obs_clk`` and ``ring_clk`` trees, the port
+registers, the feedback crossing, and leakage in all and by threshold flavour.
+The groups must add up to ``report_power`` within 1e-5 W.
 
-The check fails when the ratio is above ``POWER_LIMIT_PCT``, or when the SAIF
+The check fails when the ratio at either corner is above ``POWER_LIMIT_PCT``,
+compared without rounding (``make power-ratio-fails`` shows 15.01% against
+15% failing), or when the SAIF
 of either window gives the activity of fewer than 95% of the netlist's pins. It
 also fails on a missing netlist, model or activity file, a workload run that
 does not pass or prints no window, a run or analysis that exceeds its time

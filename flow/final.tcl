@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/common.tcl
 
-read_db $build/5_3_eco.odb
+read_db $build/5_4_recover.odb
 set block [ord::get_db_block]
 
 # fill

@@ -1,5 +1,6 @@
 #!/bin/bash
-# idle-to-full standard-cell power ratio: bash scripts/power_ratio.sh activity, then ratio
+# idle-to-full standard-cell power ratio at TT and SS: bash scripts/power_ratio.sh activity, then ratio
+# (compare IDLE_MW FULL_MW judges two given figures against LIMIT_PCT)
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,6 +14,31 @@ out=${OUT:-build/flow/power}
 netlist=${NETLIST:-build/flow/6_final.v}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 sim_timeout=${SIM_TIMEOUT:-900}
+threads=${POWER_THREADS:-2}
+limit=${LIMIT_PCT:-15}
+
+# the ratio is compared unrounded, so 15.01% fails a limit of 15%
+judge() {
+  local label=$1 idle=$2 full=$3
+  [[ "$idle" =~ ^[0-9]+(\.[0-9]+)?$ && "$full" =~ ^[0-9]+(\.[0-9]+)?$ && "$limit" =~ ^[0-9]+(\.[0-9]+)?$ ]] ||
+    fail "$label: idle '$idle', full '$full' and limit '$limit' must be plain numbers"
+  awk -v i="$idle" -v f="$full" 'BEGIN { exit !(f > 0) }' || fail "$label: no full-load power"
+  awk -v label="$label" -v i="$idle" -v f="$full" -v l="$limit" 'BEGIN {
+    r = 100 * i / f
+    printf "%s: idle %s mW, full %s mW, ratio %.4f%%, limit %s%%, %s\n", label, i, f, r, l, (r > l ? "FAIL" : "PASS")
+    exit (r > l)
+  }'
+}
+
+if [ "$step" = compare ]; then
+  [ $# -eq 3 ] || fail "compare takes the idle and the full-load power in mW"
+  if judge given "$2" "$3"; then
+    echo "POWER RATIO PASS"
+    exit 0
+  fi
+  echo "POWER RATIO FAIL"
+  exit 1
+fi
 mkdir -p "$out"
 
 if [ "$step" = activity ]; then
@@ -24,7 +50,10 @@ if [ "$step" = activity ]; then
 
   # cell models for every flavour
   # the kit ships R models only, and its user primitives serve the sequential
-  # cells alone, which tests/power/cell_models.v replaces
+  # cells alone, which tests/models/sequential_cells.v replaces
+  for file in sequential_cells.v fakeram7_256x32.v; do
+    [ -f "tests/models/$file" ] || fail "no model tests/models/$file"
+  done
   mkdir -p "$out/models"
   for flavour in R L SL; do
     for file in AO_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020; do
@@ -32,7 +61,7 @@ if [ "$step" = activity ]; then
         sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" > "$out/models/${file%%_*}_$flavour.v"
     done
     sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$cells/empty.v" > "$out/models/physical_$flavour.v"
-    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" tests/power/cell_models.v > "$out/models/sequential_$flavour.v"
+    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" tests/models/sequential_cells.v > "$out/models/sequential_$flavour.v"
   done
 
   # the scan stitcher names a lockup latch and its output net alike, which
@@ -54,7 +83,7 @@ if [ "$step" = activity ]; then
   ' "$netlist" "$netlist" > "$out/netlist.v" || fail "cannot copy $netlist"
 
   # gate-level bench
-  sources="tests/power/power_window.sv tb/dpd_observer_tb.sv $out/netlist.v $out/models/*.v tests/power/fakeram7_256x32.v"
+  sources="tests/power/power_window.sv tb/dpd_observer_tb.sv $out/netlist.v $out/models/*.v tests/models/fakeram7_256x32.v"
   digest=$(cat $sources | sha256sum | cut -c1-64)
   activity_digest=$( { echo "$digest"; cat tests/cases/workload_*; } | sha256sum | cut -c1-64)
   if [ -f "$out/idle.saif" ] && [ -f "$out/full.saif" ] &&
@@ -67,7 +96,7 @@ if [ "$step" = activity ]; then
     echo "building the gate-level bench, log in $out/build.log"
     rm -f "$out/obj/sources.sha256"
     # -O0 keeps the compile of the flat netlist short, and the windows are short enough to run slowly
-    timeout "${BUILD_TIMEOUT:-5400}" verilator --binary --timing -j 2 --trace-saif --trace-underscore \
+    timeout "${BUILD_TIMEOUT:-5400}" verilator --binary --timing -j "$threads" --trace-saif --trace-underscore \
       -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       --top-module power_window -Mdir "$out/obj" -o power_sim $sources > "$out/build.log" 2>&1 ||
@@ -125,41 +154,104 @@ if [ "$step" = activity ]; then
   exit 0
 fi
 
-[ "$step" = ratio ] || fail "unknown step '$step', expected activity or ratio"
+[ "$step" = ratio ] || fail "unknown step '$step', expected activity, ratio or compare"
 
 spef=${SPEF:-build/flow/6_final.spef}
 [ -f "$spef" ] || spef=""
 odb=${ODB:-build/flow/6_final.odb}
-[ -n "$spef" ] || [ -f "$odb" ] || fail "neither parasitics $spef nor a database $odb"
-limit=${LIMIT_PCT:-15}
-minimum_annotated=95
+[ -f "$odb" ] || fail "no database $odb"
 [ -f "$netlist" ] || fail "no netlist $netlist"
+report=${REPORT:-$out/power_ratio.txt}
+minimum_annotated=95
+rm -f "$report" "$out/ratios.txt"
 
-for window in idle full; do
-  saif=${window^^}_SAIF
+# one OpenROAD session for each corner and window
+# a session whose inputs are unchanged keeps its log, so that the -fails twin
+# can judge the measured figures again at another limit
+measure() {
+  local corner=$1 window=$2
+  local saif=${window^^}_SAIF
   saif=${!saif:-$out/$window.saif}
   [ -f "$saif" ] || fail "no activity $saif for the $window window"
-  NETLIST=$netlist SPEF=$spef ODB=$odb SAIF=$saif REPORT=$out/$window.power FLOW_HOME=$flow_home \
-    timeout "${STA_TIMEOUT:-1800}" openroad -no_init -no_splash -threads 2 -exit scripts/power_ratio.tcl \
-    > "$out/$window.log" 2>&1
-  status=$?
-  [ $status -eq 124 ] && fail "power of the $window window timed out"
-  [ $status -eq 0 ] || { tail -n 5 "$out/$window.log"; fail "power of the $window window did not run"; }
-  grep "^parasitics" "$out/$window.log" | head -n 1
-  read -r annotated pins < <(awk '$1 == "annotated" && $3 == "of" { print $2, $4 }' "$out/$window.log")
-  power=$(awk '$1 == "standard_cell_mw" { print $2 }' "$out/$window.log")
-  [[ "${pins:-}" =~ ^[0-9]+$ && "$power" =~ ^[0-9.]+$ ]] || fail "unparsed result in $out/$window.log"
-  share=$(awk -v a="$annotated" -v p="$pins" 'BEGIN { printf "%.1f", 100 * a / p }')
-  echo "$window window: standard cells $power mW, activity on $annotated of $pins pins ($share%)"
-  awk -v s="$share" -v m="$minimum_annotated" 'BEGIN { exit !(s >= m) }' ||
-    fail "activity covers $share% of the pins in the $window window, below $minimum_annotated%"
-  declare "${window}_power=$power"
+  local log=$out/${window}_$corner.log
+  local stamp=$out/${window}_$corner.sha256
+  local digest
+  digest=$( { sha256sum scripts/power_ratio.tcl constraints/func.sdc "$odb" $spef "$saif"; echo "$corner $flow_home"; } |
+    sha256sum | cut -c1-64 )
+  if [ -f "$log" ] && [ "$digest" = "$(cat "$stamp" 2>/dev/null)" ]; then
+    echo "$corner $window window: inputs unchanged, $log kept"
+  else
+    rm -f "$stamp"
+    CORNER=$corner SPEF=$spef ODB=$odb SAIF=$saif REPORT=$out/${window}_$corner.power FLOW_HOME=$flow_home \
+      timeout "${STA_TIMEOUT:-1800}" openroad -no_init -no_splash -threads "$threads" -exit scripts/power_ratio.tcl \
+      > "$log" 2>&1
+    local status=$?
+    [ $status -eq 124 ] && fail "power of the $window window at $corner timed out"
+    [ $status -eq 0 ] || { grep "^POWER RATIO FAIL" "$log" || tail -n 5 "$log"; fail "power of the $window window at $corner did not run"; }
+    echo "$digest" > "$stamp"
+  fi
+
+  local annotated pins power
+  read -r annotated pins < <(awk '$1 == "annotated" && $3 == "of" { print $2, $4 }' "$log")
+  power=$(awk '$1 == "standard_cell_mw" { print $2 }' "$log")
+  [[ "${pins:-}" =~ ^[0-9]+$ && "$power" =~ ^[0-9]+\.[0-9]+$ ]] || fail "unparsed result in $log"
+  [ "$(awk '$1 == "group" && NF == 4' "$log" | wc -l)" -eq 15 ] || fail "not every group of cells in $log"
+  echo "$corner $window window: standard cells $power mW, activity on $annotated of $pins pins"
+  awk -v a="$annotated" -v p="$pins" -v m="$minimum_annotated" 'BEGIN { exit !(p > 0 && 100 * a / p >= m) }' ||
+    fail "activity covers $annotated of $pins pins in the $window window, below $minimum_annotated%"
+  printf -v "${window}_power" %s "$power"
+}
+
+status=0
+verdicts=""
+for corner in TT SS; do
+  measure "$corner" idle
+  measure "$corner" full
+  verdict=$(judge "$corner" "$idle_power" "$full_power") || status=1
+  echo "$verdict"
+  verdicts+="$verdict"$'\n'
+  awk -v c="$corner" -v i="$idle_power" -v f="$full_power" 'BEGIN { printf "%s %.6f\n", c, 100 * i / f }' >> "$out/ratios.txt"
 done
 
-ratio=$(awk -v i="$idle_power" -v f="$full_power" 'BEGIN { if (f <= 0) exit 1; printf "%.1f", 100 * i / f }') ||
-  fail "no full-load power"
-echo "idle $idle_power mW, full $full_power mW, ratio $ratio%, limit $limit%"
-if awk -v r="$ratio" -v l="$limit" 'BEGIN { exit !(r > l) }'; then
+# report
+{
+  echo "idle-to-full standard-cell power ratio"
+  echo "netlist $netlist"
+  echo "database $odb"
+  echo "parasitics ${spef:-none, estimated from the placement}"
+  [ -f "$out/windows.txt" ] && awk '{ printf "%s %s ns\n", $1, $2 }' "$out/windows.txt"
+  echo "limit $limit% at each corner, compared unrounded"
+  echo
+  printf '%s' "$verdicts"
+  echo
+  echo "power by group in mW"
+  awk '
+    $1 == "group" {
+      if (!($2 in cells)) { order[++count] = $2; cells[$2] = $3 }
+      power[$2, FILENAME] = $4
+      files[FILENAME] = 1
+    }
+    END {
+      printf "%-20s %7s %10s %10s %10s %10s\n", "group", "cells", "TT idle", "TT full", "SS idle", "SS full"
+      for (n = 1; n <= count; n++) {
+        name = order[n]
+        printf "%-20s %7d", name, cells[name]
+        for (column = 1; column <= 4; column++) printf " %10.4f", power[name, ARGV[column]]
+        printf "\n"
+      }
+    }' "$out/idle_TT.log" "$out/full_TT.log" "$out/idle_SS.log" "$out/full_SS.log"
+  echo
+  echo "A clock tree holds its gate, tap buffer or mux and every buffer and inverter"
+  echo "below it, with the switching power of the nets that they drive. The clock"
+  echo "pins' own power belongs to the registers. The groups overlap: leakage is"
+  echo "part of every other row, and the feedback crossing's storage gate is also in"
+  echo "the obs_clk tree. The port registers are the first registers behind the"
+  echo "ref_, fb_ and ring_in_ inputs and ahead of the coef_ and ring_out_ outputs."
+} > "$report"
+sed -n '/^power by group/,/^$/p' "$report"
+echo "report in $report"
+
+if [ $status -ne 0 ]; then
   echo "POWER RATIO FAIL"
   exit 1
 fi

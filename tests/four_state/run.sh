@@ -7,6 +7,8 @@ mkdir -p "$out"
 iverilog -g2012 -o "$out/sim" -s four_state_tb \
   tests/four_state/four_state_tb.sv \
   $(python3 scripts/design_files.py rtl) \
-  tests/four_state/cell_models.v || exit 1
+  tests/four_state/cell_models.v \
+  tests/models/sequential_cells.v \
+  tests/models/fakeram7_256x32.v || exit 1
 vvp -n "$out/sim" "$@" | tee "$out/sim.log"
 grep -q "FOUR-STATE PASS" "$out/sim.log"

@@ -20,6 +20,7 @@ PLATFORM_MODELS = (
 )
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 HERE = pathlib.Path(__file__).resolve().parent
+MODELS = HERE.parent / "models"
 
 
 class CheckError(Exception):
@@ -184,6 +185,9 @@ def main():
     for model in PLATFORM_MODELS:
         if not (platform / model).is_file():
             fail(f"missing {platform / model}")
+    for model in ("sequential_cells.v", "fakeram7_256x32.v"):
+        if not (MODELS / model).is_file():
+            fail(f"missing {MODELS / model}")
     try:
         chains = read_chains(args.chains)
         instances, drivers, aliases = read_netlist(args.netlist)
@@ -225,9 +229,9 @@ def main():
 
     # cell models
     # the kit ships RVT models only, and the flavours differ only in timing
-    sources = [HERE / "scan_shift_tb.sv", HERE / "fakeram7_256x32.v"]
+    sources = [HERE / "scan_shift_tb.sv", MODELS / "fakeram7_256x32.v"]
     for flavour in FLAVOURS:
-        for model in [HERE / "cell_models.v"] + [platform / name for name in PLATFORM_MODELS]:
+        for model in [MODELS / "sequential_cells.v"] + [platform / name for name in PLATFORM_MODELS]:
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", model.read_text())
             copy = out / f"{model.stem}_{flavour}.v"
             copy.write_text(text)

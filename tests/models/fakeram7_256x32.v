@@ -1,3 +1,7 @@
+// the kit's model ORs new data into the old word on a write and drives an
+// unknown word while the macro is not enabled, so this one replaces it. the
+// output holds while the macro is not enabled.
+
 `timescale 1ns/1ps
 
 module fakeram7_256x32 (
@@ -9,12 +13,12 @@ module fakeram7_256x32 (
   input             ce_in
 );
   reg [31:0] memory [0:255];
+
   always @(posedge clk) begin
-    if (ce_in === 1'b1) begin
-      if (we_in === 1'b1) memory[addr_in] <= wd_in;
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
       rd_out <= memory[addr_in];
-    end else begin
-      rd_out <= 32'bx;
     end
   end
 endmodule
