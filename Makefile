@@ -91,7 +91,8 @@ RECOVER_MARGIN_PS ?= 25
 
 recover: eco
 	$(call stage,recover_setup,$(BUILD)/5_3_eco.odb flow/recover.tcl constraints/func.sdc,$(RECOVER_MARGIN_PS),$(BUILD)/5_4_recover_selected.txt,RECOVER_STEP=setup RECOVER_MARGIN_PS=$(RECOVER_MARGIN_PS) $(OPENROAD) flow/recover.tcl)
-	$(call stage,recover_hold,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover.spef $(BUILD)/5_4_recover_selected.txt flow/recover.tcl constraints/func.sdc,,$(BUILD)/5_4_recover_swaps.txt,RECOVER_STEP=hold $(OPENROAD) flow/recover.tcl)
+	$(call stage,recover_hold,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover.spef $(BUILD)/5_4_recover_selected.txt flow/recover.tcl constraints/func.sdc,,$(BUILD)/5_4_recover_hold.txt,RECOVER_STEP=hold $(OPENROAD) flow/recover.tcl)
+	$(call stage,recover_slew,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover.spef $(BUILD)/5_4_recover_hold.txt flow/recover.tcl constraints/func.sdc,,$(BUILD)/5_4_recover_swaps.txt,RECOVER_STEP=slew $(OPENROAD) flow/recover.tcl)
 	$(call stage,recover_check,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover.spef $(BUILD)/5_4_recover_swaps.txt flow/recover.tcl constraints/func.sdc,$(RECOVER_MARGIN_PS),$(BUILD)/5_4_recover.txt,RECOVER_STEP=check RECOVER_MARGIN_PS=$(RECOVER_MARGIN_PS) $(OPENROAD) flow/recover.tcl)
 	$(call stage,recover_leakage,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover_swaps.txt flow/recover.tcl,,$(BUILD)/5_4_recover.txt,RECOVER_STEP=leakage $(OPENROAD) flow/recover.tcl)
 	$(call stage,recover_apply,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover_swaps.txt flow/common.tcl flow/recover_apply.tcl,,$(BUILD)/5_4_recover.odb,$(OPENROAD) flow/recover_apply.tcl)

@@ -1,11 +1,11 @@
 # leakage recovery on the routed database by threshold-voltage swaps to slower
 # cells. Each session loads one corner, picked by RECOVER_STEP: setup (SS),
-# hold (FF), check (SS) or leakage (TT).
+# hold (FF), slew (SS), check (SS) or leakage (TT).
 set step [expr {[info exists ::env(RECOVER_STEP)] ? $::env(RECOVER_STEP) : "setup"}]
-if {$step ni {setup hold check leakage}} {
-  error "RECOVER_STEP '$step': expected setup, hold, check or leakage"
+if {$step ni {setup hold slew check leakage}} {
+  error "RECOVER_STEP '$step': expected setup, hold, slew, check or leakage"
 }
-set process [dict get {setup SS hold FF check SS leakage TT} $step]
+set process [dict get {setup SS hold FF slew SS check SS leakage TT} $step]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
@@ -25,6 +25,7 @@ set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/5
 set margin_ps [expr {[info exists ::env(RECOVER_MARGIN_PS)] ? $::env(RECOVER_MARGIN_PS) : 25.0}]
 set spef $build/5_4_recover.spef
 set selected_file $build/5_4_recover_selected.txt
+set hold_file $build/5_4_recover_hold.txt
 set swap_file $build/5_4_recover_swaps.txt
 set report $build/5_4_recover.txt
 
@@ -403,10 +404,116 @@ if {$step eq "hold"} {
       lappend kept $name $from $to
     }
   }
-  write_swaps $swap_file $kept
+  write_swaps $hold_file $kept
   note "FF after: [hold_summary]"
   note "FF hold: $dropped swaps dropped"
   note "swaps: [expr {[llength $kept] / 3}] cells, [count_by_flavour $kept]"
+}
+
+if {$step eq "slew"} {
+  # a weaker driver raises the slew of its net, and run 9's first recovery
+  # left 69 pins over the 0.32 ns limit at SS behind swapped inverters of
+  # fanout 5 to 13. A swap is undone where it drives a pin over the limit, or
+  # drives the input of a cell that does, until no pin over the limit has a
+  # swapped cell within two stages.
+  set swaps [read_swaps $hold_file]
+  set swapped {}
+  foreach {name from to} $swaps {
+    dict set swapped $name $from
+  }
+  apply_swaps $swaps
+  sta::find_timing -full_update
+  set undone 0
+  set slew_report $build/5_4_recover_slew.rpt
+  for {set round 1} {$round <= 10} {incr round} {
+    set culprits {}
+    report_check_types -max_slew -violators > $slew_report
+    set stream [open $slew_report]
+    set over 0
+    while {[gets $stream line] >= 0} {
+      if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+      incr over
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "slew report names no instance $inst_name"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL"} continue
+      foreach driver_term [$net getITerms] {
+        if {![$driver_term isOutputSignal]} continue
+        set driver [$driver_term getInst]
+        foreach inst [concat [list $driver] [drivers_of $driver]] {
+          if {[dict exists $swapped [$inst getName]]} {
+            dict set culprits [$inst getName] 1
+          }
+        }
+      }
+    }
+    close $stream
+    note "slew round $round: $over pins over the limit, [dict size $culprits] swaps undone"
+    if {[dict size $culprits] == 0} break
+    foreach name [dict keys $culprits] {
+      [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
+      dict unset swapped $name
+      incr undone
+    }
+    sta::find_timing -full_update
+  }
+
+  # a pin still over the limit has no swapped cell near it, and its driver
+  # goes one flavour faster (R to L, L to SL), which drives harder in the
+  # same footprint
+  set faster {}
+  for {set round 1} {$round <= 3} {incr round} {
+    report_check_types -max_slew -violators > $slew_report
+    set stream [open $slew_report]
+    set drivers {}
+    while {[gets $stream line] >= 0} {
+      if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      if {$inst eq "NULL"} {
+        error "slew report names no instance $inst_name"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL"} continue
+      foreach driver_term [$net getITerms] {
+        if {[$driver_term isOutputSignal]} {
+          dict set drivers [[$driver_term getInst] getName] 1
+        }
+      }
+    }
+    close $stream
+    set sped 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} continue
+      set target [$db findMaster $stem[dict get {R L L SL} $flavour]]
+      if {$target eq "NULL" || [$target getWidth] != [$master getWidth]} continue
+      dict set faster $name [list [$master getName] [$target getName]]
+      $inst swapMaster $target
+      incr sped
+    }
+    note "slew driver round $round: [dict size $drivers] drivers of pins over the limit, $sped swapped one flavour faster"
+    if {$sped == 0} break
+    sta::find_timing -full_update
+  }
+
+  set kept {}
+  foreach {name from to} $swaps {
+    if {[dict exists $swapped $name]} {
+      lappend kept $name $from $to
+    }
+  }
+  dict for {name masters} $faster {
+    lassign $masters from to
+    lappend kept $name $from $to
+  }
+  write_swaps $swap_file $kept
+  note "SS slew: $undone swaps undone, [dict size $faster] drivers swapped faster, [expr {[llength $kept] / 3}] swaps in all"
 }
 
 if {$step in {check leakage}} {
@@ -431,6 +538,9 @@ if {$step in {check leakage}} {
     set short 0
     set worst 1e30
     foreach {name from to} $swaps {
+      # drivers swapped faster for slew only gain slack
+      if {[regexp {_(R|L|SL)$} $from -> from_flavour] && [regexp {_(R|L|SL)$} $to -> to_flavour] &&
+          [dict get {R 0 L 1 SL 2} $to_flavour] > [dict get {R 0 L 1 SL 2} $from_flavour]} continue
       set slack [slack_through [dict get $instances $name] max]
       set worst [expr {min($worst, $slack)}]
       if {$slack < $margin_ps} {

@@ -85,6 +85,15 @@ Runs
      - 0
      - 0 (router, sign-off)
      - 13,947 (sign-off)
+   * - 9
+     - Closure by class on the frozen outline
+     - GDS, views, full sign-off
+     - +0.5 (placed), -35.1 (tree), +20.1 (tree repair), +0.1 (global route), -10.2 (routed, extracted), +0.4 (after the ECO and the leakage recovery; sign-off +0.39)
+     - 0.0, -1.1, 0.0, 0.0, -0.02, 0.0
+     - +9.6 (FF, both modes, routed); sign-off +9.62
+     - 0
+     - 0 (router, sign-off)
+     - 13,951 (sign-off)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed
