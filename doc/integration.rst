@@ -7,11 +7,21 @@ share one layout and differ only in the ``ring_node_id`` strap. Every port is
 registered at the block boundary, and the block takes its supply from the top
 level through M7 straps.
 
-The figures on this page come from run 8 (``build/flow-r8``, routed and taken
-through sign-off with the misses listed in ``signoff/pending``). The hand-off
-set of run 8 was built in ``build/h_handoff`` from links to that run's routed
-files. The final set is built the same way from the next routed run, and the
-tables here are then replaced.
+The figures on this page come from run 9 (``build/flow-r9``), the routed
+database of the release from commit ef8febd on. Its hand-off set was built by
+``make handoff`` in ``build/flow-r9/handoff`` from that run's own routed files.
+The full sign-off of run 9 at commit ef8febd (``build/signoff9/full``) passed
+26 checks and did not sign the block off. The register correspondence of the
+``rtl`` check stays open as listed in ``signoff/pending``, and the
+``electrical`` check failed because 69 pins exceed the 320 ps slew limit at SS
+in both modes (worst 343.8 ps), behind weak drivers left by the leakage
+recovery. Setup and hold are met in both modes at every corner. The
+idle-to-full power ratio misses its limit at SS (Power).
+
+Against run 8, the outline, the notch, the pin positions, the supply straps and
+the scan chains are unchanged. The timing misses of run 8 are closed, and the
+port arcs of the timing models, the clock insertion delays, the IR drop and the
+power figures changed. Every table below gives run 9.
 
 Hand-off set
 ------------
@@ -54,14 +64,14 @@ Every view is read back once by the tool that would use it: OpenROAD reads the
 abstract, the timing models (in a wrapper that instantiates the block), the
 netlist and the parasitics, fresh ``sta`` sessions read each SDC with the
 netlist, parasitics and the kit's Liberty alone, and KLayout reads the GDS.
-In run 8 every view was read. OpenROAD left out the abstract's OVERLAP
-outline (Abstract and notch), and 1,765 drivers carry no parasitics, all of
+In run 9 every view was read. OpenROAD left out the abstract's OVERLAP
+outline (Abstract and notch), and 1,772 drivers carry no parasitics, all of
 them on nets without a load.
 
 Ports
 -----
 
-Positions are the pin centres along their edge in run 8's abstract, measured
+Positions are the pin centres along their edge in run 9's abstract, measured
 from the south-west corner of the 205.2 by 205.2 um bounding box. Budgets are
 external delays (input delay, output delay) counted from the mean clock
 arrival at the block's registers, which the hand-off SDC names as one register
@@ -186,24 +196,24 @@ Clocks
      - Period
      - Source
      - What the block assumes
-     - Mean insertion, SS and FF (run 8)
+     - Mean insertion, SS and FF (run 9)
    * - ``core_clk``
      - 941 ps
      - Sample-clock PLL
      - The actuator balances its own tree to this block's insertion delay
-     - 286.4 ps, 191.1 ps
+     - 273.9 ps, 182.7 ps
    * - ``obs_clk``
      - 941 ps
      - Forwarded by the observation ADC interface with the feedback
      - Same reference as ``core_clk``, so the same frequency at an unknown
        phase. It is timed as asynchronous, with one period of maximum delay on
        every crossing path and no hold check between the clocks.
-     - 191.0 ps, 120.8 ps
+     - 294.0 ps, 186.8 ps
    * - ``ring_clk``
      - 10 ns
      - Register ring
      - Asynchronous to both other clocks
-     - 159.9 ps, 100.3 ps
+     - 172.1 ps, 108.7 ps
    * - ``scan_clk``
      - 10 ns
      - Tester
@@ -283,7 +293,7 @@ through the built tree to the port register, as the port budgets do.
 The models hold nominal delays: ``write_timing_model`` removes the derates
 before it measures. They also keep only the latest path of each
 clock-to-output arc, which the top level then uses for hold as well. The table
-compares a few arcs of run 8's models, read in OpenROAD through a wrapper,
+compares a few arcs of run 9's models, read in OpenROAD through a wrapper,
 with the routed netlist and its parasitics timed in OpenROAD on the same
 paths, without and with the sign-off derates (5% on cells and nets, 10% on the
 banks). Inputs are launched and outputs are taken at the clock pin itself.
@@ -301,60 +311,60 @@ banks). Inputs are launched and outputs are taken at the clock pin itself.
    * - SS
      - ``ref_data[0]``
      - setup, hold against ``core_clk``
-     - 191.8, -77.0
-     - 191.8, -77.0
-     - 226.6, -46.1
+     - 7.1, 45.9
+     - 7.1, 45.9
+     - 31.0, 69.0
    * - SS
      - ``fb_data[0]``
      - setup, hold against ``obs_clk``
-     - 25.8, 28.9
-     - 25.8, 28.9
-     - 41.7, 43.6
+     - -47.9, 104.5
+     - -47.9, 104.5
+     - -27.3, 124.0
    * - SS
      - ``ring_in_data[0]``
      - setup, hold against ``ring_clk``
-     - 28.0, 16.3
-     - 28.0, 16.3
-     - 40.5, 28.9
+     - 17.3, 25.6
+     - 17.3, 25.6
+     - 29.9, 38.3
    * - SS
      - ``coef_data[0]``
      - clock to output, latest and earliest
-     - 407.4, 404.6
-     - 407.8, 380.1
-     - 428.1, 361.1
+     - 424.8, 421.4
+     - 425.2, 397.4
+     - 446.4, 377.5
    * - SS
      - ``coef_strobe``
      - clock to output, latest and earliest
-     - 480.2, 460.2
-     - 480.5, 436.0
-     - 504.6, 414.2
+     - 485.8, 462.0
+     - 486.2, 438.1
+     - 510.5, 416.2
    * - FF
      - ``ref_data[0]``
      - setup, hold against ``core_clk``
-     - 27.8, 15.0
-     - 27.8, 15.0
-     - 46.7, 32.9
+     - -54.3, 80.1
+     - -54.3, 80.1
+     - -40.4, 94.4
    * - FF
      - ``coef_data[0]``
      - clock to output, latest and earliest
-     - 247.1, 246.3
-     - 247.4, 233.4
-     - 259.8, 221.7
+     - 252.7, 252.0
+     - 253.0, 239.7
+     - 265.7, 227.7
    * - FF
      - ``coef_strobe``
      - clock to output, latest and earliest
-     - 273.4, 272.7
-     - 273.8, 260.0
-     - 287.5, 247.0
+     - 273.5, 272.6
+     - 273.9, 260.6
+     - 287.6, 247.5
 
 The 18 setup, hold and latest clock-to-output arcs compared at each corner
 agree within 0.4 ps with the routed timing without derates
 (``BUILD/handoff/readback.txt`` holds all of them). Note that the derates make
-the setup and hold arcs 8 to 35 ps worse and the latest clock-to-output delay
-12 to 24 ps longer, so the top level must apply its own derates to the models
+the setup and hold arcs 8 to 32 ps worse and the latest clock-to-output delay
+11 to 24 ps longer, so the top level must apply its own derates to the models
 or keep that margin. The earliest clock-to-output delay lies up to 24 ps (SS)
-and 13 ps (FF) below the model's value without derates, and up to 46 ps and
-26 ps below it with them, so hold at the receivers of ``coef_`` and
+and 12 ps (FF) below the model's value without derates, and up to 46 ps and
+25 ps below it with them, so hold at the receivers of ``coef_`` and
 ``ring_out_`` must be checked flat, with the netlist and parasitics, or with
 that margin. The models are of the
 ``func`` mode only. Shift-mode timing at the top level uses the netlist,
@@ -368,30 +378,48 @@ reads the project's constraints, with both corners loaded, so each budget names
 a register whose clock arrival is near the mean at either corner. It sources no
 file and calls no helper. Fresh ``sta`` sessions with only the hand-off netlist,
 parasitics, SDC and the kit's Liberty gave the same worst slacks as that
-session on run 8, and the check fails beyond 1 ps.
+session on run 9, and the check fails beyond 1 ps. Sign-off reads each corner
+in a session of its own, which can name another register near the mean, and
+the flow's one-corner timing reports in ``build/flow-r9`` give the same
+figures as sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Worst setup slack
-     - Worst hold slack
+     - Setup, hand-off SDC
+     - Hold, hand-off SDC
+     - Setup, sign-off
+     - Hold, sign-off
    * - ``func``, SS
-     - -11.96 ps
-     - -2.27 ps
+     - 0.39 ps
+     - 28.36 ps
+     - 0.39 ps
+     - 28.36 ps
    * - ``func``, FF
-     - 285.79 ps
-     - -2.96 ps
+     - 252.78 ps
+     - 9.62 ps
+     - 252.78 ps
+     - 9.62 ps
    * - ``shift``, SS
-     - 4,742.99 ps
-     - 31.30 ps
+     - 4,712.19 ps
+     - 33.51 ps
+     - 4,641.42 ps
+     - 28.36 ps
    * - ``shift``, FF
-     - 4,839.63 ps
-     - 3.64 ps
+     - 4,823.97 ps
+     - 10.19 ps
+     - 4,776.46 ps
+     - 9.62 ps
 
-The negative slacks are run 8's open timing misses. Sign-off reads each corner
-in a session of its own, which can name another register near the mean, and
-gave -2.38 ps of hold in ``func`` at SS.
+Every slack of run 9 is positive. In ``func`` the two readings agree. In
+``shift`` the session that writes the SDC reports more slack than sign-off,
+70.8 ps (SS) and 47.5 ps (FF) more in setup and 5.15 ps and 0.56 ps more in
+hold. Sign-off's worst setup path in ``shift`` starts at the lockup latch
+``scan_lockup_5_141``, and that session's at ``scan_lockup_4_122``, a path
+that the one-corner reports also give 4,712.19 ps (SS) and 4,823.97 ps (FF).
+The cause of the difference has not been traced, so shift-mode timing at the
+top level should take the sign-off figures as the block's margin.
 
 Abstract and notch
 ------------------
@@ -422,20 +450,22 @@ notch run from y = 0.531 to 204.669 um, and the seven under the notch end at
 y = 133.848 um. The top level feeds every strap from M8 through V7.
 
 The static IR drop of the block alone, with ideal supplies on all 19 straps of
-each rail, 0.7 V and 117 mW in all with 1.5 mW for each bank, was 0.68% on ``VDD`` (4.77
-mV) and 0.64% on ``VSS`` (4.49 mV) in run 8's sign-off (``build/signoff8b/full``).
-The drops of block and top level add, and the specification's limit is 2% per
-rail, so the block uses 34% of it on ``VDD`` and 32% on ``VSS``. The top level's
-drop from its supply to the block's M7 straps may take the rest: 1.32% (9.2 mV)
-on ``VDD`` and 1.36% (9.5 mV) on ``VSS``. A top grid that leaves straps unfed
+each rail at 0.7 V, was 0.90% on ``VDD`` (6.30 mV) and 0.81% on ``VSS`` (5.64
+mV) in run 9's sign-off (``build/signoff9/full``). It takes the sign-off power
+of the workload at TT, 115 mW in all, of which the 18 banks draw 80.8 mW (their
+typical Liberty power with 1.5 mW added to each). The drops of block and top
+level add, and the specification's limit is 2% per rail, so the block uses 45%
+of it on ``VDD`` and 40% on ``VSS``. The top level's drop from its supply to the
+block's M7 straps may take the rest: 1.10% (7.7 mV) on ``VDD`` and 1.19% (8.4
+mV) on ``VSS``. A top grid that leaves straps unfed
 raises the block's share.
 
 Clock tree
 ----------
 
-From run 8's routed database with its extracted parasitics
-(``scripts/clock_report.tcl`` in ``build/h_handoff``, late arrivals of the rising
-edge with the sign-off derates, times in ps).
+From run 9's routed database with its extracted parasitics
+(``scripts/clock_report.tcl`` in ``build/flow-r9/handoff_work``, late arrivals
+of the rising edge with the sign-off derates, times in ps).
 
 .. list-table::
    :header-rows: 1
@@ -446,30 +476,30 @@ edge with the sign-off derates, times in ps).
      - Banks, mean insertion SS, FF
      - Skew within region SS, FF
    * - capture
-     - 99.7, 66.8
-     - 312, 276.2, 192.0
-     - 16, 291.5, 198.2
-     - 41.9, 40.6
+     - 96.2, 64.4
+     - 312, 266.7, 185.9
+     - 16, 264.9, 177.6
+     - 25.4, 26.4
    * - engine
-     - 99.6, 66.7
-     - 4,345, 292.5, 194.9
+     - 95.7, 63.9
+     - 4,345, 276.7, 183.9
      - none
-     - 29.3, 20.5
+     - 35.5, 28.7
    * - solver
-     - 99.8, 67.0
-     - 2,459, 276.2, 183.8
+     - 96.4, 64.7
+     - 2,459, 271.5, 180.7
      - none
-     - 25.1, 19.6
+     - 17.6, 13.6
    * - log
-     - 99.3, 66.3
-     - 62, 282.7, 188.7
-     - 2, 275.5, 177.0
-     - 8.6, 13.2
+     - 95.9, 64.1
+     - 62, 258.3, 173.7
+     - 2, 258.0, 167.6
+     - 11.7, 11.6
    * - control
      - ungated
-     - 635, 289.2, 192.5
+     - 635, 269.8, 181.1
      - none
-     - 18.0, 18.4
+     - 23.5, 16.8
 
 .. list-table::
    :header-rows: 1
@@ -479,20 +509,20 @@ edge with the sign-off derates, times in ps).
      - FF
      - Limit
    * - Largest insertion, flops and banks
-     - 309.4 ps
-     - 217.0 ps
+     - 293.3 ps
+     - 197.2 ps
      - 350 ps
    * - Skew over every ``core_clk`` sink
      - 42.0 ps
-     - 40.6 ps
+     - 32.6 ps
      - 80 ps
    * - Largest skew between two regions
      - 42.0 ps (engine latest to capture earliest)
-     - 40.4 ps (capture latest to solver earliest)
+     - 32.6 ps (engine latest to capture earliest)
      -
    * - Spread of the four gates
-     - 0.6 ps
-     - 0.6 ps
+     - 0.7 ps
+     - 0.8 ps
      - 25 ps
 
 The skew between every pair of regions is in ``dpd_observer_report.txt``.
@@ -501,8 +531,11 @@ Power
 -----
 
 Idle-to-full standard-cell power from the testbench's idle (no capture armed,
-every gate closed) and sustained windows on run 8's routed netlist
-(``build/h_power/power-r8``, collected into ``build/h_handoff``).
+every gate closed) and sustained windows on run 9's routed netlist with its
+parasitics (``build/flow-r9/power/power_ratio.txt``, written by the power ratio
+check of run 9's sign-off and collected into the hand-off report). The power
+report records no commit, so the hand-off report gives the commit at which it
+was collected.
 
 .. list-table::
    :header-rows: 1
@@ -512,16 +545,17 @@ every gate closed) and sustained windows on run 8's routed netlist
      - Full load
      - Ratio
    * - TT
-     - 5.36 mW
-     - 35.75 mW
-     - 14.99%
+     - 4.72 mW
+     - 34.43 mW
+     - 13.70%
    * - SS
-     - 7.47 mW
-     - 31.80 mW
-     - 23.50%
+     - 5.74 mW
+     - 29.59 mW
+     - 19.41%
 
-The specification sets the 15% limit at the typical corner. At SS the idle
-power is mostly leakage (3.38 mW, 2.94 mW of it in SLVT cells).
+The specification sets the 15% limit at SS and at the typical corner, so run 9
+meets it at TT and misses it at SS. At SS leakage is 2.04 mW of the idle
+power, 1.54 mW of it in SLVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -530,29 +564,29 @@ power is mostly leakage (3.38 mW, 2.94 mW of it in SLVT cells).
      - TT
      - SS
    * - ``control`` clock tree
-     - 1.275 mW
-     - 1.148 mW
+     - 1.052 mW
+     - 0.936 mW
    * - ``obs_clk`` tree
-     - 0.869 mW
-     - 0.799 mW
+     - 0.805 mW
+     - 0.739 mW
    * - Port registers
-     - 0.514 mW
-     - 0.433 mW
+     - 0.496 mW
+     - 0.419 mW
    * - Feedback crossing
-     - 0.304 mW
-     - 0.284 mW
+     - 0.305 mW
+     - 0.285 mW
    * - Gated region trees (capture, engine, solver, log)
-     - 0.038 mW
-     - 0.257 mW
+     - 0.034 mW
+     - 0.230 mW
    * - ``core_clk`` trunk and ``ring_clk`` tree
-     - 0.065 mW
-     - 0.061 mW
+     - 0.064 mW
+     - 0.059 mW
    * - Leakage of every cell
-     - 0.519 mW
-     - 3.377 mW
+     - 0.295 mW
+     - 2.042 mW
    * - Every standard cell
-     - 5.359 mW
-     - 7.472 mW
+     - 4.716 mW
+     - 5.744 mW
 
 The groups overlap, since leakage is also part of each other group.
 
@@ -563,9 +597,10 @@ The chains are stitched by placement, each within one functional clock domain,
 and every chain shifts on ``scan_clk`` while ``scan_mode`` and ``scan_en`` are
 1. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A load takes 600 shift
 cycles, the length of the longest chain. Lockup latches sit between segments
-of different gated regions and add no shift cycle. Run 8's chains
-(``build/flow-r8/scan_chains.txt`` and the scan stage's log) passed the scan
-shift simulation through every chain.
+of different gated regions and add no shift cycle. Run 9's chains
+(``build/flow-r9/scan_chains.txt`` and the scan stage's log) passed the scan
+shift simulation through every chain on the routed netlist (16 of 16 chains,
+9,247 flops).
 
 .. list-table::
    :header-rows: 1
@@ -596,9 +631,10 @@ Estimates
 
 The kit's banks have only a typical Liberty view, which the constraints derate
 by 10% at every corner. Figures that rest on it are estimates: the timing of
-every path into or out of a bank (run 8's FF hold miss of -2.96 ps is at bank
-write data), the banks' clock insertion and its gap to the flops (through the
-banks' clock pin capacitance), and the banks' own power, which the
-standard-cell ratio leaves out. The IR drop takes an assumed 1.5 mW for each
-bank. The port arcs of the timing models pass through no bank, since every port
-is registered in standard cells.
+every path into or out of a bank (met in run 9 at every corner, by margins
+that rest on this view), the banks' clock insertion and its gap to the flops
+(through the banks' clock pin capacitance), and the banks' own power, which the
+standard-cell ratio leaves out. The IR drop and the total power in Supply take
+the banks' typical Liberty power with an assumed 1.5 mW added to each bank.
+The port arcs of the timing models pass through no bank, since every port is
+registered in standard cells.

@@ -132,3 +132,74 @@ Slew on scan_mode
 ``scan_mode`` reached the three clock muxes and their select inverters as one
 unbuffered net across the die. Each mux now has its select inverter beside it
 and a BUFx2 buffer of its own that drives both select pins.
+
+Run 9 sign-off and run 9b
+-------------------------
+
+``make signoff BUILD=build/flow-r9`` at commit ``ef8febd`` passed 26 checks
+(``runs/09_signoff_excerpt.txt``): setup +0.39 ps and hold +9.62 ps in both
+modes at SS, TT and FF, clocks, crossings, equivalence, gate-level simulation,
+DRC, LVS, routing, IR drop and power among them. ``electrical`` failed with 69
+pins over the 0.32 ns slew limit (worst 0.344 ns): the leakage recovery had
+swapped inverters of fanout 5 to 13 to RVT, and two AOI21 drivers were over the
+limit already. ``rtl`` stayed open with 65 registers. The own checks passed
+except the power ratio at SS: clock report (``runs/09_clock_report.txt``),
+scan shift 16 of 16, four-state simulation, SLVT share 11.9%, floorplan check,
+and every ``-fails`` twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 9
+   * - Setup at SS, routed (sign-off)
+     - -12.0 ps
+     - +0.39 ps
+   * - Hold, functional and shift mode (sign-off)
+     - -3.0 ps, -32.1 ps
+     - +9.62 ps
+   * - Pins over the slew limit
+     - 8
+     - 69 (0 in run 9b's flow report)
+   * - SLVT share
+     - 25.4%
+     - 11.9%
+   * - Power ratio TT / SS
+     - 14.99% / 23.50%
+     - 13.70% / 19.41%
+   * - ``obs_clk`` mean insertion at SS
+     - 191.0 ps
+     - 294.0 ps
+
+The recovery gained a slew step: a swap that drives a pin over the limit, or
+drives a cell that does, is undone, and a driver still over the limit goes
+one flavour faster. Run 9b (``build/flow-r9b``) ran the recovery again on run
+9's ECO database with that step (69 pins, 7 swaps undone, 2 drivers faster, no
+pin left over), then the finish, the one-corner timing (unchanged) and the
+views. Its stages were run by hand with the Makefile's commands, because a
+stage's digest holds its input's path, so ``make`` in a new folder would have
+placed the block again. No sign-off was run on run 9b.
+
+Power ratio at SS
+-----------------
+
+At SS the idle power is 5.744 mW against 29.589 mW full (19.41%). Leakage is
+6.5 times that at TT, and most of the idle power is the ungated control and
+``obs_clk`` trees and the leakage of the SLVT clock cells and the LVT flip-flops.
+Three attempts stand: the threshold-voltage recovery (23.50% to 20.40% on run
+8), fewer SLVT swaps from the earlier setup repairs (SLVT share 11.9%), and the
+recovery on run 9 (19.41%). The dynamic idle power alone is about 14% of the
+full power at SS, so the limit cannot be met with leakage still at the level
+of the flip-flops; it needs a change to the ungated clock groups or to the
+flip-flops' threshold voltage, which was not made.
+
+Not done
+--------
+
+- The sizing and buffering stage of the ECO (``flow/eco_size.tcl``) was
+  tried on run 8's routed database only, and is not part of the flow or of
+  this record.
+- The mutants 2, 16, 25, 92 and 98 survive, argued in the testbench guide.
+- The release bars (``signoff run --release``) were not run, since the
+  sign-off left items open.

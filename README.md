@@ -26,8 +26,11 @@ two:
 - `electrical` failed with 69 pins over the 0.32 ns slew limit (worst
   0.344 ns). The leakage recovery had swapped weak inverters of fanout 5 to
   13 to RVT. The recovery now undoes such swaps (a slew step, commit after
-  `ef8febd`), and run 9b, which applies the mended recovery to run 9's
-  routed database, is recorded in `runs/09_closure.rst`.
+  `ef8febd`). Run 9b applied the mended recovery to run 9's routed
+  database: no pin stayed over the limit in the flow's report (7 swaps
+  undone, 2 drivers one flavour faster), timing was unchanged (+0.4 ps setup
+  at SS, +9.6 ps hold at FF in both modes), and it reached the views. No
+  sign-off was run on run 9b.
 - `rtl` stays open: 65 of 9,511 registers are unmatched behind 133 RTL
   registers that synthesis removes as constant or unused. Three attempts
   are recorded, and `signoff/pending` lists the item.
@@ -53,12 +56,12 @@ RTL on the frozen outline, routed and taken through sign-off.
 | Cells | 101,000 planned (the first plan's 50,000 was an estimate) | 101,126 after synthesis (sign-off `synth_cells` 1.0111e5) | run 9 |
 | Outline | at most 42,110 um2 | 42,107 um2 (205.2 by 205.2 um) | run 9 (sign-off) |
 | Utilisation over the L at the start of placement | 54% | 53.62% | run 9 |
-| SLVT share | at most 32% | CLOCK_SLVT | run 9 |
+| SLVT share | at most 32% | 11.9% after the ECO and the leakage recovery (limit check passes) | run 9 |
 | `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 293.3 ps flops, 276.7 ps memories at SS; 197.2 ps and 191.0 ps at FF (routed, extracted); `obs_clk` 303.8 ps at most | run 9 |
 | `core_clk` skew | at most 80 ps | 42.0 ps (SS), 32.6 ps (FF) | run 9 |
 | Spread of the four gates' arrivals | at most 25 ps | 0.7 ps (SS), 0.8 ps (FF) | run 9 |
 | Port register skew (sign-off `clocks`) | 5% of the period, 47.05 ps | passes | run 9 (sign-off) |
-| Idle to full standard-cell power | at most 15% at SS and TT | POWER_RATIO | run 9 |
+| Idle to full standard-cell power | at most 15% at SS and TT | 13.70% at TT (idle 4.716 mW, full 34.434 mW), met; 19.41% at SS (idle 5.744 mW, full 29.589 mW), not met | run 9 |
 | Testbench, twelve runs | BENCH PASS | 12 of 12 pass | run 9 (sign-off) |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | run 9 (sign-off) |
 | Mutants | 85% overall, 70% in control | 27 of 30, 18 of 20 in control | run 9 (sign-off) |
