@@ -197,8 +197,8 @@ flip-flops' threshold voltage, which was not made.
 Not done
 --------
 
-- The sizing and buffering stage of the ECO (``flow/eco_size.tcl``) was
-  tried on run 8's routed database only, and is not part of the flow or of
+- A sizing and buffering stage for the ECO was
+  tried on run 8's routed database only, did not finish in this session, and is not part of the flow or of
   this record.
 - The mutants 2, 16, 25, 92 and 98 survive, argued in the testbench guide.
 - The release bars (``signoff run --release``) were not run, since the
