@@ -82,9 +82,9 @@ routed and extracted, where the threshold-voltage ECO swapped 33 cells and
 left +0.2 ps.
 
 The ECO stage gained no sizing or buffering in this run. A sizing and
-buffering stage on the routed database was written and tried on run 8's
-routed database (see the flow page); run 9 did not need it, since the
-swap closed setup.
+buffering stage on the routed database was tried on run 8's routed
+database and did not finish in this session; run 9 did not need it, since
+the swap closed setup.
 
 Hold in the functional mode
 ---------------------------
