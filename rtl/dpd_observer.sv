@@ -38,6 +38,8 @@ module dpd_observer #(
   logic         engine_clk;
   logic         solver_clk;
   logic         log_clk;
+  logic         ref_port_clk;
+  logic         fb_port_clk;
 
   logic         core_rst_sync_n;
   logic         obs_rst_sync_n;
@@ -61,6 +63,7 @@ module dpd_observer #(
   logic         ref_trigger_port;
   logic [127:0] ref_data_port;
   logic         fb_valid_port;
+  logic         fb_port_enable;
   logic [127:0] fb_data_port;
 
   logic         capture_gate_enable;
@@ -252,25 +255,46 @@ module dpd_observer #(
     .gated_clk   (log_clk)
   );
 
-  // reference port registers, ungated so that the trigger beat is caught
-  // the trigger has a register of its own, qualified at the port, so that ref_valid_port drives only the
-  // capture write and the sequencer's decision starts from a register.
+  // reference port registers
+  // the trigger register stays on the ungated clock, because triggers that arrive unarmed or in
+  // processing are counted. the valid and data registers are read only by a capture, so their clock
+  // stops while nothing is armed, and the gate opens in reset so that the reset reaches them.
   always_ff @(posedge core_tree_clk) begin
     if (core_reset) begin
-      ref_valid_port <= 1'b0;
       ref_trigger_port <= 1'b0;
+    end else begin
+      ref_trigger_port <= ref_valid && ref_trigger;
+    end
+  end
+
+  clock_gate u_ref_port_gate (
+    .clk         (core_tree_clk),
+    .enable      (capture_armed || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (ref_port_clk)
+  );
+
+  always_ff @(posedge ref_port_clk) begin
+    if (core_reset) begin
+      ref_valid_port <= 1'b0;
       ref_data_port <= '0;
     end else begin
       ref_valid_port <= ref_valid;
-      ref_trigger_port <= ref_valid && ref_trigger;
-      if (capture_armed) begin
-        ref_data_port <= ref_data;
-      end
+      ref_data_port <= ref_data;
     end
   end
 
   // feedback port registers
-  always_ff @(posedge obs_tree_clk) begin
+  // they feed only the crossing's storage, so their gate opens one obs_clk cycle ahead of the storage
+  // gate. the first beat stored after the gate opens is then a fresh one.
+  clock_gate u_fb_port_gate (
+    .clk         (obs_tree_clk),
+    .enable      (fb_port_enable || obs_write_reset),
+    .test_enable (scan_en),
+    .gated_clk   (fb_port_clk)
+  );
+
+  always_ff @(posedge fb_port_clk) begin
     if (obs_write_reset) begin
       fb_valid_port <= 1'b0;
       fb_data_port <= '0;
@@ -287,6 +311,7 @@ module dpd_observer #(
     .scan_en          (scan_en),
     .write_valid      (fb_valid_port),
     .write_data       (fb_data_port),
+    .port_enable      (fb_port_enable),
     .core_clk         (core_tree_clk),
     .core_rst         (core_reset),
     .core_rst_n       (core_reset_delay_n[1]),
@@ -452,6 +477,7 @@ module dpd_observer #(
   ) u_register_file (
     .clk                   (core_tree_clk),
     .rst                   (core_reset),
+    .scan_en               (scan_en),
     .request               (core_request),
     .request_write         (ring_request_write),
     .request_address       (ring_request_address),

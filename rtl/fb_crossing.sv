@@ -5,6 +5,7 @@ module fb_crossing (
   input  logic         scan_en,
   input  logic         write_valid,
   input  logic [127:0] write_data,
+  output logic         port_enable,
 
   input  logic         core_clk,
   input  logic         core_rst,
@@ -39,6 +40,7 @@ module fb_crossing (
   logic         start;
   logic         read;
   logic [128:0] read_entry;
+  logic         read_data_clk;
 
   // write side, obs_clk
   assign write_pointer_next = write_pointer + 4'd1;
@@ -72,6 +74,8 @@ module fb_crossing (
       storage_gate_enable <= !storage_idle;
     end
   end
+
+  assign port_enable = !storage_idle;
 
   clock_gate u_storage_gate (
     .clk         (obs_clk),
@@ -139,7 +143,14 @@ module fb_crossing (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  clock_gate u_read_data_gate (
+    .clk         (core_clk),
+    .enable      (capture_armed),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (read && capture_armed) begin
       read_data <= read_entry[127:0];
     end

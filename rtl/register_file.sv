@@ -3,6 +3,7 @@ module register_file #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         request,
   input  logic         request_write,
@@ -106,6 +107,12 @@ module register_file #(
   logic [2:0]  status_clear;
   logic [31:0] simple_read_value;
 
+  logic        access_load;
+  logic        answer_load;
+  logic        access_clk;
+  logic        answer_clk;
+  logic        settings_clk;
+
   // address decode
   assign is_control = access_address == ADDRESS_CONTROL;
   assign is_coefficient = (access_address >= 16'h0020) && (access_address <= 16'h0025);
@@ -134,57 +141,29 @@ module register_file #(
   always_ff @(posedge clk) begin
     if (rst) begin
       access_state <= IDLE;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_data <= '0;
-      access_refused <= 1'b0;
-      read_value <= '0;
       acknowledge <= 1'b0;
     end else begin
       case (access_state)
         IDLE: begin
           if (request) begin
-            access_write <= request_write;
-            access_address <= request_address;
-            access_data <= request_data;
             access_state <= DECODE;
           end
         end
         DECODE: begin
-          access_refused <= 1'b0;
-          read_value <= '0;
           if (access_write) begin
-            if (needs_solver) begin
-              access_state <= SOLVER_ACCESS;
-            end else begin
-              access_refused <= !is_simple_write;
-              access_state <= ANSWER;
-            end
+            access_state <= needs_solver ? SOLVER_ACCESS : ANSWER;
           end else begin
-            if (is_log) begin
-              access_state <= LOG_READ;
-            end else begin
-              access_refused <= !is_simple_read;
-              read_value <= simple_read_value;
-              access_state <= ANSWER;
-            end
+            access_state <= is_log ? LOG_READ : ANSWER;
           end
         end
         SOLVER_ACCESS: begin
-          access_refused <= processing;
           access_state <= ANSWER;
         end
         LOG_READ: begin
-          if (log_ready) begin
-            read_value <= log_data;
-            access_state <= ANSWER;
-          end else begin
-            access_state <= LOG_WAIT;
-          end
+          access_state <= log_ready ? ANSWER : LOG_WAIT;
         end
         LOG_WAIT: begin
           if (log_ready) begin
-            read_value <= log_data;
             access_state <= ANSWER;
           end
         end
@@ -205,11 +184,75 @@ module register_file #(
     end
   end
 
+  // access fields and the answer being built
+  // these banks hold between accesses, so a local gate stops them. a synchronous reset needs an edge,
+  // so reset opens the gate.
+  assign access_load = rst || ((access_state == IDLE) && request) || (access_state == DECODE) ||
+                       (access_state == SOLVER_ACCESS) || (access_state == LOG_READ) || (access_state == LOG_WAIT);
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (rst) begin
+      access_write <= 1'b0;
+      access_address <= '0;
+      access_data <= '0;
+      access_refused <= 1'b0;
+      read_value <= '0;
+    end else begin
+      case (access_state)
+        IDLE: begin
+          if (request) begin
+            access_write <= request_write;
+            access_address <= request_address;
+            access_data <= request_data;
+          end
+        end
+        DECODE: begin
+          access_refused <= 1'b0;
+          read_value <= '0;
+          if (access_write) begin
+            if (!needs_solver) begin
+              access_refused <= !is_simple_write;
+            end
+          end else if (!is_log) begin
+            access_refused <= !is_simple_read;
+            read_value <= simple_read_value;
+          end
+        end
+        SOLVER_ACCESS: begin
+          access_refused <= processing;
+        end
+        LOG_READ, LOG_WAIT: begin
+          if (log_ready) begin
+            read_value <= log_data;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // held answer
   // no reset, so that an answer acknowledged just before a core reset stays
   // intact while the ring side still takes it through its synchroniser
-  always_ff @(posedge clk) begin
-    if (access_state == ANSWER) begin
+  assign answer_load = access_state == ANSWER;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (answer_load) begin
       response_refused <= access_refused;
       response_data <= read_value;
     end
@@ -233,7 +276,14 @@ module register_file #(
   end
 
   // settings
-  always_ff @(posedge clk) begin
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (rst || simple_write),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (rst) begin
       delay <= '0;
       tap0 <= '0;
