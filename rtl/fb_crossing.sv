@@ -134,7 +134,7 @@ module fb_crossing (
     end
   end
 
-  // read data loads only while a capture is armed or running
+  // read data loads only while a capture is armed or running, through its own gate
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       read_valid <= 1'b0;
@@ -145,15 +145,13 @@ module fb_crossing (
 
   clock_gate u_read_data_gate (
     .clk         (core_clk),
-    .enable      (capture_armed),
+    .enable      (read && capture_armed),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
 
   always_ff @(posedge read_data_clk) begin
-    if (read && capture_armed) begin
-      read_data <= read_entry[127:0];
-    end
+    read_data <= read_entry[127:0];
   end
 
   // entry read against the write side's own pointer, outside the write side's reset

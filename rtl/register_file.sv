@@ -252,10 +252,8 @@ module register_file #(
   );
 
   always_ff @(posedge answer_clk) begin
-    if (answer_load) begin
-      response_refused <= access_refused;
-      response_data <= read_value;
-    end
+    response_refused <= access_refused;
+    response_data <= read_value;
   end
 
   // control
