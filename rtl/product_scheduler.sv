@@ -56,7 +56,21 @@ module product_scheduler #(
   always_ff @(posedge clk) begin
     local_valid <= {tag_valid[TAG_DEPTH-2:0], 1'b0};
     local_processed <= {tag_processed[TAG_DEPTH-2:0], 1'b0};
-    local_first <= {tag_first[TAG_DEPTH-2:0], 1'b0};
+  end
+
+  // first-sample tags only at the offsets where this count restarts a gradient sum
+  for (genvar t = 0; t < TAG_DEPTH; t++) begin : g_first
+    if (t > 0 && first_used(t)) begin : g_used
+      logic held;
+
+      always_ff @(posedge clk) begin
+        held <= tag_first[t-1];
+      end
+
+      assign local_first[t] = held;
+    end else begin : g_unused
+      assign local_first[t] = 1'b0;
+    end
   end
 
   // coefficients in use, loaded the cycle before the switch sample issues its first model product
@@ -202,6 +216,14 @@ module product_scheduler #(
       3: return order < 3 ? 2 : order - 3;
       default: return 2 + order % 2;
     endcase
+  endfunction
+
+  function automatic bit first_used(input int offset);
+    for (int k = 0; k < 6; k++) begin
+      if (gradient_offset(k) + PRODUCT_LATENCY == offset)
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // the linear terms go first because the gain step waits for them

@@ -64,13 +64,14 @@ module rls_update #(
   logic [WIDTH-1:0]              total_carry_real;
   logic [WIDTH-1:0]              total_sum_imag;
   logic [WIDTH-1:0]              total_carry_imag;
-  logic [WIDTH-1:0]              reduced_sum_real;
-  logic [WIDTH-1:0]              reduced_carry_real;
-  logic [WIDTH-1:0]              reduced_sum_imag;
-  logic [WIDTH-1:0]              reduced_carry_imag;
-  logic signed [WIDTH-1:0]       step_sum_real;
-  logic signed [WIDTH-1:0]       step_sum_imag;
-  logic [4:0]                    step_shift;
+  logic [WIDTH-3:2]              reduced_sum_real;
+  logic [WIDTH-3:2]              reduced_carry_real;
+  logic [WIDTH-3:2]              reduced_sum_imag;
+  logic [WIDTH-3:2]              reduced_carry_imag;
+  logic [WIDTH-1:0]              step_total_real;
+  logic [WIDTH-1:0]              step_total_imag;
+  logic signed [WIDTH-11:0]      step_sum_real;
+  logic signed [WIDTH-11:0]      step_sum_imag;
   logic signed [24:0]            step_real;
   logic signed [24:0]            step_imag;
   logic [2:0]                    step_index;
@@ -266,29 +267,35 @@ module rls_update #(
     .carry (total_carry_imag)
   );
 
+  // the constant rows of the partial products leave zeros in sum bits 46:45,
+  // ones in carry bits 46:45 and zeros in carry bits 1:0, so those bits are
+  // not registered. Sum bits 1:0 are dropped with them, as no carry leaves
+  // them and the step shift discards them.
   always_ff @(posedge clk) begin
     if (tag_last[25] || tag_last[26]) begin
-      reduced_sum_real <= total_sum_real;
-      reduced_carry_real <= total_carry_real;
-      reduced_sum_imag <= total_sum_imag;
-      reduced_carry_imag <= total_carry_imag;
+      reduced_sum_real <= total_sum_real[WIDTH-3:2];
+      reduced_carry_real <= total_carry_real[WIDTH-3:2];
+      reduced_sum_imag <= total_sum_imag[WIDTH-3:2];
+      reduced_carry_imag <= total_carry_imag[WIDTH-3:2];
     end
   end
 
+  assign step_total_real = {2'b00, reduced_sum_real, 2'b00} + {2'b11, reduced_carry_real, 2'b00};
+  assign step_total_imag = {2'b00, reduced_sum_imag, 2'b00} + {2'b11, reduced_carry_imag, 2'b00};
+
+  // the fixed ten bits of the step shift are taken before the register
   always_ff @(posedge clk) begin
     if (tag_last[26] || tag_last[27]) begin
-      step_sum_real <= reduced_sum_real + reduced_carry_real;
-      step_sum_imag <= reduced_sum_imag + reduced_carry_imag;
+      step_sum_real <= step_total_real[WIDTH-1:10];
+      step_sum_imag <= step_total_imag[WIDTH-1:10];
     end
   end
 
   // shift, then accumulate and saturate
-  assign step_shift = 5'd10 + 5'(rls_shift);
-
   always_ff @(posedge clk) begin
     if (tag_last[27] || tag_last[28]) begin
-      step_real <= clamp(step_sum_real >>> step_shift);
-      step_imag <= clamp(step_sum_imag >>> step_shift);
+      step_real <= clamp(WIDTH'(step_sum_real >>> rls_shift));
+      step_imag <= clamp(WIDTH'(step_sum_imag >>> rls_shift));
       step_index <= tag_last[27] ? 3'd0 : 3'd3;
     end
   end
