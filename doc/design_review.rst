@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
 and the plan was changed to fix it. The last column names the test or run
 that covers the fix. Bench runs are named by their plusargs (testbench
-guide, Runs). Runs of the flow are recorded under ``runs/``.
+guide, Runs). Runs of the flow are recorded under ``runs/``. Rows R1 to R6
+come from reading the first routed design (run 8), rows S1 to S7 from reading
+the run that closed timing (run 9), and rows G1 to G5 from a review, by
+reading, of the idle-power change.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +124,33 @@ guide, Runs). Runs of the flow are recorded under ``runs/``.
      - The fanout of ``ref_valid_port`` and of the write decision gave -156 ps into the capture control and -33 ps into the feedback lane registers at placement.
      - A trigger port register of its own, capture end decided from registered flags, lane registers without a load enable.
      - Placement run 6: the capture control paths left the violating list (worst -34.7 ps, from the crossing's synchronised pointer)
+   * - R1
+     - high
+     - In shift mode both trees carry ``scan_clk``, and the ``obs_clk`` tree was about 95 ps shorter than the ``core_clk`` tree, so every path from the feedback storage into its read registers missed hold (-32.1 ps at FF, 135 endpoints), and the flow's shift session did not see these paths.
+     - The flow times the shift mode with the gates' test enables freed, as sign-off does, and root buffers bring the ``obs_clk`` leaves to the ``core_clk`` target; no delay cell on a functional input path.
+     - Run 9 sign-off (hold +9.62 ps in both modes at both corners), ``runs/09_timing_against_signoff.txt``
+   * - R2
+     - high
+     - The idle-to-full ratio was 14.99% at TT only, compared after rounding, while the targets are stated at SS.
+     - The ratio is measured at SS and TT and compared unrounded, power is recovered on cells with slack, and idle power is reported by group.
+     - Own check ``power-ratio`` and its failing twin (15.01% fails); run 9 figures in ``runs/09_closure.rst``; the miss at SS continues as S1
+   * - R3
+     - medium
+     - Setup fell from +2.4 ps placed to -93.1 ps routed, and the ECO could neither size nor buffer.
+     - A setup repair after the tree and a bounded one at global route; the routed ECO swaps thresholds.
+     - Run 9 (setup +0.39 ps in sign-off, ``runs/09_closure.rst``). The sizing and buffering ECO did not land and is listed in the run record
+   * - R4
+     - medium
+     - Register correspondence failed on 531 registers, and only one array's naming was traced.
+     - Every register traced by cause; the ring node's stage array packed.
+     - ``runs/09_rtl_classes.txt`` (531 to 65); the rest continues as S2
+   * - R5
+     - medium
+     - The outline was recomputed from each synthesis, so a closure change could move the die after freeze.
+     - Outline frozen at 205.2 by 205.2 um and locked as a die area limit.
+     - Sign-off die area item (run 9: 42,107 um2 against 42,110); floorplan check in CI
+   * - R6
+     - medium
+     - The abstract of an L-shaped block must leave the notch usable, and the written LEF was not checked for it.
+     - L outline in the LEF, notch free of obstructions and pins, read back by the tools.
+     - ``make handoff-lef-check`` and its failing twin (an obstruction in the notch), ``runs/handoff_r9_checks.txt``

@@ -315,7 +315,7 @@ Clock tree
 ~~~~~~~~~~
 
 The clock structure is built by script before the tree builder runs. The
-clock muxes and the five integrated clock gates are swapped to SLVT
+clock muxes and every integrated clock gate are swapped to SLVT
 (ICGx4 for the gates). The ``core_clk`` mux is placed beside the pin at the
 middle of the south edge, and three BUFx12f SLVT buffers carry the clock
 straight north to the tap point at half the die height, south-west of the
@@ -334,7 +334,8 @@ its pin).
 The memories' clock pins are disconnected, because the tree builder would
 otherwise give the eighteen macros a tree of their own. The tree builder then
 makes one subtree below each gate, below the control tap and below the
-``obs_clk`` mux, the FIFO storage gate and the ``ring_clk`` mux, from SLVT
+``obs_clk`` mux, the FIFO storage gate and the ``ring_clk`` mux, and one below
+each local gate of the control group and the ``fb_`` port gate, from SLVT
 buffers, with sinks clustered in groups of up to 20 within 30 um. Clock wires
 are estimated on M5 (``set_wire_rc -clock -layer M5``), where they are routed,
 and not at the platform's average. After the tree every memory gets a BUFx4 SLVT clock
@@ -354,11 +355,15 @@ nets that also drive buffers (in run 6 one capture and one control flop on
 second-level nets and three log nets of eight or nine flops, 70 to 90 ps
 early); such a net is no leaf, and delaying it would delay the branch below
 it. Those sinks are first moved behind a BUFx4 SLVT buffer of their own at
-their centroid (``clock_split_N``). The tree builder's dummy loads
+their centroid (``clock_split_N``). A local gate hangs on a leaf of the
+control tap's subtree or of the ``obs_clk`` tree, and a leaf that clocks a
+gate is never delayed, since that would move the gate's whole subtree. The
+other sinks of such a leaf get a buffer of their own in the same way, and the
+leaves below each local gate are balanced with those of the five taps. The tree builder's dummy loads
 (``clkload*``) drive nothing and count as no branch. In each of up to eight rounds, every
 leaf net whose sinks arrive more than 20 ps before that target gets a copy of
 its own driver at the driver's place. The ``obs_clk`` tree (the mux's
-output net and the feedback storage gate's net) is balanced the same way
+output net and the nets of the storage gate and the ``fb_`` port gate) is balanced the same way
 against its own median leaf, since the feedback port registers hang on it
 and sign-off holds registers on port paths within 5% of the period of their
 mean arrival (run 7: 57.0 ps against 47.05 ps, with that tree as built).

@@ -450,11 +450,16 @@ setup window of the first edge can move every figure below by one edge.
    * - Event
      - Rising edge of the domain's clock
    * - Registers of the domain take their reset values
-     - third after the input falls, fourth for registers behind a region gate that was closed
+     - third after the input falls, also behind the local gates (reset opens them), fourth for registers behind a region gate that was closed
    * - Internal reset ends
      - fourth after the input rises
    * - First access taken (ring byte, trigger, feedback beat)
      - fifth after the input rises. One at an earlier edge is dropped.
+
+Banks behind the control group's local gates and the ``fb_`` port registers
+are reset at the same edge as the ungated registers, because the reset itself
+opens their gates. The held ring answer has no reset, so an answer taken just
+before a core reset stays intact while the ring node reads it.
 
 Until its registers take their reset values, a domain runs as in normal
 operation. A ring byte, reference beat or feedback beat at the first two edges

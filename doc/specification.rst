@@ -501,7 +501,7 @@ when ``scan_mode`` is 1. A trunk carries it to five taps. Four taps hold one
 integrated clock gate each, for the capture, engine, solver and log regions,
 with ``scan_en`` as test enable. The fifth tap is ungated and feeds the
 control group (sequencer, register file, ``ref_`` port registers, crossing
-read side, gate enable registers). The ``coef_`` output registers belong to the
+read side, gate enable registers), with local gates on its banks below. The ``coef_`` output registers belong to the
 solver region. Each gate's enable comes straight from a register
 beside the gate, clocked by the control group's clock and loaded one cycle
 before the region needs its clock. The gate enable registers reset to open, so
@@ -522,8 +522,46 @@ after the reset ends.
    * - log
      - From the end of the capture to ``coef_strobe``, and for a log read over the ring
 
+Banks of the control group that hold unless loaded sit behind local gates
+below the control tap, so that their clock pins stop between loads. Each local
+gate is an integrated clock gate with ``scan_en`` as test enable, and its
+enable is the bank's load, or its domain's reset where the bank has one, so
+that a synchronous reset still reaches the bank. Pulse registers, sticky
+status bits, counters, state machines and the ``ref_trigger`` port register
+stay on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Local gate
+     - Bank
+     - Enable
+   * - ``u_ref_port_gate``
+     - ``ref_valid`` and ``ref_data`` port registers
+     - capture armed (arming to the end of the capture), or core reset
+   * - ``u_fb_crossing.u_read_data_gate``
+     - crossing read data (128 bits)
+     - a read while a capture is armed
+   * - ``u_register_file.u_settings_gate``
+     - ``DELAY``, ``TAP0`` to ``TAP2``, ``STEP``, thresholds, ``REGULARIZATION``
+     - a register write, or core reset
+   * - ``u_register_file.u_access_gate``
+     - access fields and the answer being built
+     - a new request or an access in progress, or core reset
+   * - ``u_register_file.u_answer_gate``
+     - held ring answer (no reset)
+     - the answer cycle
+   * - ``u_fb_port_gate`` (``obs_clk``)
+     - ``fb_valid`` and ``fb_data`` port registers
+     - the storage gate's synchronised request, one cycle ahead of the storage gate, or feedback reset
+
 ``obs_clk`` has its own mux and a gate for the crossing's storage, open while
-a capture is armed or running. ``ring_clk`` has its own mux.
+a capture is armed or running. The ``fb_`` port registers feed only the
+storage, so their gate opens one ``obs_clk`` cycle ahead of the storage gate
+and closes with it, and the first entry written after the storage gate opens
+holds a fresh beat. The crossing's pointers stay on the ungated clock, which
+keeps the crossing latency and the slip check while nothing is armed.
+``ring_clk`` has its own mux.
 
 Feedback crossing
 ~~~~~~~~~~~~~~~~~

@@ -44,3 +44,31 @@ report_checks -path_delay max -group_path_count 10 -format summary >> $report
 report_checks -path_delay min -group_path_count 10 -format summary >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+
+# worst register-to-register paths
+# setup at the slow corner and hold at the fast one, one path for each
+# endpoint across every path group, without the recovery and removal checks
+# at the asynchronous resets, with the units that launch and capture
+proc unit_of {pin} {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set parts [split [string map {\\ {}} $name] .]
+  set unit [join [lrange $parts 0 end-1] .]
+  return [expr {$unit eq "" ? "top" : $unit}]
+}
+set kind [expr {$::env(TIMING_CORNER) eq "slow" ? "max" : "min"}]
+set found {}
+foreach path [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -path_delay $kind -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set end [get_property $path endpoint]
+  if {[regexp {/(RESETN|SETN)$} [get_full_name $end]]} continue
+  lappend found [list [get_property $path slack] [unit_of [get_property $path startpoint]] [unit_of $end] [get_full_name $end]]
+}
+set channel [open $report a]
+puts $channel ""
+puts $channel "worst register-to-register paths, [expr {$kind eq "max" ? "setup" : "hold"}]"
+puts $channel [format "%-10s %-36s %-36s %s" slack_ps launch_unit capture_unit endpoint]
+foreach entry [lrange [lsort -real -index 0 $found] 0 4] {
+  lassign $entry slack launch capture endpoint
+  puts $channel [format "%-10.1f %-36s %-36s %s" $slack $launch $capture $endpoint]
+}
+close $channel

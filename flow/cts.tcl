@@ -131,10 +131,15 @@ dict for {region offset} $offsets {
   puts $report "gate $region at [format %.2f [expr {$trunk_x + $dx}]] [format %.2f [expr {$tap_y + $dy}]]"
 }
 
-# every other sink of the mux moves to the control tap
+# every other sink of the mux moves to the control tap, the control group's
+# local gates among them
+set region_gates {}
+dict for {region offset} $offsets {
+  lappend region_gates u_${region}_gate.u_icg
+}
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  if {[$inst getName] in $region_gates} continue
   $iterm disconnect
   $iterm connect $control_net
 }
@@ -212,8 +217,25 @@ foreach inst [$block getInsts] {
 puts $report "macro clock pins taken off: [dict size $macro_clocks]"
 
 # subtrees
-# one tree for each tap net, and for the obs_clk and ring_clk muxes
-set tree_nets {capture_clk engine_clk solver_clk log_clk control_clk obs_tree_clk u_fb_crossing.storage_clk ring_tree_clk}
+# one tree for each tap net, for the obs_clk and ring_clk muxes, and for each
+# local gate below the control tap or in the obs_clk tree
+set tree_nets {capture_clk engine_clk solver_clk log_clk control_clk obs_tree_clk ring_tree_clk}
+set core_gated {}
+set obs_gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $region_gates} continue
+  set above [[[$inst findITerm CLK] getNet] getName]
+  set gated [[output_net $inst] getName]
+  if {$above eq "control_clk"} {
+    lappend core_gated $gated
+  } elseif {$above eq "obs_tree_clk"} {
+    lappend obs_gated $gated
+  } else {
+    error "clock gate [$inst getName] hangs on $above"
+  }
+  lappend tree_nets $gated
+  puts $report "local gate [$inst getName] on $above drives $gated"
+}
 foreach name $tree_nets {
   if {[$block findNet $name] eq "NULL"} {
     error "clock net $name not found"
@@ -350,7 +372,7 @@ proc mean_arrival {net} {
 }
 
 set report [open $build/4_cts_structure.txt a]
-set roots {capture_clk engine_clk solver_clk log_clk control_clk}
+set roots [list capture_clk engine_clk solver_clk log_clk control_clk {*}$core_gated]
 # with skip_gated set, a leaf net that clocks a clock gate is left out: its
 # delay would move the whole subtree behind the gate
 proc drives_gate {net} {
@@ -442,6 +464,51 @@ foreach root $roots {
     puts $report "branch net [$net getName]: $count sinks moved behind clock_split_$split_count"
   }
 }
+
+# local gates on shared leaves
+# a leaf net that clocks a local gate is left out of the balance, since its
+# delay would move the gate's whole subtree, so the other sinks on such a net
+# get a buffer of their own and are balanced like any leaf
+proc gate_leaf_nets {roots} {
+  global block
+  set shared {}
+  foreach root $roots {
+    foreach net [leaf_nets [$block findNet $root]] {
+      set gates 0
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          incr gates
+        } else {
+          lappend others $iterm
+        }
+      }
+      if {$gates > 0 && [llength $others] > 0} {
+        lappend shared [list $net $others]
+      }
+    }
+  }
+  return $shared
+}
+foreach entry [gate_leaf_nets [list {*}$roots obs_tree_clk {*}$obs_gated]] {
+  lassign $entry net sinks
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $sinks]
+  incr split_count
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+    -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+  puts $report "gate leaf [$net getName]: $count sinks moved behind clock_split_$split_count"
+}
 estimate_parasitics -placement
 
 set balance_count 0
@@ -470,14 +537,15 @@ proc balance_leaves {roots target {skip_gated 0}} {
   set means [leaf_means $roots $skip_gated]
   puts $report "balanced ($roots): leaf means [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps"
 }
-balance_leaves $roots $target
+balance_leaves $roots $target 1
 
 # the obs_clk tree on its own median
-# the feedback port registers hang on it, and sign-off holds registers on port
-# paths within 5% of the period of their mean arrival. Run 7 had them 57.0 ps
-# apart, against 47.05 ps, with this tree left as built. The leaf that clocks
-# the storage gate is left out, since its delay moves the storage subtree.
-set obs_roots {obs_tree_clk u_fb_crossing.storage_clk}
+# the feedback port registers hang on it behind their gate, and sign-off holds
+# registers on port paths within 5% of the period of their mean arrival. Run 7
+# had them 57.0 ps apart, against 47.05 ps, with this tree left as built. The
+# leaves that clock the storage gate and the port gate are left out, since
+# their delay moves the gate's subtree.
+set obs_roots [list obs_tree_clk {*}$obs_gated]
 set obs_means [lsort -real [dict values [leaf_means $obs_roots 1]]]
 set obs_target [lindex $obs_means [expr {[llength $obs_means] / 2}]]
 puts $report "obs_clk balance target [format %.1f $obs_target] ps"

@@ -9,6 +9,23 @@ read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 set ::clock_tree_built 1
 set mode $::env(VIEW_MODE)
+
+# clock gates in shift mode
+# with scan_en at 1 on every test enable OpenSTA passes no clock edge through
+# the gates, so the shift view would leave every gated register untimed. The
+# test enables are held at 0 instead, as the flow and sign-off time this mode,
+# and the written SDC carries these cases.
+if {$mode eq "shift"} {
+  set gate_pins {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_pins [get_pins -of_objects $gate -filter "name == SE"]
+  }
+  if {[llength $gate_pins] == 0} {
+    puts "no clock gate test enable found"
+    exit 1
+  }
+  set_case_analysis 0 $gate_pins
+}
 read_sdc constraints/$mode.sdc
 
 set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]

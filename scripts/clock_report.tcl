@@ -146,7 +146,7 @@ proc port_above {net} {
 }
 
 proc trace_clock {iterm} {
-  global traced
+  global traced gate_names
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return {}
@@ -171,8 +171,12 @@ proc trace_clock {iterm} {
       }
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
+      # a local gate below a region keeps the region above it
       set above [trace_clock [$inst findITerm CLK]]
-      if {[llength $above]} {
+      if {[llength $above] && [lindex $above 0] eq "core_clk" && ![dict exists $gate_names $inst]} {
+        lassign $above clock region buffers
+        set result [list $clock $region [expr {$buffers + 1}]]
+      } elseif {[llength $above]} {
         set result [list [lindex $above 0] $inst 0]
       }
     } elseif {[llength $inputs] == 1} {

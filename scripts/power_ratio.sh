@@ -196,6 +196,7 @@ measure() {
   power=$(awk '$1 == "standard_cell_mw" { print $2 }' "$log")
   [[ "${pins:-}" =~ ^[0-9]+$ && "$power" =~ ^[0-9]+\.[0-9]+$ ]] || fail "unparsed result in $log"
   [ "$(awk '$1 == "group" && NF == 4' "$log" | wc -l)" -eq 15 ] || fail "not every group of cells in $log"
+  [ "$(awk '$1 == "leakage_class" && NF == 5' "$log" | wc -l)" -eq 9 ] || fail "not every leakage class in $log"
   echo "$corner $window window: standard cells $power mW, activity on $annotated of $pins pins"
   awk -v a="$annotated" -v p="$pins" -v m="$minimum_annotated" 'BEGIN { exit !(p > 0 && 100 * a / p >= m) }' ||
     fail "activity covers $annotated of $pins pins in the $window window, below $minimum_annotated%"
@@ -241,14 +242,35 @@ done
       }
     }' "$out/idle_TT.log" "$out/full_TT.log" "$out/idle_SS.log" "$out/full_SS.log"
   echo
+  echo "leakage by class and threshold flavour in mW"
+  awk '
+    $1 == "leakage_class" {
+      key = $2 " " $3
+      if (!(key in cells)) { order[++count] = key; cells[key] = $4 }
+      power[key, FILENAME] = $5
+    }
+    END {
+      printf "%-20s %7s %10s %10s %10s %10s\n", "class", "cells", "TT idle", "TT full", "SS idle", "SS full"
+      for (n = 1; n <= count; n++) {
+        key = order[n]
+        printf "%-20s %7d", key, cells[key]
+        for (column = 1; column <= 4; column++) printf " %10.4f", power[key, ARGV[column]]
+        printf "\n"
+      }
+    }' "$out/idle_TT.log" "$out/full_TT.log" "$out/idle_SS.log" "$out/full_SS.log"
+  echo
   echo "A clock tree holds its gate, tap buffer or mux and every buffer and inverter"
-  echo "below it, with the switching power of the nets that they drive. The clock"
-  echo "pins' own power belongs to the registers. The groups overlap: leakage is"
-  echo "part of every other row, and the feedback crossing's storage gate is also in"
-  echo "the obs_clk tree. The port registers are the first registers behind the"
+  echo "below it, with the switching power of the nets that they drive. The control"
+  echo "tree also holds the control group's local gates and their subtrees, and the"
+  echo "obs_clk tree the storage gate and the feedback port gate with theirs. The"
+  echo "clock pins' own power belongs to the registers. The groups overlap: leakage"
+  echo "is part of every other row, and the feedback crossing's storage gate is also"
+  echo "in the crossing. The port registers are the first registers behind the"
   echo "ref_, fb_ and ring_in_ inputs and ahead of the coef_ and ring_out_ outputs."
+  echo "In the leakage table, clock cells are the members of the clock trees,"
+  echo "registers are flops and latches outside them, and logic is every other cell."
 } > "$report"
-sed -n '/^power by group/,/^$/p' "$report"
+sed -n '/^power by group/,/^A clock tree/p' "$report" | sed '$d'
 echo "report in $report"
 
 if [ $status -ne 0 ]; then

@@ -180,7 +180,7 @@ foreach load [$tap_net getITerms] {
 if {[llength $taps] != 1} {
   stop "[llength $taps] buffers beside the gates on [$tap_net getName], expected the control tap alone"
 }
-clock_tree control_clock_tree [lindex $taps 0] {^(BUF|INV|HB)}
+clock_tree control_clock_tree [lindex $taps 0] {^(BUF|INV|HB|ICG)}
 clock_tree core_clock_trunk [find_one u_core_clock_mux] {^(BUF|INV|HB)}
 clock_tree obs_clock_tree [find_one u_obs_clock_mux] {^(BUF|INV|HB|ICG)}
 clock_tree ring_clock_tree [find_one u_ring_clock_mux] {^(BUF|INV|HB|ICG)}
@@ -274,6 +274,8 @@ foreach group $groups {
   dict set power $group 0.0
 }
 set scene [sta::cmd_scene]
+set class_cells {}
+set class_leakage {}
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   set master [$inst getMaster]
@@ -287,11 +289,23 @@ foreach cell [get_cells *] {
     dict incr cells leakage_$flavour
     dict set power leakage_$flavour [expr {[dict get $power leakage_$flavour] + $leakage}]
   }
+  set class logic
   if {[dict exists $members [$inst getId]]} {
     foreach group [dict keys [dict get $members [$inst getId]]] {
       dict incr cells $group
       dict set power $group [expr {[dict get $power $group] + $total}]
+      if {[string match *_clock_* $group]} {
+        set class clock
+      }
     }
+  }
+  if {$class eq "logic" && [is_register $inst]} {
+    set class register
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    set key "$class $flavour"
+    dict incr class_cells $key
+    dict set class_leakage $key [expr {([dict exists $class_leakage $key] ? [dict get $class_leakage $key] : 0.0) + $leakage}]
   }
 }
 
@@ -306,4 +320,14 @@ foreach group $groups {
     stop "no cells in group $group"
   }
   puts [format "group %s %d %.6f" $group [dict get $cells $group] [expr {1000.0 * [dict get $power $group]}]]
+}
+
+# leakage by class and threshold flavour
+foreach class {clock register logic} {
+  foreach flavour {SL L R} {
+    set key "$class $flavour"
+    set count [expr {[dict exists $class_cells $key] ? [dict get $class_cells $key] : 0}]
+    set value [expr {[dict exists $class_leakage $key] ? [dict get $class_leakage $key] : 0.0}]
+    puts [format "leakage_class %s %s %d %.6f" $class $flavour $count [expr {1000.0 * $value}]]
+  }
 }
