@@ -27,10 +27,14 @@ module partial_products #(
   logic [WIDTH-1:0]           tree_carry;
 
   // the tree's outputs hold constants wherever only the constant row and empty bits meet
-  localparam logic [1:0][WIDTH-1:0] FIXED = fixed_bits(1'b0);
-  localparam logic [1:0][WIDTH-1:0] FIXED_VALUE = fixed_bits(1'b1);
-  localparam int SUM_LIVE = live_index(FIXED[0], WIDTH);
-  localparam int CARRY_LIVE = live_index(FIXED[1], WIDTH);
+  localparam logic [2*WIDTH-1:0] FIXED = fixed_bits(1'b0);
+  localparam logic [2*WIDTH-1:0] FIXED_VALUE = fixed_bits(1'b1);
+  localparam logic [WIDTH-1:0] SUM_FIXED = FIXED[WIDTH-1:0];
+  localparam logic [WIDTH-1:0] CARRY_FIXED = FIXED[2*WIDTH-1:WIDTH];
+  localparam logic [WIDTH-1:0] SUM_VALUE = FIXED_VALUE[WIDTH-1:0];
+  localparam logic [WIDTH-1:0] CARRY_VALUE = FIXED_VALUE[2*WIDTH-1:WIDTH];
+  localparam int SUM_LIVE = live_index(SUM_FIXED, WIDTH);
+  localparam int CARRY_LIVE = live_index(CARRY_FIXED, WIDTH);
 
   wire  [SUM_LIVE-1:0]        sum_next;
   wire  [CARRY_LIVE-1:0]      carry_next;
@@ -80,18 +84,18 @@ module partial_products #(
 
   // only the bits that vary are registered, the others are tied to their value
   for (genvar j = 0; j < WIDTH; j++) begin : g_bit
-    if (FIXED[0][j]) begin : g_sum_fixed
-      assign sum[j] = FIXED_VALUE[0][j];
+    if (SUM_FIXED[j]) begin : g_sum_fixed
+      assign sum[j] = SUM_VALUE[j];
     end else begin : g_sum_live
-      assign sum_next[live_index(FIXED[0], j)] = tree_sum[j];
-      assign sum[j] = live_sum[live_index(FIXED[0], j)];
+      assign sum_next[live_index(SUM_FIXED, j)] = tree_sum[j];
+      assign sum[j] = live_sum[live_index(SUM_FIXED, j)];
     end
 
-    if (FIXED[1][j]) begin : g_carry_fixed
-      assign carry[j] = FIXED_VALUE[1][j];
+    if (CARRY_FIXED[j]) begin : g_carry_fixed
+      assign carry[j] = CARRY_VALUE[j];
     end else begin : g_carry_live
-      assign carry_next[live_index(FIXED[1], j)] = tree_carry[j];
-      assign carry[j] = live_carry[live_index(FIXED[1], j)];
+      assign carry_next[live_index(CARRY_FIXED, j)] = tree_carry[j];
+      assign carry[j] = live_carry[live_index(CARRY_FIXED, j)];
     end
   end
 

@@ -151,16 +151,16 @@ module register_file #(
         end
         DECODE: begin
           if (access_write) begin
-            access_state <= needs_solver ? SOLVER_ACCESS : ANSWER;
+            access_state <= access_state_t'(needs_solver ? SOLVER_ACCESS : ANSWER);
           end else begin
-            access_state <= is_log ? LOG_READ : ANSWER;
+            access_state <= access_state_t'(is_log ? LOG_READ : ANSWER);
           end
         end
         SOLVER_ACCESS: begin
           access_state <= ANSWER;
         end
         LOG_READ: begin
-          access_state <= log_ready ? ANSWER : LOG_WAIT;
+          access_state <= access_state_t'(log_ready ? ANSWER : LOG_WAIT);
         end
         LOG_WAIT: begin
           if (log_ready) begin
