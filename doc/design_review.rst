@@ -154,3 +154,63 @@ reading, of the idle-power change.
      - The abstract of an L-shaped block must leave the notch usable, and the written LEF was not checked for it.
      - L outline in the LEF, notch free of obstructions and pins, read back by the tools.
      - ``make handoff-lef-check`` and its failing twin (an obstruction in the notch), ``runs/handoff_r9_checks.txt``
+   * - S1
+     - high
+     - The idle-to-full ratio was 19.41% at SS (idle 5.744 mW, full 29.589 mW), and the groups that run while nothing is armed had never been changed; idle leakage was 1.56 times the full window's, unexplained.
+     - Local gates on the ``ref_`` valid and data port registers, the crossing's read data, the register file's settings, access fields and held answer, and the ``fb_`` port registers one ``obs_clk`` cycle ahead of the storage gate; leakage broken down by class and threshold, and the 1.56 traced to the tool's leakage at half duty.
+     - Tree-stage trials g1 and g3 (``runs/10_idle_power_and_correspondence.rst``): idle power without leakage 3.70 to 2.38 mW, control tree 1.01 to 0.40 mW with the control root delay; ``tests/power/leakage_states.tcl``. Open: no routed figure (run 10 stopped in its recovery), listed under ``power_ratio`` in the pending list
+   * - S2
+     - medium
+     - ``rtl`` left 65 registers unmatched, all behind 133 RTL registers that synthesis removes.
+     - Only the live bits of the carry-save and product registers are registers; the first-sample tags exist only where the multiplier count reads them.
+     - ``rtl`` on run 10's synthesised netlist: 0 unmatched, 0 differing, 2 undecided points on random runs (``runs/10_rtl_classes.txt``); the pending row is removed
+   * - S3
+     - medium
+     - ``electrical`` failed on 69 pins after the leakage recovery weakened drivers, and the slew step that clears them had no sign-off.
+     - The slew step is part of the recovery stage of every run.
+     - Open: run 10 stopped in the recovery's check step, which found the slew step's record of one cell out of step with the database, so no sign-off ran; the pending row stays
+   * - S4
+     - low
+     - The hand-off shift-mode SDC session read 70.8 ps more setup and 5.15 ps more hold slack at SS than sign-off.
+     - The shift view is written with the gates' test enables held at 0, as the flow and sign-off time the mode, so that the gated registers are timed.
+     - Open: the fix is in ``flow/sdc_view.tcl``, but no routed build of this RTL reached the hand-off set, so it is not yet compared with sign-off
+   * - S5
+     - low
+     - The run record's worst setup list showed reset-recovery paths at +199 ps while the worst path was +0.4 ps.
+     - The flow's corner timing lists the five worst register-to-register paths of each mode, setup at SS and hold at FF, with their units.
+     - The listing is in ``flow/corner_timing.tcl`` and was tried on a placed database; run 10 did not reach its corner timing
+   * - S6
+     - medium
+     - An ``obs_clk`` stop longer than the ready count across ``ARM`` was not tested.
+     - A bench case for it.
+     - Bench run ``test=trigger`` (``obs_clk`` stopped for 1,500 pulses from the cycle in which ``ARM`` takes effect, then a bit-exact capture); it fails on a copy whose arming returns to idle on a crossing fault
+   * - S7
+     - medium
+     - The power ratio miss at SS was not in the pending list.
+     - The pending list carries it under a key without a colon while it is open.
+     - ``signoff/pending`` row ``power_ratio``
+   * - G1
+     - high
+     - A local gate enabled only by its load drops synchronous resets and clears.
+     - Only banks that hold unless loaded are gated, each enabled by its load or its domain's reset; pulse registers, sticky bits, counters and state machines stay ungated.
+     - Bench run ``test=resets`` (an idle core reset after every writable field was written inverted, then every register at its reset value); it fails on a copy whose ``EXCITATION_THRESHOLD`` resets only bits 15:0; four-state simulation
+   * - G2
+     - high
+     - Gating ``ref_trigger_port`` with the armed state stops the count of unarmed and processing-time triggers and can freeze the register at 1.
+     - ``ref_trigger_port`` stays on the ungated clock; only the valid and data port registers are gated.
+     - Bench run ``test=trigger`` (an idle and a processing trigger, triggers on every beat across the end of a capture and across a ``DISARM``, each counted exactly); it fails on copies with the trigger register gated, or with the trigger dropped where the armed state falls
+   * - G3
+     - high
+     - The saving also leaves the full window, so 15% needs at least 1.54 mW and 14% 1.86 mW; the ``coef_`` registers are in the solver region already.
+     - Candidates estimated by instance in both windows; the crossing's read data added; the ``coef_`` item dropped.
+     - Tree-stage trial g1 against run 9's group table (``runs/10_idle_power_and_correspondence.rst``); run 9's routed database was not available, so the estimate by instance before the change could not be made and is listed in the run record
+   * - G4
+     - medium
+     - With the ``fb_`` port registers behind the storage gate, the first storage write after the gate opens would hold the previous capture's last beat.
+     - The port registers' gate opens one ``obs_clk`` cycle ahead of the storage gate.
+     - Bench run ``test=trigger`` (an arm that crosses one ``obs_clk`` edge late, a trigger in the first ready cycle, a bit-exact capture); a storage gate opening four cycles late fails it, three do not
+   * - G5
+     - medium
+     - Recovering clock cells from SLVT raises the ``core_clk`` insertion while the shift-mode ``obs_clk`` balance stays, which reopens shift hold.
+     - No clock cell was recovered from SLVT; the clock cells stay SLVT, and the control root delay sits in the tree stage before the shift-mode balance is sized.
+     - No clock cell was recovered from SLVT; the clock cells stay SLVT, and the control root delay sits in the tree stage before the shift-mode balance is sized.B

@@ -355,14 +355,21 @@ nets that also drive buffers (in run 6 one capture and one control flop on
 second-level nets and three log nets of eight or nine flops, 70 to 90 ps
 early); such a net is no leaf, and delaying it would delay the branch below
 it. Those sinks are first moved behind a BUFx4 SLVT buffer of their own at
-their centroid (``clock_split_N``). A local gate hangs on a leaf of the
-control tap's subtree or of the ``obs_clk`` tree, and a leaf that clocks a
+their centroid (``clock_split_N``). The ``fb_`` port gate and the storage gate hang on leaves of the
+``obs_clk`` tree, and a leaf that clocks a
 gate is never delayed, since that would move the gate's whole subtree. The
 other sinks of such a leaf get a buffer of their own in the same way, and the
 leaves below each local gate are balanced with those of the five taps. The tree builder's dummy loads
 (``clkload*``) drive nothing and count as no branch. In each of up to eight rounds, every
 leaf net whose sinks arrive more than 20 ps before that target gets a copy of
-its own driver at the driver's place. The ``obs_clk`` tree (the mux's
+its own driver at the driver's place. The control subtree is shallow, and
+balancing it leaf by leaf gave it chains of driver copies that run while every
+gate is closed (0.81 mW at SS while idle on a tree-stage trial), so before the
+balance BUFx4 SLVT buffers in front of its root (``control_clock_delay_N``)
+bring its mean leaf to within 10 ps of the target. The control group's local
+gates stand beside the tap buffer and are clocked from its output, ahead of
+those buffers, and their clock pins are joined after the tree builder has run
+so that it does not take them for sinks. The ``obs_clk`` tree (the mux's
 output net and the nets of the storage gate and the ``fb_`` port gate) is balanced the same way
 against its own median leaf, since the feedback port registers hang on it
 and sign-off holds registers on port paths within 5% of the period of their

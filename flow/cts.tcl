@@ -241,6 +241,35 @@ foreach name $tree_nets {
     error "clock net $name not found"
   }
 }
+
+# local gates beside the control tap
+# a local gate hung on a leaf of the control subtree leaves that subtree
+# running while its bank is stopped (run 10's tree stage: the control tree
+# kept 1.01 mW at SS while idle). Each local gate therefore stands beside the
+# tap buffer and is clocked from its output, so that only the control group's
+# ungated registers are below the subtree that always runs. The tree builder
+# would take the gates' clock pins for sinks of that subtree, so they are
+# joined after the tree is built.
+set local_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $region_gates} continue
+  if {[[[$inst findITerm CLK] getNet] getName] eq "control_clk"} {
+    lappend local_gates $inst
+  }
+}
+set column 0
+foreach inst $local_gates {
+  place_at $inst [expr {$trunk_x - 3.0 + 1.62 * ($column % 5)}] [expr {$tap_y + 3.24 + 1.08 * ($column / 5)}]
+  [$inst findITerm CLK] disconnect
+  incr column
+}
+detailed_placement
+foreach inst $local_gates {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  lassign [$inst getLocation] x y
+  puts $report "local gate [$inst getName] beside the control tap at [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]"
+}
 # the clock port nets are dont_touch since global placement, so that the
 # resizer leaves them as data. The tree builder's net repair must be free to
 # buffer them: in run 7 the ring_clk mux stood 190 um from its pin, and the
@@ -255,6 +284,11 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+foreach inst $local_gates {
+  $inst setDoNotTouch 0
+  [$inst findITerm CLK] connect [$block findNet control_clk]
+  $inst setDoNotTouch 1
+}
 write_db $build/4_1_tree.odb
 
 # macros onto the register tree
@@ -433,7 +467,8 @@ proc branch_nets {root} {
           incr buffers
           lappend pending $next
         }
-      } else {
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        # the local gates beside the control tap stay on its net
         lappend sinks $iterm
       }
     }
@@ -537,6 +572,42 @@ proc balance_leaves {roots target {skip_gated 0}} {
   set means [leaf_means $roots $skip_gated]
   puts $report "balanced ($roots): leaf means [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps"
 }
+# control root delay
+# the control subtree is shallow, so its leaves arrive well before the target,
+# and the balance below would give every one of them a chain of copies of its
+# driver that runs while every gate is closed (run 10's tree stage: 230 such
+# buffers, 0.81 mW of the control tree's 1.08 mW at SS while idle). Buffers in
+# front of the subtree's root delay every control leaf at once, and the local
+# gates beside the tap stay ahead of them, so that their subtrees are balanced
+# below the gates.
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set control_root ""
+foreach iterm [[$block findNet control_clk] getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set control_root [$iterm getInst]
+  }
+}
+if {$control_root eq ""} {
+  error "no root buffer on control_clk"
+}
+lassign [$control_buffer getLocation] x y
+set control_delays 0
+for {set round 1} {$round <= 14} {incr round} {
+  set control_mean [mean_of [dict values [leaf_means control_clk 1]]]
+  puts $report "control root delay round $round: leaf mean [format %.1f $control_mean] ps against [format %.1f $target] ps"
+  if {$control_mean >= $target - 10.0} break
+  incr control_delays
+  set feed [[$control_root findITerm A] getNet]
+  insert_buffer -net [get_nets [$feed getName]] -load_pins [get_pins [$control_root getName]/A] \
+    -buffer_cell BUFx4_ASAP7_75t_SL \
+    -location [list [expr {double($x) / $dbu + 1.08 * $round}] [expr {double($y) / $dbu + 1.08}]] \
+    -buffer_name control_clock_delay_$control_delays -net_name control_clock_delay_net_$control_delays
+  estimate_parasitics -placement
+}
+puts $report "control root delay buffers: $control_delays"
+
 balance_leaves $roots $target 1
 
 # the obs_clk tree on its own median
@@ -559,9 +630,6 @@ puts $report "balance buffers: $balance_count"
 # Buffers at the root bring the obs_clk leaves to the core_clk target, which
 # leaves the functional mode alone: its crossing paths ignore clock latency and
 # the feedback port budgets follow the tree's own mean arrival.
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 set obs_mux [$block findInst u_obs_clock_mux.u_mux]
 lassign [$obs_mux getLocation] x y
 set root_delays 0

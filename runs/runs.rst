@@ -94,6 +94,15 @@ Runs
      - 0
      - 0 (router, sign-off)
      - 13,951 (sign-off)
+   * - 10
+     - Idle power by local gates, register correspondence at its cause
+     - leakage recovery (stopped in its check step)
+     - +0.2 (routed, after the ECO's 474 swaps); -21.6 at global route
+     - 0.0 after the ECO
+     - +9.6 (FF, after the ECO)
+     - 0
+     - 0 (router)
+     - not recorded
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

@@ -39,6 +39,19 @@ The idle-to-full power ratio meets 15% at TT and misses it at SS, where
 leakage is 6.5 times higher; the figures are in the table below.
 `runs/09_closure.rst` gives the run, and `runs/runs.rst` every run.
 
+### Run 10
+
+Run 10 (`runs/10_idle_power_and_correspondence.rst`) builds the RTL with the
+always-on banks behind local clock gates and with only live bits in the
+product registers. Its register correspondence passes on the synthesised
+netlist (0 unmatched, 0 differing), and it routed with 0 violations and
++0.2 ps setup after the ECO. It stopped in the leakage recovery's check
+step, so it has no views, no sign-off and no power figure, and release 1.0
+stays at run 9 above. The power ratio at SS is still open (`signoff/pending`
+row `power_ratio`); the best tree-stage trial, with the control root delay
+that the flow now builds, reads 18.08% at SS and 8.19% at TT before any
+leakage recovery.
+
 ## Targets and results
 
 Figures come from the run named in the last column. Run 9 is the current
