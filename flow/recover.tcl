@@ -493,7 +493,9 @@ if {$step eq "slew"} {
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} continue
       set target [$db findMaster $stem[dict get {R L L SL} $flavour]]
       if {$target eq "NULL" || [$target getWidth] != [$master getWidth]} continue
-      dict set faster $name [list [$master getName] [$target getName]]
+      # a driver taken faster in an earlier round keeps the flavour it started from
+      set from [expr {[dict exists $faster $name] ? [lindex [dict get $faster $name] 0] : [$master getName]}]
+      dict set faster $name [list $from [$target getName]]
       $inst swapMaster $target
       incr sped
     }
@@ -502,15 +504,26 @@ if {$step eq "slew"} {
     sta::find_timing -full_update
   }
 
+  # a recovered cell that was then taken faster is one swap, from the
+  # routed database's cell to the one it holds now
   set kept {}
+  set recovered_from {}
   foreach {name from to} $swaps {
-    if {[dict exists $swapped $name]} {
+    if {![dict exists $swapped $name]} continue
+    if {[dict exists $faster $name]} {
+      dict set recovered_from $name $from
+    } else {
       lappend kept $name $from $to
     }
   }
   dict for {name masters} $faster {
     lassign $masters from to
-    lappend kept $name $from $to
+    if {[dict exists $recovered_from $name]} {
+      set from [dict get $recovered_from $name]
+    }
+    if {$from ne $to} {
+      lappend kept $name $from $to
+    }
   }
   write_swaps $swap_file $kept
   note "SS slew: $undone swaps undone, [dict size $faster] drivers swapped faster, [expr {[llength $kept] / 3}] swaps in all"
