@@ -21,6 +21,15 @@ flavour that the database holds. The session ended before the stage could
 be mended and run again, so run 10 has no final database, views, sign-off or
 power figure.
 
+The slew step now records each faster driver from the cell that the routed
+database holds (commit ``fa6a01b``). Its slew and check steps were run again
+by hand on run 10's checkpoints. The list was then read without fault: 1 swap
+undone, 1 driver faster, 15,525 swaps. The check then stopped on setup
+instead. Six endpoints below the 25 ps margin lost about 0.2 ps each (for
+example ``coefficient[147]``, 1.05 to 0.86 ps, and ``a[19]``, 24.44 to
+24.23 ps), though no swapped cell lies below the margin. That rule of the
+check is not yet answered, so run 10 remains stopped at the recovery.
+
 RTL changes and their reasons
 -----------------------------
 
