@@ -499,9 +499,17 @@ After the timing ECO, ``flow/recover.tcl`` swaps logic cells back to a higher
 threshold voltage (SL to L or R, L to R) wherever every path through the cell
 keeps at least 25 ps of setup slack at SS (``RECOVER_MARGIN_PS``), in rounds
 from the cells with the most slack down, with a full timing update after each
-round. Hold at FF is checked after the selection, and a swap that costs a
-neighbouring critical path slack through a slower slew is undone. Clock cells,
-registers, latches and clock gates keep their flavour. The swaps are applied
+round. A swap that costs a neighbouring critical path slack through a slower
+slew is undone, and after the last round the swaps kept are settled once more
+against the routed database's own slacks. Hold at FF is checked after the
+selection. A slew step then undoes a swap that drives a pin over the 0.32 ns
+limit, or drives the input of a cell that does, and takes a driver still over
+the limit one flavour faster. A check step in a fresh session reads the
+final list and stops the flow if a swapped cell has less than the margin or
+an endpoint below the margin lost more than 0.05 ps. Every cell that loads a
+clock net keeps its flavour: the tree's buffers, inverters and gates, the
+dummy loads that balance its leaves by their input capacitance, registers,
+latches and clock gates. The swaps are applied
 to the routed database in a session of their own (``flow/recover_apply.tcl``,
 checkpoint ``5_4_recover.odb``, which the finish stage reads), because
 extraction drops the router's patches. At SS leakage is 6.5 times that at TT,

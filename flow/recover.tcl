@@ -158,6 +158,38 @@ proc culprits {path_delay floor before swapped} {
   return $found
 }
 
+# undo swaps until every swapped cell keeps the margin and no endpoint below
+# the margin has lost slack against before. every pass starts from a full
+# update, since incremental timing went astray after thousands of swaps (on
+# run 8 a worst slack of -468 ps that a fresh session put at -12.4 ps).
+# swapped_var maps a cell's id to its timing view and its master before.
+proc settle_setup {before swapped_var settled_var} {
+  global margin_ps
+  upvar $swapped_var swapped $settled_var settled
+  set undone 0
+  while {1} {
+    sta::find_timing -full_update
+    set violators {}
+    dict for {id entry} $swapped {
+      if {[slack_through [lindex $entry 0] max] < $margin_ps} {
+        lappend violators $id
+      }
+    }
+    if {[llength $violators] == 0} {
+      set violators [culprits max $margin_ps $before $swapped]
+    }
+    if {[llength $violators] == 0} break
+    foreach id $violators {
+      lassign [dict get $swapped $id] inst master
+      [sta::sta_to_db_inst $inst] swapMaster $master
+      dict unset swapped $id
+      dict set settled $id 1
+      incr undone
+    }
+  }
+  return $undone
+}
+
 # the timing view of each instance, by name
 proc sta_instances {} {
   set instances {}
@@ -243,7 +275,12 @@ if {$step eq "setup"} {
   close $channel
 
   # clock network
-  # every cell from the clock ports down to the clock pins keeps its SLVT cell
+  # every cell from the clock ports down to the clock pins keeps its SLVT cell,
+  # and so does every other cell that loads a clock net: the tree's dummy
+  # loads (CKINVDC cells, whose output drives nothing) balance the leaves by
+  # their input capacitance. run 10's recovery took such a load on a solver
+  # leaf to RVT, which moved that leaf's arrival by 0.13 ps, and a fresh
+  # session then found six endpoints below the margin that had lost 0.2 ps
   set clock_cells {}
   set frontier {}
   foreach port {core_clk obs_clk ring_clk scan_clk} {
@@ -255,8 +292,8 @@ if {$step eq "setup"} {
       foreach load [$net getITerms] {
         set inst [$load getInst]
         if {![$load isInputSignal] || [dict exists $clock_cells [$inst getId]]} continue
-        if {![regexp {^(BUF|INV|HB|AO22|ICG)} [[$inst getMaster] getName]]} continue
         dict set clock_cells [$inst getId] 1
+        if {![regexp {^(BUF|INV|HB|AO22|ICG|CK)} [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             lappend next [$iterm getNet]
@@ -282,7 +319,7 @@ if {$step eq "setup"} {
     lappend candidates $inst
     dict set original [$db_inst getName] $name
   }
-  note "candidates: [llength $candidates] logic cells in SLVT or LVT, [dict size $clock_cells] clock cells left out"
+  note "candidates: [llength $candidates] logic cells in SLVT or LVT, [dict size $clock_cells] cells on the clock network left out"
   note "SS before: [setup_summary]"
 
   # rounds
@@ -302,6 +339,8 @@ if {$step eq "setup"} {
       lappend thresholds $threshold
     }
   }
+  set original_ends [ends_below max $margin_ps]
+  set kept {}
   set round 0
   foreach threshold $thresholds {
     incr round
@@ -319,31 +358,23 @@ if {$step eq "setup"} {
       lassign $entry inst master
       [sta::sta_to_db_inst $inst] swapMaster [slower_master $master]
     }
-    sta::find_timing -full_update
-    set undone 0
-    while {1} {
-      set violators {}
-      dict for {id entry} $swapped {
-        if {[slack_through [lindex $entry 0] max] < $margin_ps} {
-          lappend violators $id
-        }
-      }
-      if {[llength $violators] == 0} {
-        set violators [culprits max $margin_ps $before $swapped]
-      }
-      if {[llength $violators] == 0} break
-      foreach id $violators {
-        lassign [dict get $swapped $id] inst master
-        [sta::sta_to_db_inst $inst] swapMaster $master
-        dict unset swapped $id
-        dict set settled $id 1
-        incr undone
-      }
-    }
-    sta::find_timing -full_update
+    set undone [settle_setup $before swapped settled]
     note [format "SS round %d: threshold %s ps, %d cells swapped, %d undone, worst_setup_slack_ps %.1f" \
       $round $threshold [expr {[dict size $swapped] + $undone}] $undone [sta::worst_slack -max]]
+    # a cell swapped again in a later round keeps the master it started from
+    dict for {id entry} $swapped {
+      if {![dict exists $kept $id]} {
+        dict set kept $id $entry
+      }
+    }
   }
+
+  # every round compares with the round before it, so an endpoint below the
+  # margin may lose up to 0.01 ps in each, and the check compares with the
+  # routed database. the swaps kept are settled once more against the routed
+  # database's own slacks.
+  set undone [settle_setup $original_ends kept settled]
+  note [format "SS against the routed database: %d undone, worst_setup_slack_ps %.1f" $undone [sta::worst_slack -max]]
 
   # selection
   set swaps {}
