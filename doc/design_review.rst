@@ -8,7 +8,8 @@ that covers the fix. Bench runs are named by their plusargs (testbench
 guide, Runs). Runs of the flow are recorded under ``runs/``. Rows R1 to R6
 come from reading the first routed design (run 8), rows S1 to S7 from reading
 the run that closed timing (run 9), and rows G1 to G5 from a review, by
-reading, of the idle-power change.
+reading, of the idle-power change. Row S8 comes from reading run 10's
+leakage recovery.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +169,7 @@ reading, of the idle-power change.
      - medium
      - ``electrical`` failed on 69 pins after the leakage recovery weakened drivers, and the slew step that clears them had no sign-off.
      - The slew step is part of the recovery stage of every run.
-     - Open: run 10 stopped in the recovery's check step, which found the slew step's record of one cell out of step with the database, so no sign-off ran; the pending row stays
+     - Open: run 10 stopped in the recovery's check step, which found the slew step's record of one cell out of step with the database, so no sign-off ran; run 11 carries the mended recovery, and the pending row stays until a sign-off of it passes ``electrical``
    * - S4
      - low
      - The hand-off shift-mode SDC session read 70.8 ps more setup and 5.15 ps more hold slack at SS than sign-off.
@@ -214,3 +215,8 @@ reading, of the idle-power change.
      - Recovering clock cells from SLVT raises the ``core_clk`` insertion while the shift-mode ``obs_clk`` balance stays, which reopens shift hold.
      - No clock cell was recovered from SLVT; the clock cells stay SLVT, and the control root delay sits in the tree stage before the shift-mode balance is sized.
      - No clock cell was recovered from SLVT; the clock cells stay SLVT, and the control root delay sits in the tree stage before the shift-mode balance is sized.B
+   * - S8
+     - medium
+     - The leakage recovery's clock-network walk knew only buffers, inverters, AO22 and clock gates, so it took a tree's dummy load (an unconnected ``CKINVDC``) to RVT; the leaf it balances moved by 0.13 ps, and run 10's check step found six endpoints below the margin that had lost 0.2 ps.
+     - Every cell that loads a clock net keeps its flavour, and the swaps kept are settled once more against the routed database's slacks.
+     - Recovery on run 10's routed database (``runs/11_signoff.rst``): check step passes, 0 cells and 0 endpoints below the margin; run 11's recovery stage

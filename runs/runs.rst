@@ -103,6 +103,15 @@ Runs
      - 0
      - 0 (router)
      - not recorded
+   * - 11
+     - The gated RTL through sign-off
+     - leakage recovery (running when this row was written)
+     - +0.4 (routed, after the ECO's 27 swaps); -0.5 at global route
+     - 0.0 after the ECO
+     - +5.5 (after the ECO)
+     - 0
+     - 0 (router)
+     - not recorded
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

@@ -52,6 +52,17 @@ row `power_ratio`); the best tree-stage trial, with the control root delay
 that the flow now builds, reads 18.08% at SS and 8.19% at TT before any
 leakage recovery.
 
+### Run 11
+
+Run 11 (`runs/11_signoff.rst`) is `make signoff` on run 10's RTL with the
+flow that run 10 lacked: the control root delay in the tree stage and a
+leakage recovery that keeps every cell on a clock net (run 10's recovery had
+taken a tree's dummy load to RVT, which is why its check step stopped). Its
+first stages were kept from run 10's build folder, whose inputs they share
+byte for byte. It routed with 0 violations and closed setup at +0.4 ps after
+the ECO's 27 swaps. The record gives each stage as it finished; release 1.0
+stays at run 9 until the record names a sign-off.
+
 ## Targets and results
 
 Figures come from the run named in the last column. Run 9 is the current
