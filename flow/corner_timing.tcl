@@ -57,14 +57,15 @@ proc unit_of {pin} {
 }
 set kind [expr {$::env(TIMING_CORNER) eq "slow" ? "max" : "min"}]
 # the worst path of each of the 1,000 worst endpoints, of which those that a
-# register's clock pin launches into a register's data or scan pin are kept.
+# register launches (its clock or output pin is the startpoint) into a
+# register's data or scan pin are kept.
 # run 11 timed the same listing with -from every register clock pin and -to
 # every register data pin instead, and one session had not ended after 15 min.
 set found {}
 foreach path [find_timing_paths -path_delay $kind -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_property $path endpoint]
-  if {![regexp {/CLK$} $start] || ![regexp {/(D|SI|SE)$} [get_full_name $end]]} continue
+  if {![regexp {/(CLK|Q|QN)$} $start] || ![regexp {/(D|SI|SE)$} [get_full_name $end]]} continue
   lappend found [list [get_property $path slack] [unit_of [get_property $path startpoint]] [unit_of $end] [get_full_name $end]]
 }
 if {[llength $found] < 5} {
