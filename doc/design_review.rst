@@ -159,7 +159,7 @@ leakage recovery.
      - high
      - The idle-to-full ratio was 19.41% at SS (idle 5.744 mW, full 29.589 mW), and the groups that run while nothing is armed had never been changed; idle leakage was 1.56 times the full window's, unexplained.
      - Local gates on the ``ref_`` valid and data port registers, the crossing's read data, the register file's settings, access fields and held answer, and the ``fb_`` port registers one ``obs_clk`` cycle ahead of the storage gate; leakage broken down by class and threshold, and the 1.56 traced to the tool's leakage at half duty.
-     - Tree-stage trials g1 and g3 (``runs/10_idle_power_and_correspondence.rst``): idle power without leakage 3.70 to 2.38 mW, control tree 1.01 to 0.40 mW with the control root delay; ``tests/power/leakage_states.tcl``. Open: no routed figure (run 10 stopped in its recovery), listed under ``power_ratio`` in the pending list
+     - Tree-stage trials g1 and g3 (``runs/10_idle_power_and_correspondence.rst``): idle power without leakage 3.70 to 2.38 mW, control tree 1.01 to 0.40 mW with the control root delay; ``tests/power/leakage_states.tcl``. routed run 11 (``runs/11_signoff.rst``): idle-to-full ratio 14.8401% at SS and 8.5392% at TT by ``make power-ratio``, control tree 0.936 to 0.473 mW and ``obs_clk`` tree 0.739 to 0.243 mW at SS against run 9
    * - S2
      - medium
      - ``rtl`` left 65 registers unmatched, all behind 133 RTL registers that synthesis removes.
@@ -174,12 +174,12 @@ leakage recovery.
      - low
      - The hand-off shift-mode SDC session read 70.8 ps more setup and 5.15 ps more hold slack at SS than sign-off.
      - The shift view is written with the gates' test enables held at 0, as the flow and sign-off time the mode, so that the gated registers are timed.
-     - Open: the fix is in ``flow/sdc_view.tcl``, but no routed build of this RTL reached the hand-off set, so it is not yet compared with sign-off
+     - Open: the fix is in ``flow/sdc_view.tcl``; run 11 wrote the views, but ``make handoff`` was not run on it, so the hand-off SDCs are not yet compared with sign-off
    * - S5
      - low
      - The run record's worst setup list showed reset-recovery paths at +199 ps while the worst path was +0.4 ps.
      - The flow's corner timing lists the five worst register-to-register paths of each mode, setup at SS and hold at FF, with their units.
-     - The listing is in ``flow/corner_timing.tcl`` and was tried on a placed database; run 10 did not reach its corner timing
+     - Run 11's corner timing (``runs/11_signoff.rst``): five worst setup paths at SS from +0.5 ps, hold at FF from +5.5 ps (function mode) and -2.2 ps (shift mode)
    * - S6
      - medium
      - An ``obs_clk`` stop longer than the ready count across ``ARM`` was not tested.

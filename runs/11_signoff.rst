@@ -8,6 +8,14 @@ root delay and the local gates beside the control tap (tree stage), and the
 leakage recovery that keeps every cell on a clock net. Every stage ran at
 eight threads.
 
+Three commits were taken into the checkout while the run went on, none of
+them an input of a stage that had already run: ``4f1ed2c`` (the recovery's
+clock-net rule) during the detailed route, ``fd57272`` and ``a0b9d09`` (the
+corner timing's listing of the worst register-to-register paths) after the
+first listing had run 15 min on the routed database without ending, so the
+make was stopped and started again at the corner timing, and the pending
+list's changes before the sign-off.
+
 The build folder began as a copy of run 10's. The flow reruns a stage when
 the content of its inputs changes (``Makefile``, stage digests), so synthesis,
 floorplan, power grid, global placement, scan stitching and placement were
@@ -61,3 +69,134 @@ Stages
      - 0 violations, 1 h 52 min, peak 32.3 GB
    * - timing ECO
      - -4.7 ps at 12 endpoints to +0.4 ps, 27 SLVT swaps, SLVT share 23.64% before the recovery, hold +5.5 ps
+   * - leakage recovery
+     - 28,176 candidates, 15,744 selected (36 undone against the routed slacks), 0 dropped for hold, 1 undone for slew (6 pins over the limit after the selection, 0 after), 15,743 swaps; check step passes (0 cells and 0 endpoints below the margin); SS leakage 2.002 to 1.386 mW, TT 0.299 to 0.195 mW
+   * - finish (both corners, function mode)
+     - setup +0.5 ps at SS, hold +5.5 ps at FF, no violating endpoint
+
+Corner timing
+-------------
+
+Each mode at each corner in a session of its own, on the final database and
+its extracted parasitics (``6_timing_*.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - function, SS
+     - +0.5
+     - +34.9
+   * - function, FF
+     - +244.3
+     - +5.5
+   * - shift, SS
+     - +4,619.0
+     - +34.9
+   * - shift, FF
+     - +4,769.2
+     - -2.2 at 1 endpoint
+
+Five worst register-to-register paths (worst path of each of the 1,000 worst
+endpoints, recovery and removal checks left out), setup in function mode at
+SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Launching unit
+     - Capturing unit
+   * - +0.5
+     - ``u_estimation_engine.u_sample_reader``
+     - ``u_rls_update.g_multiplier[4].u_partial_products`` (``live_sum[25]``)
+   * - +1.4
+     - ``u_estimation_engine.u_coefficient_bank``
+     - ``u_estimation_engine.u_coefficient_bank`` (``coefficient[174]``)
+   * - +1.5
+     - ``u_estimation_engine.u_sample_reader``
+     - ``u_rls_update.g_multiplier[4].u_partial_products`` (``live_sum[24]``)
+   * - +1.7
+     - ``u_estimation_engine.g_multiplier[1].u_complex_multiplier``
+     - ``u_estimation_engine.u_product_scheduler`` (``model_sum_imag[28]``)
+   * - +2.3
+     - ``u_estimation_engine.u_coefficient_bank``
+     - ``u_estimation_engine.u_coefficient_bank`` (``coefficient[173]``)
+
+Hold at FF in function mode: +5.5, +7.8, +9.3 and +11.0 ps from registers at
+the top level into the capture memory's write lanes
+(``reference_write_lane``), and +11.5 ps inside ``u_fb_crossing``. In shift
+mode at FF the worst is -2.2 ps from ``u_ring_node.request`` into
+``u_request_sync.stage_1``, then the same four write-lane paths. In shift
+mode at SS the worst setup paths start at input ports with 4.6 ns or more to
+spare, so no register-to-register setup path is near its limit there.
+
+The shift-mode hold miss: in shift mode every register runs on ``scan_clk``,
+so the ring node's request, a clock-domain crossing in function mode, becomes
+a hold path into the request synchroniser. Its capture clock arrives through
+the core tree at 220.8 ps and its launch clock through the shallow ring tree
+at 104.6 ps. The shift-hold stage had put two hold buffers on the path and
+left it at +14.4 ps on placement parasitics. Routed, the data arrives
+2.2 ps too early for the capture register's 8.0 ps hold time. The path's cells are RVT
+already, so no flavour swap can slow it. It needs a third delay cell, which
+changes wires, and the ECO stage changes none. The pending list carries it
+under ``slack``.
+
+Idle-to-full power
+------------------
+
+``make power-ratio`` on run 11's final netlist, database and parasitics, with
+the workload's activity on that netlist (``build/flow/power/power_ratio.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Idle (mW)
+     - Full (mW)
+     - Ratio
+   * - TT
+     - 2.869432
+     - 33.602919
+     - 8.5392%
+   * - SS
+     - 4.314141
+     - 29.070748
+     - 14.8401%
+
+Both meet 15%, compared unrounded. Idle power at SS by group, run 9 (routed,
+its recovery) against run 11 (routed, its recovery):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 9 (mW)
+     - Run 11 (mW)
+   * - control tree
+     - 0.936
+     - 0.473
+   * - ``obs_clk`` tree
+     - 0.739
+     - 0.243
+   * - port registers
+     - 0.419
+     - 0.075
+   * - crossing
+     - 0.285
+     - 0.152
+   * - leakage
+     - 2.042
+     - 2.236
+   * - all standard cells
+     - 5.744
+     - 4.314
+
+Leakage at SS while idle by class: logic SLVT 1.216 mW (11,719 cells),
+clock SLVT 0.500 mW (1,311 cells), registers LVT 0.246 mW (9,184 cells),
+logic RVT 0.157 mW, logic LVT 0.101 mW. The ratio at SS is 0.16 points
+inside the limit; the 14% that was aimed at, so that a rebuild cannot push
+the ratio back over, is not reached. Register recovery to RVT (at most about
+0.21 mW) was not tried.

@@ -105,10 +105,10 @@ Runs
      - not recorded
    * - 11
      - The gated RTL through sign-off
-     - leakage recovery (running when this row was written)
-     - +0.4 (routed, after the ECO's 27 swaps); -0.5 at global route
-     - 0.0 after the ECO
-     - +5.5 (after the ECO)
+     - views and the full sign-off (record)
+     - +0.5 (routed, after the ECO's 27 swaps and the recovery); -0.5 at global route
+     - 0.0
+     - +5.5 (FF, function mode); -2.2 at 1 endpoint (FF, shift mode)
      - 0
      - 0 (router)
      - not recorded

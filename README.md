@@ -59,24 +59,29 @@ flow that run 10 lacked: the control root delay in the tree stage and a
 leakage recovery that keeps every cell on a clock net (run 10's recovery had
 taken a tree's dummy load to RVT, which is why its check step stopped). Its
 first stages were kept from run 10's build folder, whose inputs they share
-byte for byte. It routed with 0 violations and closed setup at +0.4 ps after
-the ECO's 27 swaps. The record gives each stage as it finished; release 1.0
-stays at run 9 until the record names a sign-off.
+byte for byte. It routed with 0 violations, closed function-mode setup at
++0.5 ps and hold at +5.5 ps after the ECO's 27 swaps and the recovery's
+15,743, and its idle-to-full standard-cell power ratio is 14.8401% at SS
+(idle 4.314 mW, full 29.071 mW) and 8.5392% at TT, both within 15%.
+Shift-mode hold at FF misses by 2.2 ps at one endpoint (the ring node's
+request into the request synchroniser), which needs a delay cell that the
+routed-database ECO does not place; `signoff/pending` lists it under
+`slack`. So run 11 is not signed off either, and release 1.0 stays at run 9.
 
 ## Targets and results
 
-Figures come from the run named in the last column. Run 9 is the current
-RTL on the frozen outline, routed and taken through sign-off.
+Figures come from the run named in the last column. Run 9 is the last run
+that a full sign-off judged; run 11 is the current RTL on the frozen outline.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Capture time (`bench_capture_cycles`) | at most 12,300 cycles | 12,139 | run 9 (sign-off) |
 | Setup slack at SS, placed, ideal clocks | at least -47 ps (5% of the period) | +0.5 ps, no violating endpoint | run 9 |
 | Setup slack at SS after the tree / after its repair / at global route | (none; sign-off wants 0 routed) | -35.1 ps / +20.1 ps / +0.1 ps, no violating endpoint | run 9 |
-| Setup slack at SS, routed, extracted | at least 0 | +0.4 ps (sign-off +0.39 ps); -10.2 ps at 4 endpoints before the ECO's 33 swaps | run 9 (sign-off) |
-| Hold slack, routed, both modes, every corner | at least 0 | +9.6 ps (FF), +28.4 ps (SS) in both modes (sign-off +9.62 ps) | run 9 (sign-off) |
+| Setup slack at SS, routed, extracted | at least 0 | +0.5 ps (corner timing); -4.7 ps at 12 endpoints before the ECO's 27 swaps. Run 9: +0.39 ps in sign-off | run 11 |
+| Hold slack, routed, both modes, every corner | at least 0 | function mode +5.5 ps (FF), +34.9 ps (SS); shift mode -2.2 ps at 1 endpoint (FF), not met, +34.9 ps (SS). Run 9: +9.62 ps in sign-off | run 11 (corner timing) |
 | Slew, capacitance | Liberty limits | 69 pins over 0.32 ns (worst 0.344 ns), not met | run 9 (sign-off) |
-| Register correspondence with the RTL (`rtl`) | every register | 65 of 9,511 unmatched, not met | run 9 (sign-off) |
+| Register correspondence with the RTL (`rtl`) | every register | 0 unmatched, 0 differing, 2 undecided points on random runs (run 10's synthesised netlist, which run 11 keeps); run 9: 65 of 9,511 unmatched | run 10 |
 | Cells | 101,000 planned (the first plan's 50,000 was an estimate) | 101,126 after synthesis (sign-off `synth_cells` 1.0111e5) | run 9 |
 | Outline | at most 42,110 um2 | 42,107 um2 (205.2 by 205.2 um) | run 9 (sign-off) |
 | Utilisation over the L at the start of placement | 54% | 53.62% | run 9 |
@@ -85,7 +90,7 @@ RTL on the frozen outline, routed and taken through sign-off.
 | `core_clk` skew | at most 80 ps | 42.0 ps (SS), 32.6 ps (FF) | run 9 |
 | Spread of the four gates' arrivals | at most 25 ps | 0.7 ps (SS), 0.8 ps (FF) | run 9 |
 | Port register skew (sign-off `clocks`) | 5% of the period, 47.05 ps | passes | run 9 (sign-off) |
-| Idle to full standard-cell power | at most 15% at SS and TT | 13.70% at TT (idle 4.716 mW, full 34.434 mW), met; 19.41% at SS (idle 5.744 mW, full 29.589 mW), not met | run 9 |
+| Idle to full standard-cell power | at most 15% at SS and TT | 8.5392% at TT (idle 2.869 mW, full 33.603 mW), 14.8401% at SS (idle 4.314 mW, full 29.071 mW), met (run 9: 13.70% and 19.41%) | run 11 |
 | Testbench, twelve runs | BENCH PASS | 12 of 12 pass | run 9 (sign-off) |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | run 9 (sign-off) |
 | Mutants | 85% overall, 70% in control | 27 of 30, 18 of 20 in control | run 9 (sign-off) |
