@@ -12,7 +12,7 @@ phase and error power of each block. Coefficients leave on a 192-bit bus with
 a strobe, and the registers sit on a byte-wide daisy-chained ring. The block
 is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
-<img src="runs/layout_route.png" alt="Routed layout of run 9" width="420">
+<img src="runs/layout_route.png" alt="Routed layout of run 11" width="420">
 
 ## Release 1.0
 
