@@ -200,3 +200,38 @@ logic RVT 0.157 mW, logic LVT 0.101 mW. The ratio at SS is 0.16 points
 inside the limit; the 14% that was aimed at, so that a rebuild cannot push
 the ratio back over, is not reached. Register recovery to RVT (at most about
 0.21 mW) was not tried.
+
+Own checks
+----------
+
+Each own check and its failing twin was run by ``make <check>`` on run 11's
+build in the same checkout, beside the sign-off (the same targets that
+``make signoff`` runs after the sign-off), and each passed, each twin
+failing its bad input as it must: four-state simulation, scan shift (16 of 16
+chains, 9,247 flops, on the routed netlist), clock report, power ratio, SLVT
+share (13,123 of 108,085 cells, 12.1%, limit 32%) and the floorplan and scan
+check. Clock report on the final database and its parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - ``core_clk`` insertion at flops
+     - 306.0 ps
+     - 210.0 ps
+     - 350 ps
+   * - insertion at the 18 macro clock pins
+     - 301.7 ps
+     - 206.0 ps
+     - 350 ps
+   * - ``core_clk`` skew
+     - 43.3 ps
+     - 31.8 ps
+     - 80 ps
+   * - spread of the four regional gates
+     - 0.7 ps
+     - 0.8 ps
+     - 25 ps

@@ -85,17 +85,17 @@ that a full sign-off judged; run 11 is the current RTL on the frozen outline.
 | Cells | 101,000 planned (the first plan's 50,000 was an estimate) | 101,126 after synthesis (sign-off `synth_cells` 1.0111e5) | run 9 |
 | Outline | at most 42,110 um2 | 42,107 um2 (205.2 by 205.2 um) | run 9 (sign-off) |
 | Utilisation over the L at the start of placement | 54% | 53.62% | run 9 |
-| SLVT share | at most 32% | 11.9% after the ECO and the leakage recovery (limit check passes) | run 9 |
-| `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 293.3 ps flops, 276.7 ps memories at SS; 197.2 ps and 191.0 ps at FF (routed, extracted); `obs_clk` 303.8 ps at most | run 9 |
-| `core_clk` skew | at most 80 ps | 42.0 ps (SS), 32.6 ps (FF) | run 9 |
-| Spread of the four gates' arrivals | at most 25 ps | 0.7 ps (SS), 0.8 ps (FF) | run 9 |
+| SLVT share | at most 32% | 12.1% after the ECO and the leakage recovery (limit check passes) | run 11 |
+| `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 306.0 ps flops, 301.7 ps memories at SS; 210.0 ps and 206.0 ps at FF (routed, extracted) | run 11 |
+| `core_clk` skew | at most 80 ps | 43.3 ps (SS), 31.8 ps (FF) | run 11 |
+| Spread of the four gates' arrivals | at most 25 ps | 0.7 ps (SS), 0.8 ps (FF) | run 11 |
 | Port register skew (sign-off `clocks`) | 5% of the period, 47.05 ps | passes | run 9 (sign-off) |
 | Idle to full standard-cell power | at most 15% at SS and TT | 8.5392% at TT (idle 2.869 mW, full 33.603 mW), 14.8401% at SS (idle 4.314 mW, full 29.071 mW), met (run 9: 13.70% and 19.41%) | run 11 |
 | Testbench, twelve runs | BENCH PASS | 12 of 12 pass | run 9 (sign-off) |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | run 9 (sign-off) |
 | Mutants | 85% overall, 70% in control | 27 of 30, 18 of 20 in control | run 9 (sign-off) |
-| Four-state simulation after reset | no unknown control output | passes | run 9 |
-| Scan shift through all sixteen chains | every chain | 16 of 16 on the routed netlist | run 9 |
+| Four-state simulation after reset | no unknown control output | passes | run 11 |
+| Scan shift through all sixteen chains | every chain | 16 of 16 on the routed netlist | run 11 |
 | DRC, LVS, routing, equivalence, crossings, gate-level simulation | clean | pass in sign-off (DRC in the rules that stock blocks meet, LVS by connectivity; the kit has no antenna rules) | run 9 (sign-off) |
 | Static IR drop, total power | 2% per rail | pass in sign-off (`ir`, `power`: 115.25 mW over the bench's full-load window) | run 9 (sign-off) |
 
