@@ -174,7 +174,7 @@ leakage recovery.
      - low
      - The hand-off shift-mode SDC session read 70.8 ps more setup and 5.15 ps more hold slack at SS than sign-off.
      - The shift view is written with the gates' test enables held at 0, as the flow and sign-off time the mode, so that the gated registers are timed.
-     - Open: the fix is in ``flow/sdc_view.tcl``; run 11 wrote the views, but ``make handoff`` was not run on it, so the hand-off SDCs are not yet compared with sign-off
+     - Open: on run 11 the function-mode hand-off SDC gives the flow's worst setup and hold to 0.000 ps, but the shift-mode SDC check fails on a case value of 0 at a clock gate's test enable that ``scan_en`` drives to 1 (``runs/11_signoff.rst``)
    * - S5
      - low
      - The run record's worst setup list showed reset-recovery paths at +199 ps while the worst path was +0.4 ps.

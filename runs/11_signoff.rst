@@ -235,3 +235,31 @@ check. Clock report on the final database and its parasitics:
      - 0.7 ps
      - 0.8 ps
      - 25 ps
+
+Sign-off
+--------
+
+``signoff run signoff/dpd_observer.toml -D build=build/flow --record -j 12``
+as ``make signoff`` calls it (``runs/11_signoff_excerpt.txt``). Among the
+checks that had reported when this record was written: ``electrical``
+passed 13 of 13 items (run 9 failed it on 69 pins), and ``slack`` failed one
+item of 48, ``hold/shift/FF`` at -0.002233 ns on the path above (1 of 19,292
+endpoints), which the pending list carries. The pending row was added after
+the sign-off had started. lock, size, structure, design, bench, crossings,
+coverage, placement, equiv, grid, lvs, macros, electrical, parasitics,
+corners, gatesim, power, drc and mutants passed.
+
+Hand-off
+--------
+
+``make handoff`` was run on run 11 beside the sign-off. The LEF check
+passed. The function-mode hand-off SDC gives the flow's worst setup and hold
+at SS and FF to within 0.000 ps. The shift-mode SDC check failed: its
+session reported that the value 1 propagated from ``scan_en`` differs from
+the case value 0 that the shift view sets on ``u_engine_gate.u_icg/SE``.
+The cause as read from that message, and not traced further: the shift view
+holds the gates' test enables at 0 so that the gated registers are timed as
+the flow and sign-off time them, but in the hand-off session ``scan_en`` is 1 and drives those pins, and the check takes
+any such warning as a failure. The shift view therefore needs the case value
+set where the flow sets it, not on a pin that a constant already drives;
+this was not mended, and the hand-off set of run 11 is incomplete.

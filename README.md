@@ -16,7 +16,11 @@ is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
 ## Release 1.0
 
-**The block is not signed off.** Release 1.0 is run 9 (`build/flow-r9`),
+**The block is not signed off, and release 1.0 was not made.** Run 11
+(below) is the newest build: its sign-off passes `electrical`, its power
+ratio meets 15% at SS and TT, and it misses shift-mode hold at FF by 2.2 ps at
+one endpoint, so `--release` was not run. The last full sign-off before it
+is run 9 (`build/flow-r9`), which was
 built from commit `ef8febd` by `make signoff BUILD=build/flow-r9` at eight
 threads: every stage from synthesis to the views, the full `signoff run` in
 both modes, and the own checks. Sign-off passed 26 checks, setup and hold in
