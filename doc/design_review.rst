@@ -169,7 +169,7 @@ leakage recovery.
      - medium
      - ``electrical`` failed on 69 pins after the leakage recovery weakened drivers, and the slew step that clears them had no sign-off.
      - The slew step is part of the recovery stage of every run.
-     - Open: run 10 stopped in the recovery's check step, which found the slew step's record of one cell out of step with the database, so no sign-off ran; run 11 carries the mended recovery, and the pending row stays until a sign-off of it passes ``electrical``
+     - Run 11's sign-off: ``electrical`` passes 13 of 13 items (``runs/11_signoff.rst``); the pending row is removed
    * - S4
      - low
      - The hand-off shift-mode SDC session read 70.8 ps more setup and 5.15 ps more hold slack at SS than sign-off.
