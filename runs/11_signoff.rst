@@ -247,7 +247,11 @@ item of 48, ``hold/shift/FF`` at -0.002233 ns on the path above (1 of 19,292
 endpoints), which the pending list carries. The pending row was added after
 the sign-off had started. lock, size, structure, design, bench, crossings,
 coverage, placement, equiv, grid, lvs, macros, electrical, parasitics,
-corners, gatesim, power, drc and mutants passed.
+corners, gatesim, power, drc, mutants, exceptions, constrained, clocks,
+sdc, ir and routing passed (27 checks). The ``rtl`` check had not ended
+after 50 min and no verdict had been printed when this record was written,
+so run 11 has no verdict line here and its ``runs/signoff.csv`` figures are
+not committed.
 
 Hand-off
 --------
