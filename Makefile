@@ -21,7 +21,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q -l
 
-.PHONY: synth floorplan global scan place cts corner-timing recover global-route route eco final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
+.PHONY: synth floorplan global scan place cts corner-timing recover hold-eco hold-eco-check hold-eco-check-fails global-route route eco final gds views check-floorplan check-floorplan-fails early ci-flow clean-flow
 
 # a stage runs again only when the content of its inputs or its settings change.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -98,8 +98,42 @@ recover: eco
 	$(call stage,recover_apply,$(BUILD)/5_3_eco.odb $(BUILD)/5_4_recover_swaps.txt flow/common.tcl flow/recover_apply.tcl,,$(BUILD)/5_4_recover.odb,$(OPENROAD) flow/recover_apply.tcl)
 	@grep -E '^(SS|FF|TT|swaps)' $(BUILD)/5_4_recover.txt
 
-final: recover
-	$(call stage,final,$(BUILD)/5_4_recover.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+# hold ECO: the register that launches a path still under the hold floor at
+# FF goes to its next slower flavour, with every wire kept; every mode and
+# corner is timed with the swaps before they are applied (see doc/flow.rst)
+HOLD_ECO_INPUTS = $(BUILD)/5_4_recover.odb $(BUILD)/5_4_recover.spef flow/common.tcl flow/hold_eco.tcl
+
+hold-eco: recover
+	$(call stage,hold_eco_func,$(HOLD_ECO_INPUTS) constraints/func.sdc,,$(BUILD)/5_5_hold_eco_func.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=func $(OPENROAD) flow/hold_eco.tcl)
+	$(call stage,hold_eco_shift,$(HOLD_ECO_INPUTS) $(BUILD)/5_5_hold_eco_func.txt constraints/shift.sdc,,$(BUILD)/5_5_hold_eco_shift.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=shift HOLD_ECO_APPLIED=$(BUILD)/5_5_hold_eco_func.txt $(OPENROAD) flow/hold_eco.tcl)
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory hold-eco-check HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner; \
+	done; done
+	$(call stage,hold_eco_apply,$(BUILD)/5_4_recover.odb $(BUILD)/5_5_hold_eco_func.txt $(BUILD)/5_5_hold_eco_shift.txt flow/common.tcl flow/hold_eco_apply.tcl,,$(BUILD)/5_5_hold_eco.odb,$(OPENROAD) flow/hold_eco_apply.tcl)
+	@grep -hE '^(choose|check .*PASS|swaps applied)' $(BUILD)/5_5_hold_eco_choose_*.txt $(BUILD)/5_5_hold_eco_check_*.txt $(BUILD)/5_5_hold_eco.txt
+
+# one mode at one corner with every chosen swap, in a session of its own
+hold-eco-check:
+	$(call stage,hold_eco_check_$(HOLD_ECO_MODE)_$(HOLD_ECO_CORNER),$(HOLD_ECO_INPUTS) $(BUILD)/5_5_hold_eco_func.txt $(BUILD)/5_5_hold_eco_shift.txt constraints/$(HOLD_ECO_MODE).sdc,,$(BUILD)/5_5_hold_eco_check_$(HOLD_ECO_MODE)_$(HOLD_ECO_CORNER).txt,HOLD_ECO_STEP=check HOLD_ECO_MODE=$(HOLD_ECO_MODE) HOLD_ECO_CORNER=$(HOLD_ECO_CORNER) HOLD_ECO_APPLIED="$(BUILD)/5_5_hold_eco_func.txt $(BUILD)/5_5_hold_eco_shift.txt" $(OPENROAD) flow/hold_eco.tcl)
+
+# the check must fail a swap list that also moves the register launching the
+# worst function-mode setup path at SS to its next slower flavour
+hold-eco-check-fails:
+	@mkdir -p $(BUILD)/hold_eco_fails $(BUILD)/logs
+	@read -r name master < <(awk '/^worst setup path launched by / { print $$6, $$7 }' $(BUILD)/5_5_hold_eco_check_func_slow.txt); \
+	slower=$$(echo "$$master" | sed -E 's/_ASAP7_75t_L$$/_ASAP7_75t_R/; s/_ASAP7_75t_SL$$/_ASAP7_75t_L/'); \
+	if [ -z "$$name" ] || [ "$$slower" = "$$master" ]; then echo "no register with a slower flavour launches the worst setup path"; exit 1; fi; \
+	cat $(BUILD)/5_5_hold_eco_func.txt $(BUILD)/5_5_hold_eco_shift.txt > $(BUILD)/hold_eco_fails/swaps.txt; \
+	echo "$$name $$master $$slower" >> $(BUILD)/hold_eco_fails/swaps.txt
+	@if HOLD_ECO_STEP=check HOLD_ECO_MODE=func HOLD_ECO_CORNER=slow HOLD_ECO_APPLIED=$(BUILD)/hold_eco_fails/swaps.txt \
+	    HOLD_ECO_REPORT=$(BUILD)/hold_eco_fails/check.txt $(OPENROAD) flow/hold_eco.tcl > $(BUILD)/logs/hold_eco_fails.log 2>&1; then \
+	  echo "hold ECO check passed a swap that slows the worst setup path"; exit 1; \
+	fi
+	@grep -E '^FAIL check func slow setup' $(BUILD)/hold_eco_fails/check.txt
+	@echo "hold ECO check fails a swap that slows the worst setup path as it must"
+
+final: hold-eco
+	$(call stage,final,$(BUILD)/5_5_hold_eco.odb flow/common.tcl flow/final.tcl constraints/func.sdc,,$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 	@head -n 6 $(BUILD)/6_final_timing.txt
 	@for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory corner-timing TIMING_MODE=$$mode TIMING_CORNER=$$corner; \

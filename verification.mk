@@ -48,7 +48,7 @@ slvt-share-fails:
 # the whole sign-off: every stage to the views, the sign-off command on this
 # build, then the project's own checks, each of which runs whatever the others gave
 OWN_CHECKS = four-state four-state-fails scan-shift scan-shift-fails clock-report clock-report-fails \
-  power-ratio power-ratio-fails slvt-share slvt-share-fails check-floorplan
+  power-ratio power-ratio-fails slvt-share slvt-share-fails hold-eco-check-fails check-floorplan
 
 signoff: views
 	@status=0; \

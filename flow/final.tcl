@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/common.tcl
 
-read_db $build/5_4_recover.odb
+read_db $build/5_5_hold_eco.odb
 set block [ord::get_db_block]
 
 # fill
