@@ -61,9 +61,21 @@ Stages
      - ``flow/detail_route.tcl``
      - ``5_1_global_route.odb``
      - ``5_2_route.odb``, ``5_2_route_drc.rpt``
+   * - timing ECO
+     - ``flow/eco.tcl``, ``flow/eco_apply.tcl``
+     - ``5_2_route.odb``, ``constraints/func.sdc``
+     - ``5_3_eco.odb``, ``5_3_eco.txt``, ``5_3_eco_swaps.txt``
+   * - leakage recovery
+     - ``flow/recover.tcl``, ``flow/recover_apply.tcl``
+     - ``5_3_eco.odb``, ``constraints/func.sdc``
+     - ``5_4_recover.odb``, ``5_4_recover.spef``, ``5_4_recover.txt``, ``5_4_recover_swaps.txt``
+   * - hold ECO
+     - ``flow/hold_eco.tcl``, ``flow/hold_eco_apply.tcl``
+     - ``5_4_recover.odb``, ``5_4_recover.spef``, ``constraints/*.sdc``
+     - ``5_5_hold_eco.odb``, ``5_5_hold_eco_MODE.txt``, ``5_5_hold_eco_choose_MODE.txt``, ``5_5_hold_eco_check_MODE_CORNER.txt``
    * - finish
      - ``flow/final.tcl``
-     - ``5_2_route.odb``, ``constraints/func.sdc``
+     - ``5_5_hold_eco.odb``, ``constraints/func.sdc``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final_timing.txt``, ``6_final.png``
    * - timing by mode and corner
      - ``flow/corner_timing.tcl``
@@ -107,7 +119,7 @@ Make targets
      - Scan chains stitched and the placement legalised, after ``global``
    * - ``place``
      - Timing-driven placement with repair, after ``scan``
-   * - ``cts``, ``global-route``, ``route``, ``final``, ``gds``
+   * - ``cts``, ``global-route``, ``route``, ``eco``, ``recover``, ``hold-eco``, ``final``, ``gds``
      - Each stage after the one before it
    * - ``views``
      - The hand-off views in ``BUILD/views``, after ``gds``
@@ -125,6 +137,8 @@ Make targets
      - Idle-to-full standard-cell power ratio on ``NETLIST`` (``scripts/power_ratio.sh``)
    * - ``power-ratio-fails``
      - The same check with the limit set to ``POWER_FAILING_LIMIT_PCT``, which must fail
+   * - ``hold-eco-check-fails``
+     - The hold ECO's check on a swap list that also slows the worst ``func`` setup path at SS, which must fail
 
 A stage runs again only when the content of its inputs or its settings
 change. The SHA-256 digest of the inputs is kept beside the outputs
@@ -488,9 +502,8 @@ The stage does not use the resizer: on this OpenROAD build its first cell
 swap on a routed database crashed (signal 11 in the global router's
 ``addDirtyNet``), with or without the route's guides in the database, and
 with a global route made first the repair stopped with RSZ-0074 (a net whose
-global route reaches 1 of its 10 pins). Hold misses after routing, which
-need new cells and wires, are therefore left to the margins of the earlier
-stages.
+global route reaches 1 of its 10 pins). Hold misses after routing are therefore left to the margins of the earlier
+stages and to the hold ECO below, which adds no cell and no wire.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
@@ -517,6 +530,39 @@ and on run 8 the SLVT cells carried 87% of it. On run 8's ECO database the
 step swapped 16,970 cells, took the SLVT share from 25.4% to 12.7% and the
 idle-to-full ratio at SS from 23.50% to 20.40%, with setup unchanged.
 
+Hold ECO
+~~~~~~~~
+
+The recovery leaves the data cells of the shortest paths on RVT, the slowest
+flavour, so a hold miss that routing leaves behind can no longer be lengthened
+there without a new cell. ``flow/hold_eco.tcl`` lengthens it at the register
+that launches it instead: the register's next slower flavour (SL to L, L to R)
+has the same footprint and pin shapes and a longer clock-to-output, so every
+wire stays as routed. One session a mode at the fast corner (``func``, then
+``shift`` with the ``func`` swaps made first) finds every endpoint whose hold
+slack is under 5 ps and swaps the register that launches its worst path, for
+up to three rounds; ``5_5_hold_eco_MODE.txt`` lists the swaps. The register's
+other paths lose that time in setup, so four more sessions, one for each mode
+and corner, time the block with every swap and stop the flow when a worst
+setup or hold slack falls below 0 and below its value without the swaps
+(``5_5_hold_eco_check_MODE_CORNER.txt``, which also gives the setup slack
+left at each swapped register). ``flow/hold_eco_apply.tcl`` then applies the
+swaps to the recovered database (checkpoint ``5_5_hold_eco.odb``, which the
+finish stage reads). The sessions read the recovery's extraction, since the
+recovery swaps only masters. A miss whose launching register has no slower
+flavour, or which a port launches, is reported and left. ``make
+hold-eco-check-fails`` shows the check failing a swap list that also moves
+the register launching the worst ``func`` setup path at SS to its slower
+flavour.
+
+On run 11's recovered database the stage swapped one register,
+``u_ring_node.request`` (SDFHx1, L to R). Shift-mode hold at FF went from
+-2.23 ps to +5.51 ps, and the path it launches into
+``u_request_sync.stage_1`` from -2.23 ps to +6.03 ps. Setup at its outputs
+kept 562.78 ps (``func``, SS) and 9,387.75 ps (``shift``, SS), and every
+other worst slack was unchanged. The check's failing twin on the same
+database took ``func`` setup at SS from +0.54 ps to -13.88 ps and failed.
+
 Finish and views
 ~~~~~~~~~~~~~~~~
 
@@ -542,7 +588,12 @@ except around each pin on its own layer, leaves the notch free, and carries
 the M7 supply straps as the power pins. The integration notes describe the
 hand-off set that ``make handoff`` builds from these views. The constraints of each mode are written from a
 session that has read that mode's SDC on the routed block, so the hand-off
-SDC has every port budget resolved against the built tree.
+SDC has every port budget resolved against the built tree. In shift mode the
+session holds the clock gates' test enables at 0, as the flow and sign-off
+time that mode, and then moves ``scan_en``'s case value from the port to the
+pins that it reaches through its buffer tree: 1 on every load but the gates'
+test enables, which keep 0. The written SDC thus holds no case value that
+contradicts another, and a fresh session reads it without warning.
 
 CI fails on an unconstrained endpoint or input (``check_setup``), a
 constraint that matches nothing (any STA warning that reports an object not
