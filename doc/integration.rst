@@ -376,12 +376,17 @@ Constraints
 The hand-off SDC of each mode is written by ``write_sdc`` from the session that
 reads the project's constraints, with both corners loaded, so each budget names
 a register whose clock arrival is near the mean at either corner. It sources no
-file and calls no helper. Fresh ``sta`` sessions with only the hand-off netlist,
-parasitics, SDC and the kit's Liberty gave the same worst slacks as that
-session on run 9, and the check fails beyond 1 ps. Sign-off reads each corner
-in a session of its own, which can name another register near the mean, and
-the flow's one-corner timing reports in ``build/flow-r9`` give the same
-figures as sign-off.
+file and calls no helper. ``make handoff-sdc-check`` reads each SDC in fresh
+``sta`` sessions, one a corner, with only the hand-off netlist, parasitics and
+the kit's Liberty, and fails when a worst slack differs from that session's by
+more than 1 ps. In shift mode the session holds the clock gates' test enables
+at 0, as sign-off times that mode, and the SDC carries ``scan_en``'s value on
+the 9,258 pins that it reaches through its buffers (1 on every load, 0 on the
+11 gates' test enables) instead of on the port, so that no case value
+contradicts another.
+
+Run 12's figures, from ``make handoff`` and its sign-off (the timing reports
+in ``build/signoff/full/timing``):
 
 .. list-table::
    :header-rows: 1
@@ -392,34 +397,37 @@ figures as sign-off.
      - Setup, sign-off
      - Hold, sign-off
    * - ``func``, SS
-     - 0.39 ps
-     - 28.36 ps
-     - 0.39 ps
-     - 28.36 ps
+     - 0.535 ps
+     - 34.884 ps
+     - 0.535 ps
+     - 34.884 ps
    * - ``func``, FF
-     - 252.78 ps
-     - 9.62 ps
-     - 252.78 ps
-     - 9.62 ps
+     - 244.280 ps
+     - 5.508 ps
+     - 244.280 ps
+     - 5.508 ps
    * - ``shift``, SS
-     - 4,712.19 ps
-     - 33.51 ps
-     - 4,641.42 ps
-     - 28.36 ps
+     - 4,618.992 ps
+     - 34.884 ps
+     - 4,618.992 ps
+     - 34.884 ps
    * - ``shift``, FF
-     - 4,823.97 ps
-     - 10.19 ps
-     - 4,776.46 ps
-     - 9.62 ps
+     - 4,769.185 ps
+     - 5.508 ps
+     - 4,769.185 ps
+     - 5.508 ps
 
-Every slack of run 9 is positive. In ``func`` the two readings agree. In
-``shift`` the session that writes the SDC reports more slack than sign-off,
-70.8 ps (SS) and 47.5 ps (FF) more in setup and 5.15 ps and 0.56 ps more in
-hold. Sign-off's worst setup path in ``shift`` starts at the lockup latch
-``scan_lockup_5_141``, and that session's at ``scan_lockup_4_122``, a path
-that the one-corner reports also give 4,712.19 ps (SS) and 4,823.97 ps (FF).
-The cause of the difference has not been traced, so shift-mode timing at the
-top level should take the sign-off figures as the block's margin.
+Both modes' hand-off SDCs give sign-off's worst setup and hold at SS and FF to
+0.000 ps. Run 9's shift-mode SDC had read 70.8 ps (SS) and 47.5 ps (FF) more
+setup and 5.15 ps and 0.56 ps more hold than sign-off. Its session held
+``scan_en`` at 1 on every clock gate's test enable, and OpenSTA passes no
+rising clock edge through an ICG cell whose test enable is held at 1, so the
+registers behind the gates had no clock in that session and their paths,
+among them sign-off's worst shift-mode setup path from the lockup latch
+``scan_lockup_5_141``, were not timed. Sign-off times them. Since run 10 the
+session holds the test enables at 0, and the fresh sessions then warned of
+the conflict with ``scan_en``'s 1 (run 11's check failed on that warning),
+which the pin-level case values above remove.
 
 Abstract and notch
 ------------------
