@@ -7,21 +7,20 @@ share one layout and differ only in the ``ring_node_id`` strap. Every port is
 registered at the block boundary, and the block takes its supply from the top
 level through M7 straps.
 
-The figures on this page come from run 9 (``build/flow-r9``), the routed
-database of the release from commit ef8febd on. Its hand-off set was built by
-``make handoff`` in ``build/flow-r9/handoff`` from that run's own routed files.
-The full sign-off of run 9 at commit ef8febd (``build/signoff9/full``) passed
-26 checks and did not sign the block off. The register correspondence of the
-``rtl`` check stays open as listed in ``signoff/pending``, and the
-``electrical`` check failed because 69 pins exceed the 320 ps slew limit at SS
-in both modes (worst 343.8 ps), behind weak drivers left by the leakage
-recovery. Setup and hold are met in both modes at every corner. The
-idle-to-full power ratio misses its limit at SS (Power).
+The figures on this page come from run 12 (``build/flow``), made in a clean
+checkout at commit 7b99cef. Its hand-off set was built by ``make handoff`` in
+``build/flow/handoff`` from that run's own routed files. When these figures
+were taken, the full sign-off of run 12 (``build/signoff/full``) had passed 25
+checks and failed none, with three not applicable. Its ``routing`` and ``rtl``
+checks were still running, so the block is not yet signed off. Setup and hold
+are met in both modes at every corner, the ``electrical`` check passes, and the
+idle-to-full power ratio meets its limit at TT and at SS (Power).
 
-Against run 8, the outline, the notch, the pin positions, the supply straps and
-the scan chains are unchanged. The timing misses of run 8 are closed, and the
-port arcs of the timing models, the clock insertion delays, the IR drop and the
-power figures changed. Every table below gives run 9.
+Against run 9, the outline, the notch, the pin positions and the supply straps
+are unchanged. The scan chains keep their lengths but carry 11 lockup latches
+instead of 5. The slew misses and the power ratio miss of run 9 are closed, and
+the port arcs of the timing models, the clock insertion delays, the IR drop and
+the power figures changed. Every table below gives run 12.
 
 Hand-off set
 ------------
@@ -64,14 +63,14 @@ Every view is read back once by the tool that would use it: OpenROAD reads the
 abstract, the timing models (in a wrapper that instantiates the block), the
 netlist and the parasitics, fresh ``sta`` sessions read each SDC with the
 netlist, parasitics and the kit's Liberty alone, and KLayout reads the GDS.
-In run 9 every view was read. OpenROAD left out the abstract's OVERLAP
-outline (Abstract and notch), and 1,772 drivers carry no parasitics, all of
+In run 12 every view was read. OpenROAD left out the abstract's OVERLAP
+outline (Abstract and notch), and 1,851 drivers carry no parasitics, all of
 them on nets without a load.
 
 Ports
 -----
 
-Positions are the pin centres along their edge in run 9's abstract, measured
+Positions are the pin centres along their edge in run 12's abstract, measured
 from the south-west corner of the 205.2 by 205.2 um bounding box. Budgets are
 external delays (input delay, output delay) counted from the mean clock
 arrival at the block's registers, which the hand-off SDC names as one register
@@ -196,24 +195,24 @@ Clocks
      - Period
      - Source
      - What the block assumes
-     - Mean insertion, SS and FF (run 9)
+     - Mean insertion, SS and FF (run 12)
    * - ``core_clk``
      - 941 ps
      - Sample-clock PLL
      - The actuator balances its own tree to this block's insertion delay
-     - 273.9 ps, 182.7 ps
+     - 288.2 ps, 192.1 ps
    * - ``obs_clk``
      - 941 ps
      - Forwarded by the observation ADC interface with the feedback
      - Same reference as ``core_clk``, so the same frequency at an unknown
        phase. It is timed as asynchronous, with one period of maximum delay on
        every crossing path and no hold check between the clocks.
-     - 294.0 ps, 186.8 ps
+     - 299.0 ps, 189.4 ps
    * - ``ring_clk``
      - 10 ns
      - Register ring
      - Asynchronous to both other clocks
-     - 172.1 ps, 108.7 ps
+     - 164.3 ps, 104.0 ps
    * - ``scan_clk``
      - 10 ns
      - Tester
@@ -293,7 +292,7 @@ through the built tree to the port register, as the port budgets do.
 The models hold nominal delays: ``write_timing_model`` removes the derates
 before it measures. They also keep only the latest path of each
 clock-to-output arc, which the top level then uses for hold as well. The table
-compares a few arcs of run 9's models, read in OpenROAD through a wrapper,
+compares a few arcs of run 12's models, read in OpenROAD through a wrapper,
 with the routed netlist and its parasitics timed in OpenROAD on the same
 paths, without and with the sign-off derates (5% on cells and nets, 10% on the
 banks). Inputs are launched and outputs are taken at the clock pin itself.
@@ -311,60 +310,60 @@ banks). Inputs are launched and outputs are taken at the clock pin itself.
    * - SS
      - ``ref_data[0]``
      - setup, hold against ``core_clk``
-     - 7.1, 45.9
-     - 7.1, 45.9
-     - 31.0, 69.0
+     - -38.1, 96.9
+     - -38.1, 96.9
+     - -16.5, 117.7
    * - SS
      - ``fb_data[0]``
      - setup, hold against ``obs_clk``
-     - -47.9, 104.5
-     - -47.9, 104.5
-     - -27.3, 124.0
+     - 60.9, 27.3
+     - 60.9, 27.3
+     - 86.8, 50.7
    * - SS
      - ``ring_in_data[0]``
      - setup, hold against ``ring_clk``
-     - 17.3, 25.6
-     - 17.3, 25.6
-     - 29.9, 38.3
+     - 10.5, 29.3
+     - 10.5, 29.3
+     - 21.3, 40.2
    * - SS
      - ``coef_data[0]``
      - clock to output, latest and earliest
-     - 424.8, 421.4
-     - 425.2, 397.4
-     - 446.4, 377.5
+     - 455.2, 451.5
+     - 455.5, 426.9
+     - 478.3, 405.6
    * - SS
      - ``coef_strobe``
      - clock to output, latest and earliest
-     - 485.8, 462.0
-     - 486.2, 438.1
-     - 510.5, 416.2
+     - 534.6, 509.0
+     - 535.0, 486.9
+     - 561.7, 462.6
    * - FF
      - ``ref_data[0]``
      - setup, hold against ``core_clk``
-     - -54.3, 80.1
-     - -54.3, 80.1
-     - -40.4, 94.4
+     - -78.0, 104.1
+     - -78.0, 104.1
+     - -65.1, 117.3
    * - FF
      - ``coef_data[0]``
      - clock to output, latest and earliest
-     - 252.7, 252.0
-     - 253.0, 239.7
-     - 265.7, 227.7
+     - 270.7, 270.1
+     - 271.0, 257.5
+     - 284.5, 244.6
    * - FF
      - ``coef_strobe``
      - clock to output, latest and earliest
-     - 273.5, 272.6
-     - 273.9, 260.6
-     - 287.6, 247.5
+     - 299.2, 298.2
+     - 299.6, 286.6
+     - 314.6, 272.3
 
 The 18 setup, hold and latest clock-to-output arcs compared at each corner
 agree within 0.4 ps with the routed timing without derates
 (``BUILD/handoff/readback.txt`` holds all of them). Note that the derates make
-the setup and hold arcs 8 to 32 ps worse and the latest clock-to-output delay
-11 to 24 ps longer, so the top level must apply its own derates to the models
-or keep that margin. The earliest clock-to-output delay lies up to 24 ps (SS)
-and 12 ps (FF) below the model's value without derates, and up to 46 ps and
-25 ps below it with them, so hold at the receivers of ``coef_`` and
+the setup and hold arcs 7 to 31 ps worse and the latest clock-to-output delay
+10 to 27 ps longer, so the top level must apply its own derates to the models
+or keep that margin. The earliest clock-to-output delay lies up to 25 ps (SS)
+and 13 ps (FF) below the model's value without derates, and up to 46 ps and
+26 ps below it with them, so hold at the receivers of ``coef_`` and
 ``ring_out_`` must be checked flat, with the netlist and parasitics, or with
 that margin. The models are of the
 ``func`` mode only. Shift-mode timing at the top level uses the netlist,
@@ -458,21 +457,21 @@ notch run from y = 0.531 to 204.669 um, and the seven under the notch end at
 y = 133.848 um. The top level feeds every strap from M8 through V7.
 
 The static IR drop of the block alone, with ideal supplies on all 19 straps of
-each rail at 0.7 V, was 0.90% on ``VDD`` (6.30 mV) and 0.81% on ``VSS`` (5.64
-mV) in run 9's sign-off (``build/signoff9/full``). It takes the sign-off power
-of the workload at TT, 115 mW in all, of which the 18 banks draw 80.8 mW (their
+each rail at 0.7 V, was 0.60% on ``VDD`` (4.21 mV) and 0.53% on ``VSS`` (3.68
+mV) in run 12's sign-off (``build/signoff/full``). It takes the sign-off power
+of the workload at TT, 114 mW in all, of which the 18 banks draw 80.8 mW (their
 typical Liberty power with 1.5 mW added to each). The drops of block and top
-level add, and the specification's limit is 2% per rail, so the block uses 45%
-of it on ``VDD`` and 40% on ``VSS``. The top level's drop from its supply to the
-block's M7 straps may take the rest: 1.10% (7.7 mV) on ``VDD`` and 1.19% (8.4
+level add, and the specification's limit is 2% per rail, so the block uses 30%
+of it on ``VDD`` and 26% on ``VSS``. The top level's drop from its supply to the
+block's M7 straps may take the rest: 1.40% (9.8 mV) on ``VDD`` and 1.47% (10.3
 mV) on ``VSS``. A top grid that leaves straps unfed
 raises the block's share.
 
 Clock tree
 ----------
 
-From run 9's routed database with its extracted parasitics
-(``scripts/clock_report.tcl`` in ``build/flow-r9/handoff_work``, late arrivals
+From run 12's routed database with its extracted parasitics
+(``scripts/clock_report.tcl`` in ``build/flow/handoff_work``, late arrivals
 of the rising edge with the sign-off derates, times in ps).
 
 .. list-table::
@@ -484,30 +483,30 @@ of the rising edge with the sign-off derates, times in ps).
      - Banks, mean insertion SS, FF
      - Skew within region SS, FF
    * - capture
-     - 96.2, 64.4
-     - 312, 266.7, 185.9
-     - 16, 264.9, 177.6
-     - 25.4, 26.4
+     - 97.6, 65.4
+     - 312, 282.2, 193.5
+     - 16, 290.3, 194.0
+     - 29.6, 30.0
    * - engine
-     - 95.7, 63.9
-     - 4,345, 276.7, 183.9
+     - 97.2, 65.0
+     - 4,346, 293.2, 195.3
      - none
-     - 35.5, 28.7
+     - 25.7, 20.5
    * - solver
-     - 96.4, 64.7
-     - 2,459, 271.5, 180.7
+     - 97.9, 65.8
+     - 2,459, 281.0, 186.6
      - none
-     - 17.6, 13.6
+     - 27.3, 18.9
    * - log
-     - 95.9, 64.1
-     - 62, 258.3, 173.7
-     - 2, 258.0, 167.6
-     - 11.7, 11.6
+     - 97.2, 65.0
+     - 62, 283.8, 190.2
+     - 2, 277.7, 178.9
+     - 16.5, 16.4
    * - control
      - ungated
-     - 635, 269.8, 181.1
+     - 639, 284.9, 191.0
      - none
-     - 23.5, 16.8
+     - 42.5, 24.3
 
 .. list-table::
    :header-rows: 1
@@ -517,16 +516,16 @@ of the rising edge with the sign-off derates, times in ps).
      - FF
      - Limit
    * - Largest insertion, flops and banks
-     - 293.3 ps
-     - 197.2 ps
+     - 306.0 ps
+     - 210.0 ps
      - 350 ps
    * - Skew over every ``core_clk`` sink
-     - 42.0 ps
-     - 32.6 ps
+     - 43.3 ps
+     - 31.8 ps
      - 80 ps
    * - Largest skew between two regions
-     - 42.0 ps (engine latest to capture earliest)
-     - 32.6 ps (engine latest to capture earliest)
+     - 43.3 ps (engine latest to control earliest)
+     - 31.8 ps (capture latest to solver and to log earliest)
      -
    * - Spread of the four gates
      - 0.7 ps
@@ -539,11 +538,11 @@ Power
 -----
 
 Idle-to-full standard-cell power from the testbench's idle (no capture armed,
-every gate closed) and sustained windows on run 9's routed netlist with its
-parasitics (``build/flow-r9/power/power_ratio.txt``, written by the power ratio
-check of run 9's sign-off and collected into the hand-off report). The power
-report records no commit, so the hand-off report gives the commit at which it
-was collected.
+every gate closed) and sustained windows on run 12's routed netlist with its
+parasitics (``build/flow/power/power_ratio.txt``, written by
+``scripts/power_ratio.sh`` on run 12's routed files and collected into the
+hand-off report). The power report records no commit, so the hand-off report
+gives the commit at which it was collected.
 
 .. list-table::
    :header-rows: 1
@@ -553,17 +552,17 @@ was collected.
      - Full load
      - Ratio
    * - TT
-     - 4.72 mW
-     - 34.43 mW
-     - 13.70%
+     - 2.87 mW
+     - 33.60 mW
+     - 8.54%
    * - SS
-     - 5.74 mW
-     - 29.59 mW
-     - 19.41%
+     - 4.31 mW
+     - 29.07 mW
+     - 14.84%
 
-The specification sets the 15% limit at SS and at the typical corner, so run 9
-meets it at TT and misses it at SS. At SS leakage is 2.04 mW of the idle
-power, 1.54 mW of it in SLVT cells.
+The specification sets the 15% limit at SS and at the typical corner, and run 12
+meets it at both. At SS leakage is 2.24 mW of the idle power, 1.73 mW of it in
+SLVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -572,31 +571,34 @@ power, 1.54 mW of it in SLVT cells.
      - TT
      - SS
    * - ``control`` clock tree
-     - 1.052 mW
-     - 0.936 mW
+     - 0.375 mW
+     - 0.473 mW
    * - ``obs_clk`` tree
-     - 0.805 mW
-     - 0.739 mW
+     - 0.224 mW
+     - 0.243 mW
    * - Port registers
-     - 0.496 mW
-     - 0.419 mW
+     - 0.080 mW
+     - 0.075 mW
    * - Feedback crossing
-     - 0.305 mW
-     - 0.285 mW
+     - 0.148 mW
+     - 0.152 mW
    * - Gated region trees (capture, engine, solver, log)
-     - 0.034 mW
-     - 0.230 mW
+     - 0.042 mW
+     - 0.282 mW
    * - ``core_clk`` trunk and ``ring_clk`` tree
-     - 0.064 mW
-     - 0.059 mW
+     - 0.065 mW
+     - 0.060 mW
    * - Leakage of every cell
-     - 0.295 mW
-     - 2.042 mW
+     - 0.323 mW
+     - 2.236 mW
    * - Every standard cell
-     - 4.716 mW
-     - 5.744 mW
+     - 2.869 mW
+     - 4.314 mW
 
-The groups overlap, since leakage is also part of each other group.
+The ``control`` tree includes the control group's local gates and their
+subtrees, and the ``obs_clk`` tree includes the storage gate and the feedback
+port gate with theirs. The groups overlap, since leakage is also part of each
+other group.
 
 Scan chains
 -----------
@@ -605,8 +607,8 @@ The chains are stitched by placement, each within one functional clock domain,
 and every chain shifts on ``scan_clk`` while ``scan_mode`` and ``scan_en`` are
 1. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A load takes 600 shift
 cycles, the length of the longest chain. Lockup latches sit between segments
-of different gated regions and add no shift cycle. Run 9's chains
-(``build/flow-r9/scan_chains.txt`` and the scan stage's log) passed the scan
+of different gated regions and add no shift cycle. Run 12's chains
+(``build/flow/scan_chains.txt`` and the scan stage's log) passed the scan
 shift simulation through every chain on the routed netlist (16 of 16 chains,
 9,247 flops).
 
@@ -620,11 +622,12 @@ shift simulation through every chain on the routed netlist (16 of 16 chains,
    * - 0 to 12
      - ``core_clk``
      - 599 (chains 0, 2, 5, 7, 10) or 600, 7,795 in all
-     - (4, 60), (4, 122), (5, 141), (5, 453)
+     - (0, 129), (4, 189), (4, 302), (4, 364), (4, 398), (4, 481), (5, 13),
+       (5, 325), (12, 472)
    * - 13, 14
      - ``obs_clk``
      - 586, 587
-     - (13, 141)
+     - (13, 12), (13, 142)
    * - 15
      - ``ring_clk``
      - 279
@@ -639,7 +642,7 @@ Estimates
 
 The kit's banks have only a typical Liberty view, which the constraints derate
 by 10% at every corner. Figures that rest on it are estimates: the timing of
-every path into or out of a bank (met in run 9 at every corner, by margins
+every path into or out of a bank (met in run 12 at every corner, by margins
 that rest on this view), the banks' clock insertion and its gap to the flops
 (through the banks' clock pin capacitance), and the banks' own power, which the
 standard-cell ratio leaves out. The IR drop and the total power in Supply take
