@@ -9,7 +9,7 @@ guide, Runs). Runs of the flow are recorded under ``runs/``. Rows R1 to R6
 come from reading the first routed design (run 8), rows S1 to S7 from reading
 the run that closed timing (run 9), and rows G1 to G5 from a review, by
 reading, of the idle-power change. Row S8 comes from reading run 10's
-leakage recovery.
+leakage recovery, and row S9 from reading run 11's shift-mode timing.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ leakage recovery.
      - low
      - The hand-off shift-mode SDC session read 70.8 ps more setup and 5.15 ps more hold slack at SS than sign-off.
      - The shift view is written with the gates' test enables held at 0, as the flow and sign-off time the mode, so that the gated registers are timed.
-     - Open: on run 11 the function-mode hand-off SDC gives the flow's worst setup and hold to 0.000 ps, but the shift-mode SDC check fails on a case value of 0 at a clock gate's test enable that ``scan_en`` drives to 1 (``runs/11_signoff.rst``)
+     - ``make handoff-sdc-check`` on run 12: both modes' hand-off SDCs give sign-off's worst setup and hold at SS and FF to 0.000 ps, the shift-mode SDC with ``scan_en``'s value on the pins it reaches instead of the port (integration notes, Constraints; ``runs/12_signoff.rst``); run 11's check had failed on the conflicting case values
    * - S5
      - low
      - The run record's worst setup list showed reset-recovery paths at +199 ps while the worst path was +0.4 ps.
@@ -214,9 +214,14 @@ leakage recovery.
      - medium
      - Recovering clock cells from SLVT raises the ``core_clk`` insertion while the shift-mode ``obs_clk`` balance stays, which reopens shift hold.
      - No clock cell was recovered from SLVT; the clock cells stay SLVT, and the control root delay sits in the tree stage before the shift-mode balance is sized.
-     - No clock cell was recovered from SLVT; the clock cells stay SLVT, and the control root delay sits in the tree stage before the shift-mode balance is sized.B
+     - Run 12: shift-mode hold at FF +5.5 ps in the corner timing, after a recovery that keeps every cell on a clock net (``runs/12_signoff.rst``)
    * - S8
      - medium
      - The leakage recovery's clock-network walk knew only buffers, inverters, AO22 and clock gates, so it took a tree's dummy load (an unconnected ``CKINVDC``) to RVT; the leaf it balances moved by 0.13 ps, and run 10's check step found six endpoints below the margin that had lost 0.2 ps.
      - Every cell that loads a clock net keeps its flavour, and the swaps kept are settled once more against the routed database's slacks.
      - Recovery on run 10's routed database (``runs/11_signoff.rst``): check step passes, 0 cells and 0 endpoints below the margin; run 11's recovery stage
+   * - S9
+     - medium
+     - Routing took shift-mode hold at FF from +14.4 ps to -2.2 ps on the ring node's request into the request synchroniser, whose cells the recovery had already left on RVT, and the routed-database ECO only repaired setup.
+     - A hold ECO after the recovery swaps the register that launches a path under 5 ps to its next slower flavour and times every mode and corner with the swaps before they are applied.
+     - Run 12's hold ECO and corner timing: -2.23 to +5.51 ps, every other worst slack unchanged; ``make hold-eco-check-fails`` (a swap that slows the worst setup path, -13.88 ps) fails as it must; sign-off ``slack`` (``runs/12_signoff.rst``)

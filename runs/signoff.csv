@@ -4,16 +4,16 @@ dpd_observer,bench_full_end_ns,30342
 dpd_observer,bench_full_start_ns,19502
 dpd_observer,bench_idle_end_ns,6226
 dpd_observer,bench_idle_start_ns,2228
-dpd_observer,cell_area_um2,13951.3
+dpd_observer,cell_area_um2,13975.5
 dpd_observer,core_area_um2,41665
 dpd_observer,die_area_um2,42107
 dpd_observer,excepted_endpoints,510
 dpd_observer,exceptions,16
-dpd_observer,hold_slack_ns,0.009624
+dpd_observer,hold_slack_ns,0.005508
 dpd_observer,max_delays_ns,10.941
 dpd_observer,period_ns,0.941
-dpd_observer,power_mw,115.253
-dpd_observer,setup_slack_ns,0.000391
-dpd_observer,synth_cells,101108
-dpd_observer,timed_endpoints,39048
-dpd_observer,wire_length_um,642366
+dpd_observer,power_mw,114.422
+dpd_observer,setup_slack_ns,0.000535
+dpd_observer,synth_cells,101138
+dpd_observer,timed_endpoints,39072
+dpd_observer,wire_length_um,651984
