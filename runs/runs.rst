@@ -112,6 +112,15 @@ Runs
      - 0
      - 0 (router)
      - not recorded
+   * - 12
+     - Hold ECO, shift-mode hand-off SDC, sign-off
+     - views and the full sign-off (record)
+     - +0.535 (sign-off, routed); -0.5 at global route
+     - 0.0
+     - +5.508 (FF, both modes, sign-off); -2.23 in shift mode before the hold ECO
+     - 0
+     - 0 (router, sign-off)
+     - 13,975.5 (sign-off)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed
