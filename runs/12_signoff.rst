@@ -144,7 +144,13 @@ that stock blocks also break are not judged, as the tool's notes say.
 Own checks
 ----------
 
-OWN_RESULT
+Every own check and its failing twin passed after the sign-off in the same
+make: four-state, scan shift (16 of 16 chains), clock report (SS: insertion
+306.0 ps flops and 301.7 ps memories, skew 43.3 ps, gate spread 0.7 ps; FF:
+210.0 ps, 206.0 ps, 31.8 ps, 0.8 ps), power ratio, SLVT share (12.1%, 13,123
+of 108,085 cells), the hold ECO's check (its twin fails at -13.88 ps) and the
+floorplan check. The first make had run four-state and scan shift with their
+twins before it was stopped, and those passed too.
 
 Power
 -----

@@ -12,36 +12,55 @@ phase and error power of each block. Coefficients leave on a 192-bit bus with
 a strobe, and the registers sit on a byte-wide daisy-chained ring. The block
 is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
-<img src="runs/layout_route.png" alt="Routed layout of run 11" width="420">
+<img src="runs/layout_route.png" alt="Routed layout of run 12" width="420">
 
 ## Release 1.0
 
-**The block is not signed off, and release 1.0 was not made.** Run 11
-(below) is the newest build: its sign-off passes `electrical`, its power
-ratio meets 15% at SS and TT, and it misses shift-mode hold at FF by 2.2 ps at
-one endpoint, so `--release` was not run. The last full sign-off before it
-is run 9 (`build/flow-r9`), which was
-built from commit `ef8febd` by `make signoff BUILD=build/flow-r9` at eight
-threads: every stage from synthesis to the views, the full `signoff run` in
-both modes, and the own checks. Sign-off passed 26 checks, setup and hold in
-both modes at SS, TT and FF among them (`slack`, 48 of 48 items), and left
-two:
+Run 12 is signed off. `make signoff SIGNOFF_ARGS="--record -j 12"` in a clean
+checkout of commit `7b99cef`, with its build folder under `/var/cache` and
+every stage at eight threads, ended in `SIGNOFF PASS dpd_observer: 28 passed`
+(`runs/12_signoff.rst`, `runs/12_signoff_excerpt.txt`), and its figures are
+in `runs/signoff.csv`. The pending list is empty.
 
-- `electrical` failed with 69 pins over the 0.32 ns slew limit (worst
-  0.344 ns). The leakage recovery had swapped weak inverters of fanout 5 to
-  13 to RVT. The recovery now undoes such swaps (a slew step, commit after
-  `ef8febd`). Run 9b applied the mended recovery to run 9's routed
-  database: no pin stayed over the limit in the flow's report (7 swaps
-  undone, 2 drivers one flavour faster), timing was unchanged (+0.4 ps setup
-  at SS, +9.6 ps hold at FF in both modes), and it reached the views. No
-  sign-off was run on run 9b.
-- `rtl` stays open: 65 of 9,511 registers are unmatched behind 133 RTL
-  registers that synthesis removes as constant or unused. Three attempts
-  are recorded, and `signoff/pending` lists the item.
+Every own check and its failing twin passed in the same make (four-state,
+scan shift, clock report, power ratio, SLVT share, the hold ECO's check and
+the floorplan check). Release 1.0 is this commit's build once `signoff run
+signoff/dpd_observer.toml --release` passes on it. That run was started on
+run 12's build after the record was committed, and it had not ended when this
+section was written, so release 1.0 is not yet made.
 
-The idle-to-full power ratio meets 15% at TT and misses it at SS, where
-leakage is 6.5 times higher; the figures are in the table below.
-`runs/09_closure.rst` gives the run, and `runs/runs.rst` every run.
+Run 12's main figures:
+
+| Figure | Run 12 |
+|---|---|
+| Setup at SS, function mode (sign-off) | +0.535 ps |
+| Hold at FF, both modes (sign-off) | +5.508 ps |
+| Slew, capacitance, fanout (`electrical`) | 13 of 13 items pass |
+| Register correspondence (`rtl`) | 7 of 7 items pass |
+| Idle-to-full standard-cell power | 14.8401% at SS, 8.5392% at TT, limit 15% |
+| `core_clk` insertion, skew, gate spread at SS | 306.0 ps, 43.3 ps, 0.7 ps |
+| SLVT share | 12.1% |
+| Total power over the full-load window (sign-off) | 114.42 mW |
+
+The hand-off set (`make handoff`, in `build/flow/handoff`) holds the GDS,
+the L-shaped LEF abstract, Liberty timing models at SS and FF, the netlist,
+the SPEF, the SDC of both modes and the clock and power report. Each view was
+read back by its tool, the LEF check passes, and both modes' SDCs give
+sign-off's worst setup and hold at SS and FF to 0.000 ps. The integration
+notes give the ports, budgets, clocks and figures for the level above.
+
+### Run 12
+
+Run 12 adds a hold ECO after the leakage recovery to run 11. Run 11 missed
+shift-mode hold at FF by 2.2 ps from the ring node's request into the request
+synchroniser, whose cells the recovery had already left on RVT. The ECO swaps
+the register that launches such a path to its next slower flavour, which keeps
+every wire, and times every mode and corner with the swap before it is
+applied: one register (`u_ring_node.request`, L to R) took the path to
++6.0 ps and the worst hold to +5.5 ps, with every other worst slack
+unchanged. Stages up to the recovery were kept from run 11's build folder,
+whose inputs they share byte for byte. The shift-mode hand-off SDC now carries
+`scan_en`'s value on the pins it reaches, so its check passes.
 
 ### Run 10
 
@@ -50,8 +69,7 @@ always-on banks behind local clock gates and with only live bits in the
 product registers. Its register correspondence passes on the synthesised
 netlist (0 unmatched, 0 differing), and it routed with 0 violations and
 +0.2 ps setup after the ECO. It stopped in the leakage recovery's check
-step, so it has no views, no sign-off and no power figure, and release 1.0
-stays at run 9 above. The power ratio at SS is still open (`signoff/pending`
+step, so it has no views, no sign-off and no power figure. The power ratio at SS is still open (`signoff/pending`
 row `power_ratio`); the best tree-stage trial, with the control root delay
 that the flow now builds, reads 18.08% at SS and 8.19% at TT before any
 leakage recovery.
@@ -70,38 +88,39 @@ byte for byte. It routed with 0 violations, closed function-mode setup at
 Shift-mode hold at FF misses by 2.2 ps at one endpoint (the ring node's
 request into the request synchroniser), which needs a delay cell that the
 routed-database ECO does not place; `signoff/pending` lists it under
-`slack`. So run 11 is not signed off either, and release 1.0 stays at run 9.
+`slack`, so run 11 was not signed off.
 
 ## Targets and results
 
-Figures come from the run named in the last column. Run 9 is the last run
-that a full sign-off judged; run 11 is the current RTL on the frozen outline.
+Figures come from run 12 unless the last column says otherwise. Its stages up
+to the leakage recovery were kept from run 11's build, since their inputs are
+the same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Capture time (`bench_capture_cycles`) | at most 12,300 cycles | 12,139 | run 9 (sign-off) |
-| Setup slack at SS, placed, ideal clocks | at least -47 ps (5% of the period) | +0.5 ps, no violating endpoint | run 9 |
-| Setup slack at SS after the tree / after its repair / at global route | (none; sign-off wants 0 routed) | -35.1 ps / +20.1 ps / +0.1 ps, no violating endpoint | run 9 |
-| Setup slack at SS, routed, extracted | at least 0 | +0.5 ps (corner timing); -4.7 ps at 12 endpoints before the ECO's 27 swaps. Run 9: +0.39 ps in sign-off | run 11 |
-| Hold slack, routed, both modes, every corner | at least 0 | function mode +5.5 ps (FF), +34.9 ps (SS); shift mode -2.2 ps at 1 endpoint (FF), not met, +34.9 ps (SS). Run 9: +9.62 ps in sign-off | run 11 (corner timing) |
-| Slew, capacitance | Liberty limits | 69 pins over 0.32 ns (worst 0.344 ns), not met | run 9 (sign-off) |
-| Register correspondence with the RTL (`rtl`) | every register | 0 unmatched, 0 differing, 2 undecided points on random runs (run 10's synthesised netlist, which run 11 keeps); run 9: 65 of 9,511 unmatched | run 10 |
-| Cells | 101,000 planned (the first plan's 50,000 was an estimate) | 101,126 after synthesis (sign-off `synth_cells` 1.0111e5) | run 9 |
-| Outline | at most 42,110 um2 | 42,107 um2 (205.2 by 205.2 um) | run 9 (sign-off) |
-| Utilisation over the L at the start of placement | 54% | 53.62% | run 9 |
-| SLVT share | at most 32% | 12.1% after the ECO and the leakage recovery (limit check passes) | run 11 |
-| `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 306.0 ps flops, 301.7 ps memories at SS; 210.0 ps and 206.0 ps at FF (routed, extracted) | run 11 |
-| `core_clk` skew | at most 80 ps | 43.3 ps (SS), 31.8 ps (FF) | run 11 |
-| Spread of the four gates' arrivals | at most 25 ps | 0.7 ps (SS), 0.8 ps (FF) | run 11 |
-| Port register skew (sign-off `clocks`) | 5% of the period, 47.05 ps | passes | run 9 (sign-off) |
-| Idle to full standard-cell power | at most 15% at SS and TT | 8.5392% at TT (idle 2.869 mW, full 33.603 mW), 14.8401% at SS (idle 4.314 mW, full 29.071 mW), met (run 9: 13.70% and 19.41%) | run 11 |
-| Testbench, twelve runs | BENCH PASS | 12 of 12 pass | run 9 (sign-off) |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | run 9 (sign-off) |
-| Mutants | 85% overall, 70% in control | 27 of 30, 18 of 20 in control | run 9 (sign-off) |
-| Four-state simulation after reset | no unknown control output | passes | run 11 |
-| Scan shift through all sixteen chains | every chain | 16 of 16 on the routed netlist | run 11 |
-| DRC, LVS, routing, equivalence, crossings, gate-level simulation | clean | pass in sign-off (DRC in the rules that stock blocks meet, LVS by connectivity; the kit has no antenna rules) | run 9 (sign-off) |
-| Static IR drop, total power | 2% per rail | pass in sign-off (`ir`, `power`: 115.25 mW over the bench's full-load window) | run 9 (sign-off) |
+| Capture time (`bench_capture_cycles`) | at most 12,300 cycles | 12,139 | run 12 (sign-off) |
+| Setup slack at SS, placed, ideal clocks | at least -47 ps (5% of the period) | +0.3 ps, no violating endpoint | run 12 |
+| Setup slack at SS after the tree / after its repair / at global route | (none; sign-off wants 0 routed) | -34.0 ps / +19.9 ps / -0.5 ps at 2 endpoints | run 12 |
+| Setup slack, routed, extracted, both modes | at least 0 | +0.535 ps at SS in function mode (-4.7 ps at 12 endpoints before the ECO's 27 swaps); +4,618.992 ps in shift mode | run 12 (sign-off) |
+| Hold slack, routed, both modes, every corner | at least 0 | +5.508 ps at FF and +34.884 ps at SS in both modes (shift mode at FF -2.23 ps before the hold ECO's one swap) | run 12 (sign-off) |
+| Slew, capacitance, fanout | Liberty limits | `electrical` passes 13 of 13 items | run 12 (sign-off) |
+| Register correspondence with the RTL (`rtl`) | every register | passes 7 of 7 items | run 12 (sign-off) |
+| Cells | 101,000 planned (the first plan's 50,000 was an estimate) | 101,156 after synthesis (sign-off `synth_cells` 101,138), 108,085 placed | run 12 |
+| Outline | at most 42,110 um2 | 42,107 um2 (205.2 by 205.2 um) | run 12 (sign-off) |
+| Utilisation over the L at the start of placement | 54% | 53.51% | run 12 |
+| SLVT share | at most 32% | 12.1% (13,123 of 108,085 cells) | run 12 |
+| `core_clk` insertion delay, flops and memories | at most 350 ps at SS and FF | 306.0 ps flops, 301.7 ps memories at SS; 210.0 ps and 206.0 ps at FF | run 12 |
+| `core_clk` skew | at most 80 ps | 43.3 ps (SS), 31.8 ps (FF) | run 12 |
+| Spread of the four gates' arrivals | at most 25 ps | 0.7 ps (SS), 0.8 ps (FF) | run 12 |
+| Port register skew (sign-off `clocks`) | 5% of the period, 47.05 ps | passes 16 of 16 items | run 12 (sign-off) |
+| Idle to full standard-cell power | at most 15% at SS and TT | 8.5392% at TT (idle 2.869 mW, full 33.603 mW), 14.8401% at SS (idle 4.314 mW, full 29.071 mW); run 9: 13.70% and 19.41% | run 12 |
+| Testbench | BENCH PASS in every run | 18 of 18 items pass | run 12 (sign-off) |
+| Coverage | 90% of lines and branches | 99.53% of lines, 98.84% of branches | run 12 (sign-off) |
+| Mutants | 85% overall, 70% in control | 93.3% (28 of 30), 90% in control (18 of 20) | run 12 (sign-off) |
+| Four-state simulation after reset | no unknown control output | passes | run 12 |
+| Scan shift through all sixteen chains | every chain | 16 of 16 on the routed netlist | run 12 |
+| DRC, LVS, routing, equivalence, crossings, gate-level simulation | clean | pass in sign-off (DRC in the rules that stock blocks meet, on a sample of 89 of 441 windows; LVS by connectivity; the kit has no antenna rules) | run 12 (sign-off) |
+| Static IR drop, total power | 2% per rail | 0.60% (VDD), 0.53% (VSS); 114.42 mW over the bench's full-load window | run 12 (sign-off) |
 
 ## Layout of the repository
 
@@ -143,12 +162,13 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth` ... `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make recover`, `make final`, `make gds` | Flow stages into `build/flow` (`BUILD=`, `MULTIPLIER_COUNT=`), each at eight threads |
+| `make synth` ... `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make recover`, `make hold-eco`, `make final`, `make gds` | Flow stages into `build/flow` (`BUILD=`, `MULTIPLIER_COUNT=`), each at eight threads |
 | `make views` | Views in `BUILD/views`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of both modes |
 | `make handoff` | The hand-off set in `BUILD/handoff` from a routed build, each view read back by its tool, with the clock and power report (see the integration notes) |
 | `make signoff` | Every stage to the views, the full `signoff run` on that build, then the own checks below |
 | `make bench`, `make coverage`, `make mutants` | The sign-off tool's function checks, each into its own folder |
 | `make four-state`, `make scan-shift`, `make clock-report`, `make power-ratio`, `make slvt-share`, `make check-floorplan` | Own checks, each with a `-fails` twin that must fail on a bad input |
+| `make hold-eco-check-fails` | The hold ECO's check on a swap that slows the worst setup path, which must fail |
 
 `build/` is created by the flow. A stage runs again only when the content
 of its inputs changes. The digest also holds the input's path, so a stage
