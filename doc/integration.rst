@@ -9,10 +9,10 @@ level through M7 straps.
 
 The figures on this page come from run 12 (``build/flow``), made in a clean
 checkout at commit 7b99cef. Its hand-off set was built by ``make handoff`` in
-``build/flow/handoff`` from that run's own routed files. When these figures
-were taken, the full sign-off of run 12 (``build/signoff/full``) had passed 26
-checks and failed none, with three not applicable. Its ``rtl`` check was still
-running, so the block is not yet signed off. Setup and hold
+``build/flow/handoff`` from that run's own routed files. The full sign-off of
+run 12 (``build/signoff/full``) ended in SIGNOFF PASS with 28 checks passed,
+and the release run on the same build passed as well, so run 12 is release
+1.0. Setup and hold
 are met in both modes at every corner, the ``electrical`` check passes, and the
 idle-to-full power ratio meets its limit at TT and at SS (Power).
 

@@ -152,6 +152,17 @@ of 108,085 cells), the hold ECO's check (its twin fails at -13.88 ps) and the
 floorplan check. The first make had run four-state and scan shift with their
 twins before it was stopped, and those passed too.
 
+Release
+-------
+
+``signoff run signoff/dpd_observer.toml -D build=build/flow --release -j 12
+--out build/signoff/release`` ran on run 12's build after the record was
+committed (``1e8d044``, pulled into the checkout, which changed only documents
+and run records). It ended in ``SIGNOFF PASS dpd_observer: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, with ``record``
+comparing the figures against ``runs/signoff.csv`` (``runs/12_release_excerpt.txt``).
+Its ``rtl`` check took 7,417 s.
+
 Power
 -----
 

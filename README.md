@@ -24,10 +24,13 @@ in `runs/signoff.csv`. The pending list is empty.
 
 Every own check and its failing twin passed in the same make (four-state,
 scan shift, clock report, power ratio, SLVT share, the hold ECO's check and
-the floorplan check). Release 1.0 is this commit's build once `signoff run
-signoff/dpd_observer.toml --release` passes on it. That run was started on
-run 12's build after the record was committed, and it had not ended when this
-section was written, so release 1.0 is not yet made.
+the floorplan check).
+
+**Release 1.0 is run 12 at commit `1e8d044`**, the commit that holds run 12's
+record. `signoff run signoff/dpd_observer.toml -D build=build/flow --release
+-j 12` on run 12's build ended in `SIGNOFF PASS dpd_observer: 29 passed`,
+with the record's figures compared (`runs/12_release_excerpt.txt`). The
+commits after it change only documents and run records.
 
 Run 12's main figures:
 
