@@ -185,3 +185,4 @@ clean-flow:
 # testbench and sign-off targets
 include verification.mk
 include handoff.mk
+include eco.mk

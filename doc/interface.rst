@@ -5,6 +5,12 @@ This page specifies what is seen at the ports and registers of ``dpd_observer``.
 It is the reference for integration and for the testbench. The arithmetic behind
 the coefficients and the log is given in the specification (Estimation).
 
+The page describes interface version 2, which release 1.1 implements. Version 2
+adds ``STATUS.SATURATED`` and reads 2 in the version field of
+``IDENTIFICATION``. Release 1.0 implements version 1, which has neither. Both
+items are marked "version 2" where they appear. The ports are the same in both
+versions.
+
 Ports
 -----
 
@@ -293,8 +299,8 @@ read returns zero data. A read of a write-only field returns zero.
    * - 0x0000
      - ``IDENTIFICATION``
      - RO
-     - ``0x4450_0100 + MULTIPLIER_COUNT``
-     - Block code, version 1, multiplier count in bits 7:0
+     - ``0x4450_0200 + MULTIPLIER_COUNT``
+     - Block code in bits 31:16, interface version in bits 15:8 (2, version 2; 1 in release 1.0), multiplier count in bits 7:0
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -304,7 +310,7 @@ read returns zero data. A read of a write-only field returns zero.
      - ``STATUS``
      - RO, W1C
      - 0
-     - 2:0 state (0 idle, 1 arming, 2 ready, 3 capture, 4 processing), 8 ``FIFO_ERROR``, 9 ``OBS_RESET``, 10 ``ABORTED``; bits 10:8 are sticky and cleared by writing 1
+     - 2:0 state (0 idle, 1 arming, 2 ready, 3 capture, 4 processing), 8 ``FIFO_ERROR``, 9 ``OBS_RESET``, 10 ``ABORTED``, 11 ``SATURATED`` (version 2); bits 11:8 are sticky and cleared by writing 1
    * - 0x0003
      - ``DELAY``
      - RW
@@ -391,6 +397,30 @@ read returns zero data. A read of a write-only field returns zero.
      - unknown
      - Error power log entry: the block's sum of I^2 + Q^2 of the error, shifted right by 5
 
+Coefficient saturation (version 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each LMS or RLS update of a coefficient adds the step to the coefficient's real
+and imaginary parts as 26-bit sums and saturates each sum to 24 bits (the
+specification, Estimation). ``STATUS.SATURATED`` is set by every such update
+write in which the real sum, the imaginary sum or both lay outside the 24-bit
+range (-2^23 to 2^23 - 1) and were clipped. A sum that lands exactly on a limit
+is not clipped. A coefficient written over the ring never sets the bit, whatever
+its value, and neither does ``RESET_COEFFICIENTS``.
+
+The bit is set at the first ``core_clk`` edge after the edge at which the
+clipped coefficient is written. A ring read of ``STATUS`` returns the value
+that the register held just before the ``core_clk`` edge at which the core takes
+the read, and a write of 1 clears the bit at the edge at which the core takes
+the write. The first read that can return 1 is therefore one taken two
+``core_clk`` cycles after the clipping write, and this latency is fixed.
+
+The bit stays set until a core reset or a write of 1 to bit 11. ``DISARM``, an
+abort and ``RESET_COEFFICIENTS`` leave it as it is. When ``DISARM`` aborts
+processing in the cycle of a clipped update write, the bit is set if that write
+took effect and stays clear otherwise, and once it is cleared by writing 1 it
+stays clear until the next clipped write.
+
 Phase log entry:
 
 .. list-table::
@@ -424,7 +454,9 @@ Where requests meet
   that moment; no order with the updates is promised.
 - A ring read of ``STATUS`` and a sticky event in the same cycle: the read
   returns the old value and the bit is set afterwards. A W1C write and a new
-  event in the same cycle: the bit stays set.
+  event in the same cycle: the bit stays set. For ``SATURATED`` the event is
+  the edge at which the bit is set, one cycle after the clipping write
+  (version 2).
 - Triggers: in the first ready cycle the trigger is accepted. A trigger in any
   earlier cycle after ``ARM``, or while a capture or processing is under way,
   is ignored and counted.
