@@ -82,19 +82,21 @@ diff -ruN a/rtl/lms_update.sv b/rtl/lms_update.sv
    output logic                 active
  );
  
-@@ -28,6 +29,11 @@
+@@ -28,6 +29,13 @@
    logic signed [24:0] step_real;
    logic signed [24:0] step_imag;
    logic [2:0]         index_of [4];
 +  logic signed [25:0] sum_real;
 +  logic signed [25:0] sum_imag;
-+  logic               clipped_real;
-+  logic               clipped_imag;
++  logic               clipped_real_high;
++  logic               clipped_real_low;
++  logic               clipped_imag_high;
++  logic               clipped_imag_low;
 +  logic               write_taken;
  
    assign index_of[0] = 3'd1;
    assign index_of[1] = 3'd2;
-@@ -78,8 +84,19 @@
+@@ -78,8 +86,22 @@
    assign write = step_valid;
    assign write_index = step_index;
    assign selected = coefficient[step_index];
@@ -105,28 +107,20 @@ diff -ruN a/rtl/lms_update.sv b/rtl/lms_update.sv
 +  assign write_value[23:0] = saturate(sum_real);
 +  assign write_value[47:24] = saturate(sum_imag);
 +
-+  // clip flags, registered beside the coefficient and qualified a cycle later
++  // clip flags of each saturator, registered beside the coefficient and
++  // qualified a cycle later
 +  always_ff @(posedge clk) begin
-+    clipped_real <= outside(sum_real);
-+    clipped_imag <= outside(sum_imag);
++    clipped_real_high <= sum_real > 26'sd8388607;
++    clipped_real_low <= sum_real < -26'sd8388608;
++    clipped_imag_high <= sum_imag > 26'sd8388607;
++    clipped_imag_low <= sum_imag < -26'sd8388608;
 +    write_taken <= step_valid;
 +  end
 +
-+  assign clipped = write_taken && (clipped_real || clipped_imag);
++  assign clipped = write_taken && (clipped_real_high || clipped_real_low || clipped_imag_high || clipped_imag_low);
  
    // a step beyond 25 bits saturates the coefficient either way
    function automatic logic signed [24:0] clamp(input logic signed [37:0] value);
-@@ -91,6 +108,10 @@
-       return value[24:0];
-   endfunction
- 
-+  function automatic logic outside(input logic signed [25:0] value);
-+    return (value > 26'sd8388607) || (value < -26'sd8388608);
-+  endfunction
-+
-   function automatic logic [23:0] saturate(input logic signed [25:0] value);
-     if (value > 26'sd8388607)
-       return 24'h7fffff;
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
@@ -215,19 +209,21 @@ diff -ruN a/rtl/rls_update.sv b/rtl/rls_update.sv
    output logic                 active
  );
  
-@@ -76,6 +77,11 @@
+@@ -76,6 +77,13 @@
    logic signed [24:0]            step_imag;
    logic [2:0]                    step_index;
    logic [47:0]                   selected;
 +  logic signed [25:0]            sum_real;
 +  logic signed [25:0]            sum_imag;
-+  logic                          clipped_real;
-+  logic                          clipped_imag;
++  logic                          clipped_real_high;
++  logic                          clipped_real_low;
++  logic                          clipped_imag_high;
++  logic                          clipped_imag_low;
 +  logic                          write_taken;
  
    // a block updates only when every one of its samples used a phase of this capture
    always_ff @(posedge clk) begin
-@@ -309,10 +315,21 @@
+@@ -309,10 +317,24 @@
  
    assign write_index = step_index;
    assign selected = coefficient[step_index];
@@ -239,26 +235,18 @@ diff -ruN a/rtl/rls_update.sv b/rtl/rls_update.sv
 +  assign write_value[47:24] = saturate(sum_imag);
    assign active = coefficient_update && |tag_last[29:21];
  
-+  // clip flags, registered beside the coefficient and qualified a cycle later
++  // clip flags of each saturator, registered beside the coefficient and
++  // qualified a cycle later
 +  always_ff @(posedge clk) begin
-+    clipped_real <= outside(sum_real);
-+    clipped_imag <= outside(sum_imag);
++    clipped_real_high <= sum_real > 26'sd8388607;
++    clipped_real_low <= sum_real < -26'sd8388608;
++    clipped_imag_high <= sum_imag > 26'sd8388607;
++    clipped_imag_low <= sum_imag < -26'sd8388608;
 +    write_taken <= write;
 +  end
 +
-+  assign clipped = write_taken && (clipped_real || clipped_imag);
++  assign clipped = write_taken && (clipped_real_high || clipped_real_low || clipped_imag_high || clipped_imag_low);
 +
    // a step beyond 25 bits saturates the coefficient either way
    function automatic logic signed [24:0] clamp(input logic signed [WIDTH-1:0] value);
      if (!value[WIDTH-1] && |value[WIDTH-2:24])
-@@ -323,6 +340,10 @@
-       return value[24:0];
-   endfunction
- 
-+  function automatic logic outside(input logic signed [25:0] value);
-+    return (value > 26'sd8388607) || (value < -26'sd8388608);
-+  endfunction
-+
-   function automatic logic [23:0] saturate(input logic signed [25:0] value);
-     if (value > 26'sd8388607)
-       return 24'h7fffff;
