@@ -1,27 +1,40 @@
 # version 2: the saturation ECO on release 1.0's final database
 # release 1.0's sources stay as they are; the patches in eco/ are applied to a
-# copy, and the ECO stages read release 1.0's database from $(BUILD)
+# copy, and the ECO stages read release 1.0's database from RELEASE_BUILD
 
+RELEASE_BUILD := $(BUILD)
 ECO_BUILD ?= build/eco
 ECO_SOURCE = $(ECO_BUILD)/source
+ECO_TREE = $(ECO_BUILD)/tree
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG ?= signoff/dpd_observer_v2.toml
+ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco-source eco-bench
+export RELEASE_BUILD
 
-# the copy is made again whenever a patch or a patched file changes
+.PHONY: eco-source eco-bench eco-release eco-synth eco-patch eco-layout eco-final eco-gds eco eco-signoff \
+  eco-own-checks eco-subset eco-handoff eco-patch-fails
+
+# the copy is made again whenever a patch or a patched file changes. the tree
+# beside it is the project as version 2 sees it, for the own checks that read
+# the sources from the project root.
 eco-source:
 	@mkdir -p $(ECO_BUILD)
-	@digest=$$( { sha256sum $(ECO_PATCHES) design.json; find rtl tb model -type f | sort | xargs sha256sum; } | sha256sum | cut -c1-64 ); \
+	@digest=$$( { sha256sum $(ECO_PATCHES) design.json scripts/eco_design.py; find rtl tb model -type f | sort | xargs sha256sum; } | sha256sum | cut -c1-64 ); \
 	stamp=$(ECO_BUILD)/source.sha256; \
 	if [ -d $(ECO_SOURCE) ] && [ -f $$stamp ] && [ "$$digest" = "$$(cat $$stamp)" ]; then \
 	  echo "eco-source: inputs unchanged, $(ECO_SOURCE) kept"; \
 	else \
-	  rm -rf $(ECO_SOURCE) $$stamp; \
-	  mkdir -p $(ECO_SOURCE); \
+	  rm -rf $(ECO_SOURCE) $(ECO_TREE) $$stamp; \
+	  mkdir -p $(ECO_SOURCE) $(ECO_TREE); \
 	  cp -r rtl tb model design.json $(ECO_SOURCE)/; \
 	  for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	  done; \
+	  cp $(ECO_SOURCE)/design.json $(ECO_TREE)/design.json; \
+	  for folder in rtl tb model; do ln -s ../source/$$folder $(ECO_TREE)/$$folder; done; \
+	  for file in tests scripts constraints flow Makefile verification.mk handoff.mk eco.mk; do \
+	    ln -s $(CURDIR)/$$file $(ECO_TREE)/$$file; \
 	  done; \
 	  python3 scripts/eco_design.py $(ECO_SOURCE); \
 	  echo "$$digest" > $$stamp; \
@@ -30,3 +43,99 @@ eco-source:
 
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/v2_bench
+
+# release 1.0's layout, its stages kept while their inputs are unchanged
+eco-release:
+	$(MAKE) --no-print-directory views BUILD=$(RELEASE_BUILD)
+
+# the patched RTL's netlist, which equiv compares with the patched database
+eco-synth: eco-source
+	$(call stage,synth,$(ECO_BUILD)/source.sha256 flow/synth.tcl,$(MULTIPLIER_COUNT) $(MAPPING_TARGET) $(SYNTH_PARTITIONS),$(ECO_BUILD)/1_synth.v,RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv)" $(YOSYS) $(ECO_BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
+	@grep -E 'cells$$|Chip area' $(ECO_BUILD)/synth_stats.txt
+
+eco-synth: BUILD = $(ECO_BUILD)
+
+# the net-level patch, found by function in release 1.0's netlist
+eco-patch: eco-synth
+	$(call stage,patch,$(RELEASE_BUILD)/6_final.v $(ECO_BUILD)/1_synth.v flow/saturation_patch.py,,$(ECO_BUILD)/7_patch.txt,python3 flow/saturation_patch.py --release $(RELEASE_BUILD)/6_final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --output $(ECO_BUILD)/7_patch.txt)
+
+eco-patch: BUILD = $(ECO_BUILD)
+
+# the patch check must fail a patch that decodes the wrong address for bit 9
+eco-patch-fails:
+	@mkdir -p $(ECO_BUILD)/logs
+	@if python3 flow/saturation_patch.py --release $(RELEASE_BUILD)/6_final.v --patched $(ECO_BUILD)/1_synth.v \
+	    --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --output $(ECO_BUILD)/7_patch_wrong.txt --wrong-address \
+	    > $(ECO_BUILD)/logs/patch_fails.log 2>&1; then \
+	  echo "the patch check passed a wrong address decode"; exit 1; \
+	fi
+	@grep -E 'differs at u_register_file.read_value\[9\]' $(ECO_BUILD)/logs/patch_fails.log
+	@echo "the patch check fails a wrong address decode as it must"
+
+# the patch on the database: new cells on free sites, an incremental global
+# route of the touched nets, then the detailed route
+eco-layout: eco-patch
+	$(call stage,edit,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.spef $(RELEASE_BUILD)/scan_chains.txt $(ECO_BUILD)/7_patch.txt flow/common.tcl flow/saturation_edit.tcl constraints/func.sdc,,$(ECO_BUILD)/7_1_edit.odb,$(OPENROAD) flow/saturation_edit.tcl)
+	@grep -E '^(tap|touched)' $(ECO_BUILD)/7_1_edit.txt | cut -c1-160
+	$(call stage,route,$(ECO_BUILD)/7_1_edit.odb flow/common.tcl flow/saturation_route.tcl,,$(ECO_BUILD)/7_2_route.odb,$(OPENROAD) flow/saturation_route.tcl)
+
+eco-layout: BUILD = $(ECO_BUILD)
+
+# fill, the written views and timing of both modes at both corners, each in a session of its own
+eco-final: eco-layout
+	$(call stage,final,$(ECO_BUILD)/7_2_route.odb flow/common.tcl flow/saturation_final.tcl constraints/func.sdc,,$(ECO_BUILD)/6_final.odb,$(OPENROAD) flow/saturation_final.tcl)
+	@head -n 6 $(ECO_BUILD)/6_final_timing.txt
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory corner-timing BUILD=$(ECO_BUILD) TIMING_MODE=$$mode TIMING_CORNER=$$corner; \
+	done; done
+
+eco-final: BUILD = $(ECO_BUILD)
+
+eco-gds: eco-final
+	$(call stage,gds,$(ECO_BUILD)/6_final.def flow/gds.sh,,$(ECO_BUILD)/6_final.gds,bash flow/gds.sh)
+
+eco-gds: BUILD = $(ECO_BUILD)
+
+eco: eco-release
+	$(MAKE) --no-print-directory eco-gds
+
+# the ECO's sign-off subset, run first
+ECO_SUBSET ?= lock,design,bench,equiv,crossings,frozen,slack,goals
+
+eco-subset: eco
+	signoff run $(ECO_CONFIG) -D build=$(RELEASE_BUILD) -D eco=$(ECO_BUILD) --only $(ECO_SUBSET) --out $(SIGNOFF_OUT)/v2_subset
+
+# the own checks on the ECO database; the scan shift simulation reads the ECO's
+# chain list, and the checks that read the sources run in the version 2 tree
+ECO_OWN_CHECKS = eco-patch-fails four-state four-state-fails scan-shift scan-shift-fails clock-report clock-report-fails \
+  power-ratio power-ratio-fails slvt-share slvt-share-fails check-floorplan
+
+eco-own-checks:
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  if [ "$$check" = eco-patch-fails ]; then \
+	    command="$(MAKE) --no-print-directory eco-patch-fails"; \
+	  elif [ "$$check" = check-floorplan ]; then \
+	    command="CHECK_ODB=$(ECO_BUILD)/6_final.odb CHECK_START_ODB=$(RELEASE_BUILD)/2_2_pdn.odb BUILD=$(ECO_BUILD) $(OPENROAD) scripts/check_floorplan.tcl"; \
+	  else \
+	    command="$(MAKE) --no-print-directory -C $(ECO_TREE) -f $(CURDIR)/Makefile $$check BUILD=$(abspath $(ECO_BUILD))"; \
+	  fi; \
+	  if bash -c "$$command" > $(ECO_BUILD)/logs/own_$$check.log 2>&1 && \
+	     { [ "$$check" != check-floorplan ] || ! grep -q '^FAIL' $(ECO_BUILD)/logs/own_$$check.log; }; then \
+	    echo "own check $$check: pass"; \
+	  else \
+	    echo "own check $$check: FAIL (log in $(ECO_BUILD)/logs/own_$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# the whole ECO sign-off: release 1.0 kept or rebuilt, the ECO stages, the
+# sign-off command on the ECO configuration, then every own check
+eco-signoff: eco
+	@status=0; \
+	signoff run $(ECO_CONFIG) -D build=$(RELEASE_BUILD) -D eco=$(ECO_BUILD) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/v2_full || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD)

@@ -210,6 +210,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--rounds", type=int, default=3)
+    parser.add_argument("--wrong-address", action="store_true",
+                        help="join STATUS's address decode to bit 9 instead of IDENTIFICATION's, which the check must fail")
     arguments = parser.parse_args()
 
     functions = read_functions(arguments.liberty)
@@ -293,7 +295,12 @@ def main():
             sys.exit(f"saturation_patch: no release net carries {label}")
         nets[label] = true[0]
         print(f"{label}: {' '.join(true[:8])}")
+    # the released reset reaches the whole core through a buffer tree; the ECO
+    # stage takes the branch nearest the register file
     reset_not = "core_reset_delay_n[1]"
+    reset_nets = matches(release_values, release_values[reset_not], release.drivers)[0]
+    patch.taps.append(("reset", f"nearest:{release.register(rf'{registers}.aborted_sticky[$].*')}", reset_nets))
+    reset_not = reset_nets[0]
     data_11_not = release.registers[release.register(rf"{registers}\.coefficient_data\[11\]\$.*")]["QN"]
 
     # sticky bit: set in the cycle after a delivered solver edge by a qualified
@@ -358,7 +365,8 @@ def main():
     # the read in DECODE selects
     entry = only([entry for entry in cone(read_data[9][1], 3) if base_name(entry[0]) == "OA31x2" and
                   release_values[entry[2]["B1"]] == taking], "the selected terms of bit 9")
-    patch.reconnect(entry[1], "A1", patch.gate("OR2x2", "identification_9", A=entry[2]["A1"], B=nets["address_0"]))
+    address = nets["address_not_2"] if arguments.wrong_address else nets["address_0"]
+    patch.reconnect(entry[1], "A1", patch.gate("OR2x2", "identification_9", A=entry[2]["A1"], B=address))
 
     # STATUS bit 11: the sticky bit joins the selected terms, which this bit
     # holds inverted

@@ -20,6 +20,10 @@ signoff run signoff/dpd_observer.toml --only lock,design,bench,coverage,mutants 
 function_job=$!
 make ci-flow BUILD="$out/flow" THREADS="$threads" >"$out/flow.log" 2>&1 &
 flow_job=$!
+# version 2: the patched copy's bench under the ECO configuration
+{ make eco-source ECO_BUILD="$out/eco" &&
+  signoff run signoff/dpd_observer_v2.toml -D eco="$out/eco" --only lock,design,bench --out "$out/v2_function"; } >"$out/v2_function.log" 2>&1 &
+v2_job=$!
 
 passed=0
 failed=0
@@ -35,8 +39,15 @@ record() {
 }
 
 mkdir -p "$out/cases"
-python3 model/make_cases.py --output "$out/cases" >"$out/cases.log" 2>&1 && diff -r -x '*.tcl' -x README.rst tests/cases "$out/cases" >>"$out/cases.log" 2>&1
+python3 model/make_cases.py --output "$out/cases" >"$out/cases.log" 2>&1 && diff -r -x '*.tcl' -x README.rst -x v2 tests/cases "$out/cases" >>"$out/cases.log" 2>&1
 record "test cases match their generator" $?
+
+# version 2's cases and clip records come from the patched model
+rm -rf "$out/eco_cases" && mkdir -p "$out/eco_cases"
+make eco-source ECO_BUILD="$out/eco_cases/build" >"$out/eco_cases.log" 2>&1 &&
+  python3 "$out/eco_cases/build/source/model/make_cases.py" --output "$out/eco_cases/cases" >>"$out/eco_cases.log" 2>&1 &&
+  diff -r -x '*.tcl' -x README.rst tests/cases "$out/eco_cases/cases" >>"$out/eco_cases.log" 2>&1
+record "version 2: test cases match the patched generator" $?
 
 make model-check >"$out/model.log" 2>&1
 record "reference model self-check, and its failure on a damaged table" $?
@@ -53,6 +64,11 @@ wait $flow_job
 status=$?
 tail -n 40 "$out/flow.log"
 record "flow through placement with its checks" $status
+
+wait $v2_job
+status=$?
+tail -n 20 "$out/v2_function.log"
+record "version 2: signoff lock, design, bench on the patched copy" $status
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
