@@ -229,7 +229,9 @@ dict for {neighbour_name names} $flops {
       dict set touched [$net getName] 1
     }
     [$inst findITerm SI] connect $shift_net
-    dict set touched [$shift_net getName] 1
+    if {![string match saturation_* [$shift_net getName]]} {
+      dict set touched [$shift_net getName] 1
+    }
     set shift_net [[$inst findITerm QN] getNet]
     lappend inserted [list $chain 0 $name [[$inst getMaster] getName]]
   }

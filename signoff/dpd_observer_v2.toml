@@ -144,3 +144,8 @@ reason = "held by the ring node from before the request rises until the acknowle
 scheme = "qualified"
 from = ["u_register_file.response_data", "u_register_file.response_refused"]
 reason = "held by the core from before the acknowledge rises until the request falls, and taken by the ring node only after its synchronised acknowledge rises"
+
+# version 2 is an ECO on release 1.0's final database
+[frozen]
+start = "$build/6_final.odb"
+keep = ["ports", "placement", "pins", "outline", "clock_tree"]
