@@ -2,7 +2,9 @@
 # release 1.0's sources stay as they are; the patches in eco/ are applied to a
 # copy, and the ECO stages read release 1.0's database from RELEASE_BUILD
 
+ifndef RELEASE_BUILD
 RELEASE_BUILD := $(BUILD)
+endif
 ECO_BUILD ?= build/eco
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_TREE = $(ECO_BUILD)/tree
@@ -12,18 +14,18 @@ ECO_SIGNOFF_ARGS ?=
 
 export RELEASE_BUILD
 
-.PHONY: eco-source eco-bench eco-release eco-synth eco-patch eco-layout eco-final eco-gds eco eco-signoff \
-  eco-own-checks eco-subset eco-handoff eco-patch-fails
+.PHONY: v2-source v2-bench v2-release v2-synth v2-patch v2-layout v2-final v2-gds v2 v2-signoff \
+  v2-own-checks v2-subset v2-handoff v2-patch-fails
 
 # the copy is made again whenever a patch or a patched file changes. the tree
 # beside it is the project as version 2 sees it, for the own checks that read
 # the sources from the project root.
-eco-source:
+v2-source:
 	@mkdir -p $(ECO_BUILD)
 	@digest=$$( { sha256sum $(ECO_PATCHES) design.json scripts/eco_design.py; find rtl tb model -type f | sort | xargs sha256sum; } | sha256sum | cut -c1-64 ); \
 	stamp=$(ECO_BUILD)/source.sha256; \
 	if [ -d $(ECO_SOURCE) ] && [ -f $$stamp ] && [ "$$digest" = "$$(cat $$stamp)" ]; then \
-	  echo "eco-source: inputs unchanged, $(ECO_SOURCE) kept"; \
+	  echo "v2-source: inputs unchanged, $(ECO_SOURCE) kept"; \
 	else \
 	  rm -rf $(ECO_SOURCE) $(ECO_TREE) $$stamp; \
 	  mkdir -p $(ECO_SOURCE) $(ECO_TREE); \
@@ -38,31 +40,31 @@ eco-source:
 	  done; \
 	  python3 scripts/eco_design.py $(ECO_SOURCE); \
 	  echo "$$digest" > $$stamp; \
-	  echo "eco-source: $(ECO_SOURCE) patched with $(ECO_PATCHES)"; \
+	  echo "v2-source: $(ECO_SOURCE) patched with $(ECO_PATCHES)"; \
 	fi
 
-eco-bench: eco-source
+v2-bench: v2-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/v2_bench
 
 # release 1.0's layout, its stages kept while their inputs are unchanged
-eco-release:
+v2-release:
 	$(MAKE) --no-print-directory views BUILD=$(RELEASE_BUILD)
 
 # the patched RTL's netlist, which equiv compares with the patched database
-eco-synth: eco-source
+v2-synth: v2-source
 	$(call stage,synth,$(ECO_BUILD)/source.sha256 flow/synth.tcl,$(MULTIPLIER_COUNT) $(MAPPING_TARGET) $(SYNTH_PARTITIONS),$(ECO_BUILD)/1_synth.v,RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv)" $(YOSYS) $(ECO_BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
 	@grep -E 'cells$$|Chip area' $(ECO_BUILD)/synth_stats.txt
 
-eco-synth: BUILD = $(ECO_BUILD)
+v2-synth: BUILD = $(ECO_BUILD)
 
 # the net-level patch, found by function in release 1.0's netlist
-eco-patch: eco-synth
+v2-patch: v2-synth
 	$(call stage,patch,$(RELEASE_BUILD)/6_final.v $(ECO_BUILD)/1_synth.v flow/saturation_patch.py,,$(ECO_BUILD)/7_patch.txt,python3 flow/saturation_patch.py --release $(RELEASE_BUILD)/6_final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --output $(ECO_BUILD)/7_patch.txt)
 
-eco-patch: BUILD = $(ECO_BUILD)
+v2-patch: BUILD = $(ECO_BUILD)
 
 # the patch check must fail a patch that decodes the wrong address for bit 9
-eco-patch-fails:
+v2-patch-fails:
 	@mkdir -p $(ECO_BUILD)/logs
 	@if python3 flow/saturation_patch.py --release $(RELEASE_BUILD)/6_final.v --patched $(ECO_BUILD)/1_synth.v \
 	    --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --output $(ECO_BUILD)/7_patch_wrong.txt --wrong-address \
@@ -74,47 +76,47 @@ eco-patch-fails:
 
 # the patch on the database: new cells on free sites, an incremental global
 # route of the touched nets, then the detailed route
-eco-layout: eco-patch
+v2-layout: v2-patch
 	$(call stage,edit,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.spef $(RELEASE_BUILD)/scan_chains.txt $(ECO_BUILD)/7_patch.txt flow/common.tcl flow/saturation_edit.tcl constraints/func.sdc,,$(ECO_BUILD)/7_1_edit.odb,$(OPENROAD) flow/saturation_edit.tcl)
 	@grep -E '^(tap|touched)' $(ECO_BUILD)/7_1_edit.txt | cut -c1-160
 	$(call stage,route,$(ECO_BUILD)/7_1_edit.odb flow/common.tcl flow/saturation_route.tcl,,$(ECO_BUILD)/7_2_route.odb,$(OPENROAD) flow/saturation_route.tcl)
 
-eco-layout: BUILD = $(ECO_BUILD)
+v2-layout: BUILD = $(ECO_BUILD)
 
 # fill, the written views and timing of both modes at both corners, each in a session of its own
-eco-final: eco-layout
+v2-final: v2-layout
 	$(call stage,final,$(ECO_BUILD)/7_2_route.odb flow/common.tcl flow/saturation_final.tcl constraints/func.sdc,,$(ECO_BUILD)/6_final.odb,$(OPENROAD) flow/saturation_final.tcl)
 	@head -n 6 $(ECO_BUILD)/6_final_timing.txt
 	@for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory corner-timing BUILD=$(ECO_BUILD) TIMING_MODE=$$mode TIMING_CORNER=$$corner; \
 	done; done
 
-eco-final: BUILD = $(ECO_BUILD)
+v2-final: BUILD = $(ECO_BUILD)
 
-eco-gds: eco-final
+v2-gds: v2-final
 	$(call stage,gds,$(ECO_BUILD)/6_final.def flow/gds.sh,,$(ECO_BUILD)/6_final.gds,bash flow/gds.sh)
 
-eco-gds: BUILD = $(ECO_BUILD)
+v2-gds: BUILD = $(ECO_BUILD)
 
-eco: eco-release
-	$(MAKE) --no-print-directory eco-gds
+v2: v2-release
+	$(MAKE) --no-print-directory v2-gds
 
 # the ECO's sign-off subset, run first
 ECO_SUBSET ?= lock,design,bench,equiv,crossings,frozen,slack,goals
 
-eco-subset: eco
+v2-subset: v2
 	signoff run $(ECO_CONFIG) -D build=$(RELEASE_BUILD) -D eco=$(ECO_BUILD) --only $(ECO_SUBSET) --out $(SIGNOFF_OUT)/v2_subset
 
 # the own checks on the ECO database; the scan shift simulation reads the ECO's
 # chain list, and the checks that read the sources run in the version 2 tree
-ECO_OWN_CHECKS = eco-patch-fails four-state four-state-fails scan-shift scan-shift-fails clock-report clock-report-fails \
+ECO_OWN_CHECKS = v2-patch-fails four-state four-state-fails scan-shift scan-shift-fails clock-report clock-report-fails \
   power-ratio power-ratio-fails slvt-share slvt-share-fails check-floorplan
 
-eco-own-checks:
+v2-own-checks:
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do \
-	  if [ "$$check" = eco-patch-fails ]; then \
-	    command="$(MAKE) --no-print-directory eco-patch-fails"; \
+	  if [ "$$check" = v2-patch-fails ]; then \
+	    command="$(MAKE) --no-print-directory v2-patch-fails"; \
 	  elif [ "$$check" = check-floorplan ]; then \
 	    command="CHECK_ODB=$(ECO_BUILD)/6_final.odb CHECK_START_ODB=$(RELEASE_BUILD)/2_2_pdn.odb BUILD=$(ECO_BUILD) $(OPENROAD) scripts/check_floorplan.tcl"; \
 	  else \
@@ -131,11 +133,11 @@ eco-own-checks:
 
 # the whole ECO sign-off: release 1.0 kept or rebuilt, the ECO stages, the
 # sign-off command on the ECO configuration, then every own check
-eco-signoff: eco
+v2-signoff: v2
 	@status=0; \
 	signoff run $(ECO_CONFIG) -D build=$(RELEASE_BUILD) -D eco=$(ECO_BUILD) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/v2_full || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory v2-own-checks || status=1; \
 	exit $$status
 
-eco-handoff: eco
+v2-handoff: v2
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD)

@@ -21,7 +21,7 @@ function_job=$!
 make ci-flow BUILD="$out/flow" THREADS="$threads" >"$out/flow.log" 2>&1 &
 flow_job=$!
 # version 2: the patched copy's bench under the ECO configuration
-{ make eco-source ECO_BUILD="$out/eco" &&
+{ make v2-source ECO_BUILD="$out/eco" &&
   signoff run signoff/dpd_observer_v2.toml -D eco="$out/eco" --only lock,design,bench --out "$out/v2_function"; } >"$out/v2_function.log" 2>&1 &
 v2_job=$!
 
@@ -44,7 +44,7 @@ record "test cases match their generator" $?
 
 # version 2's cases and clip records come from the patched model
 rm -rf "$out/eco_cases" && mkdir -p "$out/eco_cases"
-make eco-source ECO_BUILD="$out/eco_cases/build" >"$out/eco_cases.log" 2>&1 &&
+make v2-source ECO_BUILD="$out/eco_cases/build" >"$out/eco_cases.log" 2>&1 &&
   python3 "$out/eco_cases/build/source/model/make_cases.py" --output "$out/eco_cases/cases" >>"$out/eco_cases.log" 2>&1 &&
   diff -r -x '*.tcl' -x README.rst tests/cases "$out/eco_cases/cases" >>"$out/eco_cases.log" 2>&1
 record "version 2: test cases match the patched generator" $?
