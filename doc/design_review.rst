@@ -9,7 +9,8 @@ guide, Runs). Runs of the flow are recorded under ``runs/``. Rows R1 to R6
 come from reading the first routed design (run 8), rows S1 to S7 from reading
 the run that closed timing (run 9), and rows G1 to G5 from a review, by
 reading, of the idle-power change. Row S8 comes from reading run 10's
-leakage recovery, and row S9 from reading run 11's shift-mode timing.
+leakage recovery, and row S9 from reading run 11's shift-mode timing. Rows E1
+to E5 come from a review, by reading, of the version 2 saturation ECO.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,28 @@ leakage recovery, and row S9 from reading run 11's shift-mode timing.
      - Routing took shift-mode hold at FF from +14.4 ps to -2.2 ps on the ring node's request into the request synchroniser, whose cells the recovery had already left on RVT, and the routed-database ECO only repaired setup.
      - A hold ECO after the recovery swaps the register that launches a path under 5 ps to its next slower flavour and times every mode and corner with the swaps before they are applied.
      - Run 12's hold ECO and corner timing: -2.23 to +5.51 ps, every other worst slack unchanged; ``make hold-eco-check-fails`` (a swap that slows the worst setup path, -13.88 ps) fails as it must; sign-off ``slack`` (``runs/12_signoff.rst``)
+   * - E1
+     - high
+     - The detect registers run on ``solver_clk``. A ``DISARM`` in an update-write cycle of a clipping block closes the solver gate with a detect register holding 1, so an ungated sticky bit would be set again after every W1C, and a second detect stage on ``solver_clk`` would lose or delay the event.
+     - ``SATURATED`` is set only in the cycle after a delivered solver edge, qualified by ``solver_edge``, an ungated one-cycle copy of the solver gate's enable.
+     - Version 2 bench run ``test=registers`` (``DISARM`` in every cycle from 22 to 32 of block 2 of ``lms_imag``, whose clipped writes fall in cycles 25 and 27, then a W1C and reads until the next capture); a copy without the qualification fails it (``read 0x0002: expected 00000000 got 00000800``)
+   * - E2
+     - high
+     - The saturators' select nets lie on release 1.0's worst coefficient-bank paths, and a select, buffer, AND, OR4 path into one flop is tens of ps longer than the multiplexer path that it taps.
+     - Each select is tapped on the buffered copy whose worst path has the most setup slack and registered at once beside its update, with the write enable registered beside it; the qualification and the OR follow in the next cycle.
+     - ECO edit stage (taps chosen by slack) and the touched-path table in the run record
+   * - E3
+     - high
+     - Copying the changed registers' fan-in cones duplicates four 26-bit adders (about a thousand cells), loads the coefficient registers and spends the idle margin.
+     - Net-level patch: the selects are found by function in release 1.0's netlist and tapped, and only the new registers, the logic after them and three gates in the read multiplexer are added (29 cells, RVT).
+     - Patch generator (every register of the patched netlist against the patched RTL's netlist on random states; ``make v2-patch-fails``); sign-off ``equiv`` on the ECO database
+   * - E4
+     - medium
+     - A new plain flop fails the floorplan check's scan items, and the scan shift simulation reads the chain list.
+     - Every new register is a scan flop on ``scan_en``, stitched beside a flop under the same gate, and the ECO writes its own chain list.
+     - Own checks on the ECO database: floorplan check and scan shift simulation through every chain
+   * - E5
+     - medium
+     - The ECO stage, a ``--record`` sign-off, a ``--release`` run and a second sign-off of release 1.0 do not fit one session, and the command refuses ``--record`` with ``--release``.
+     - The runs are ordered: the ECO stage with a ``--only`` subset first, then ``--record``, then ``--release``. Release 1.0 is shown unchanged by its untouched files and by make keeping every one of its stages.
+     - ``make v2-release`` at the ECO's commit keeps every release 1.0 stage (``runs/13_saturation_eco.rst``)

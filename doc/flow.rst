@@ -601,6 +601,71 @@ found, in the stage logs), an illegal placement (``check_placement`` after
 stitching) and an unconnected supply, and then on the floorplan check and on
 ``signoff run --early``.
 
+Saturation ECO (version 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 2 is built from release 1.0's final database and leaves release 1.0's
+sources, constraints and stage scripts as they are. ``make v2`` first runs
+``views`` for release 1.0 in ``BUILD`` (every stage is kept while its inputs are
+unchanged), then these stages in ``ECO_BUILD`` (``build/eco``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Stage
+     - Script
+     - Result
+   * - copy
+     - ``eco/*.patch`` (``make v2-source``)
+     - ``source/``: ``rtl``, ``tb``, ``model`` and ``design.json`` with the patches applied; ``tree/``: the project as version 2 sees it, for the own checks
+   * - synthesis
+     - ``flow/synth.tcl`` on the patched RTL
+     - ``1_synth.v``, the netlist that ``equiv`` compares with the patched database
+   * - patch
+     - ``flow/saturation_patch.py``
+     - ``7_patch.txt``: the net-level patch and, for each tap, every net that carries it
+   * - edit
+     - ``flow/saturation_edit.tcl``
+     - ``7_1_edit.odb``, ``7_1_edit.txt``, ``scan_chains.txt``
+   * - route
+     - ``flow/saturation_route.tcl``
+     - ``7_2_route.odb``
+   * - finish
+     - ``flow/saturation_final.tcl``, then ``flow/corner_timing.tcl`` and ``flow/gds.sh``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds`` and the timing of each mode and corner
+
+The netlists keep register names but not gate names, so the patch generator
+finds nets by their function. It evaluates release 1.0's final netlist and the
+patched RTL's netlist on the same random register states, port values and
+memory outputs (4,096 of each, with the register address mostly zero so that
+every register is addressed), and lists every release net that equals a new
+register's next state or its complement. The saturators' clip conditions come
+out as two nets for each part (above the range and below it), each with two
+buffered copies, so every part gets two detect registers and every select is
+tapped as it is. The read multiplexer's changes go into its own terms, inside
+the hold and reset logic that surrounds them, so that they act in exactly the
+states in which the patched RTL's do. The generator then applies the patch to
+its copy of the release netlist and requires every register to take the
+patched RTL's next state on three more sets of random states, and stops
+otherwise. ``make v2-patch-fails`` gives it a patch that decodes the wrong
+address for ``IDENTIFICATION`` bit 9, which it must fail.
+
+The edit session reads release 1.0's extraction and taps, of the nets that
+carry a select, the one whose worst path has the most setup slack at SS. It
+removes the fill, starts an incremental global route, and creates the cells
+and nets. Each new register is a scan flop on the clock net, ``scan_en``
+branch and chain position of a flop beside it under the same gate
+(``u_lms_update.step_real[0]``, ``u_rls_update.step_real[0]`` and
+``u_register_file.aborted_sticky``): it is stitched in after that flop, ahead
+of any hold buffer on the shift path, and the session writes the ECO's chain
+list. Every new cell starts at the centre of the cells that it connects to
+(wide nets such as the reset's root are left out of the centre), and the
+legaliser runs with every existing cell locked, so that only new cells move.
+Every net whose pins changed loses its wires, and the incremental global route
+gives it new guides. The detailed route then routes those nets, and may move
+neighbouring wires.
+
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

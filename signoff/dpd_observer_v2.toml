@@ -149,3 +149,37 @@ reason = "held by the core from before the acknowledge rises until the request f
 [frozen]
 start = "$build/6_final.odb"
 keep = ["ports", "placement", "pins", "outline", "clock_tree"]
+except = [
+  "u_estimation_engine.u_lms_update.clipped_real_high$_DFF_P_",
+  "u_estimation_engine.u_lms_update.clipped_real_low$_DFF_P_",
+  "u_estimation_engine.u_lms_update.clipped_imag_high$_DFF_P_",
+  "u_estimation_engine.u_lms_update.clipped_imag_low$_DFF_P_",
+  "u_estimation_engine.u_lms_update.write_taken$_DFF_P_",
+  "u_estimation_engine.u_rls_update.clipped_real_high$_DFF_P_",
+  "u_estimation_engine.u_rls_update.clipped_real_low$_DFF_P_",
+  "u_estimation_engine.u_rls_update.clipped_imag_high$_DFF_P_",
+  "u_estimation_engine.u_rls_update.clipped_imag_low$_DFF_P_",
+  "u_estimation_engine.u_rls_update.write_taken$_DFF_P_",
+  "u_register_file.solver_edge$_DFF_P_",
+  "u_register_file.saturated_sticky$_SDFF_PP0_",
+]
+reason = "the twelve registers of version 2 are new sinks of the tree: ten detect registers on the solver leaves of the LMS and RLS updates (clknet_leaf_33_solver_clk and clknet_leaf_53_solver_clk) and two register-file registers on a control-region leaf (clknet_4_3__leaf_control_clk); no tree cell is added, moved or resized"
+
+# the ECO's own targets: no existing cell moves, only the patch's own cells
+# are added, and the rerouted nets stay within the trial's count and a margin
+# (derived in the run record of the saturation ECO)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 29
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 220
