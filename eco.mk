@@ -15,7 +15,7 @@ ECO_SIGNOFF_ARGS ?=
 export RELEASE_BUILD
 
 .PHONY: v2-source v2-bench v2-release v2-synth v2-patch v2-layout v2-final v2-gds v2 v2-signoff \
-  v2-own-checks v2-subset v2-handoff v2-patch-fails
+  v2-own-checks v2-subset v2-handoff v2-patch-fails v2-paths v2-paths-before v2-paths-after
 
 # the copy is made again whenever a patch or a patched file changes. the tree
 # beside it is the project as version 2 sees it, for the own checks that read
@@ -83,13 +83,37 @@ v2-layout: v2-patch
 
 v2-layout: BUILD = $(ECO_BUILD)
 
-# fill, the written views and timing of both modes at both corners, each in a session of its own
+# slack of the touched paths in release 1.0's database and in the ECO's: setup at SS, hold at FF
+PATHS_INPUTS = $(ECO_BUILD)/7_1_edit.txt $(ECO_BUILD)/7_patch.txt flow/common.tcl flow/saturation_paths.tcl constraints/func.sdc
+
+v2-paths-before:
+	@for corner in slow fast; do \
+	  $(MAKE) --no-print-directory v2-paths PATHS_WHEN=before PATHS_CORNER=$$corner PATHS_BUILD=$(RELEASE_BUILD) PATHS_PATCH=; \
+	done
+
+v2-paths-after:
+	@for corner in slow fast; do \
+	  $(MAKE) --no-print-directory v2-paths PATHS_WHEN=after PATHS_CORNER=$$corner PATHS_BUILD=$(ECO_BUILD) \
+	    PATHS_PATCH="PATCH=$(ECO_BUILD)/7_patch.txt"; \
+	done
+
+v2-paths:
+	$(call stage,paths_$(PATHS_WHEN)_$(PATHS_CORNER),$(PATHS_BUILD)/6_final.odb $(PATHS_BUILD)/6_final.spef $(PATHS_INPUTS),$(PATHS_PATCH),$(ECO_BUILD)/7_paths_$(PATHS_WHEN)_$(PATHS_CORNER).txt,DATABASE=$(PATHS_BUILD)/6_final.odb SPEF=$(PATHS_BUILD)/6_final.spef PATHS_CORNER=$(PATHS_CORNER) REPORT=$(ECO_BUILD)/7_paths_$(PATHS_WHEN)_$(PATHS_CORNER).txt EDIT_REPORT=$(ECO_BUILD)/7_1_edit.txt $(PATHS_PATCH) $(OPENROAD) flow/saturation_paths.tcl)
+
+v2-paths: BUILD = $(ECO_BUILD)
+
+# fill, extraction and the recovery of the taps' cost by threshold swaps, the
+# written views, and timing of both modes at both corners, each in a session of its own
 v2-final: v2-layout
-	$(call stage,final,$(ECO_BUILD)/7_2_route.odb flow/common.tcl flow/saturation_final.tcl constraints/func.sdc,,$(ECO_BUILD)/6_final.odb,$(OPENROAD) flow/saturation_final.tcl)
+	$(MAKE) --no-print-directory v2-paths-before
+	$(call stage,final,$(ECO_BUILD)/7_2_route.odb $(ECO_BUILD)/7_paths_before_slow.txt flow/common.tcl flow/saturation_final.tcl constraints/func.sdc,,$(ECO_BUILD)/7_3_swaps.txt,$(OPENROAD) flow/saturation_final.tcl)
+	@cat $(ECO_BUILD)/7_3_recover.txt
+	$(call stage,apply,$(ECO_BUILD)/7_3_fill.odb $(ECO_BUILD)/7_3_fill.spef $(ECO_BUILD)/7_3_swaps.txt flow/common.tcl flow/saturation_apply.tcl constraints/func.sdc,,$(ECO_BUILD)/6_final.odb,$(OPENROAD) flow/saturation_apply.tcl)
 	@head -n 6 $(ECO_BUILD)/6_final_timing.txt
 	@for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory corner-timing BUILD=$(ECO_BUILD) TIMING_MODE=$$mode TIMING_CORNER=$$corner; \
 	done; done
+	$(MAKE) --no-print-directory v2-paths-after
 
 v2-final: BUILD = $(ECO_BUILD)
 

@@ -631,9 +631,18 @@ unchanged), then these stages in ``ECO_BUILD`` (``build/eco``):
    * - route
      - ``flow/saturation_route.tcl``
      - ``7_2_route.odb``
+   * - touched paths before
+     - ``flow/saturation_paths.tcl`` on release 1.0's database
+     - ``7_paths_before_slow.txt``, ``7_paths_before_fast.txt``
    * - finish
-     - ``flow/saturation_final.tcl``, then ``flow/corner_timing.tcl`` and ``flow/gds.sh``
+     - ``flow/saturation_final.tcl``
+     - ``7_3_fill.odb``, ``7_3_fill.spef``, ``7_3_swaps.txt``, ``7_3_recover.txt``
+   * - swaps
+     - ``flow/saturation_apply.tcl``, then ``flow/corner_timing.tcl`` and ``flow/gds.sh``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds`` and the timing of each mode and corner
+   * - touched paths after
+     - ``flow/saturation_paths.tcl`` on the ECO's database
+     - ``7_paths_after_slow.txt``, ``7_paths_after_fast.txt``
 
 The netlists keep register names but not gate names, so the patch generator
 finds nets by their function. It evaluates release 1.0's final netlist and the
@@ -664,7 +673,22 @@ list. Every new cell starts at the centre of the cells that it connects to
 legaliser runs with every existing cell locked, so that only new cells move.
 Every net whose pins changed loses its wires, and the incremental global route
 gives it new guides. The detailed route then routes those nets, and may move
-neighbouring wires.
+neighbouring wires. The edit session reads the constraints before the
+parasitics, so the slacks with which it ranks the candidates of a tap are not
+sign-off's. They only rank the candidates, and the touched-path reports give
+the slacks before and after.
+
+The finish fills the rows and extracts the parasitics. A tapped net carries
+one more load and a new wire, so the worst path through it can lose setup
+slack. Where it has less slack than in release 1.0's database (the touched-path
+report, same session setup as sign-off's), the slowest logic cell of that path
+is swapped to the next faster flavour of the same footprint (RVT to LVT, LVT to
+SLVT), up to six times a tap, while the hold slack at the cell's output stays
+above 10 ps. The swaps keep every wire, so ``flow/saturation_apply.tcl``
+applies them to the filled database, which was written before extraction, and
+the extraction stays valid. The touched-path reports list, for every tap, the
+worst path through its net, and, for every new register and the three read
+registers, the worst path into and out of it, setup at SS and hold at FF.
 
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~

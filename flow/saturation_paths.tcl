@@ -52,20 +52,30 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # new registers and the read registers whose inputs changed: the worst path into each, and out of each
-if {[info exists ::env(NEW_REGISTERS)]} {
-  foreach name [split $::env(NEW_REGISTERS) " "] {
-    if {$name eq ""} continue
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+set registers {}
+if {[info exists ::env(PATCH)]} {
+  set channel [open $::env(PATCH) r]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "cell" && [string match SDFH* [lindex $line 1]]} {
+      lappend registers [lindex $line 2]
     }
-    if {$inst eq "NULL"} {
-      error "no register $name"
-    }
-    set into [get_property [pin_of [$inst getName] D] $field]
-    set out [get_property [pin_of [$inst getName] QN] $field]
-    puts $report [format "register %-47s into %8.1f  out of %8.1f" $name $into $out]
   }
+  close $channel
+}
+foreach bit {8 9 11} {
+  lappend registers "u_register_file.read_value\[$bit\]\$_SDFFE_PP0P_"
+}
+foreach name $registers {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no register $name"
+  }
+  set into [get_property [pin_of [$inst getName] D] $field]
+  set out [get_property [pin_of [$inst getName] QN] $field]
+  puts $report [format "register %-47s into %8.1f  out of %8.1f" $name $into $out]
 }
 puts $report "worst [expr {$kind eq "max" ? "setup" : "hold"}] of the design [format %.1f [sta::worst_slack -$kind]]"
 close $report
