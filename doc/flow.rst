@@ -681,7 +681,7 @@ the slacks before and after.
 The finish fills the rows and extracts the parasitics. A tapped net carries
 one more load and a new wire, so the worst path through it can lose setup
 slack. Where it has less slack than in release 1.0's database (the touched-path
-report, same session setup as sign-off's), the slowest logic cell of that path
+report, same session setup as sign-off's) and less than 25 ps, the slowest logic cell of that path
 is swapped to the next faster flavour of the same footprint (RVT to LVT, LVT to
 SLVT), up to six times a tap, while the hold slack at the cell's output stays
 above 10 ps. The swaps keep every wire, so ``flow/saturation_apply.tcl``

@@ -48,9 +48,12 @@ proc driver_pin {net_name} {
 # can lose setup slack. The worst path through each such net gets its slowest
 # logic cell swapped to the next faster flavour (R to L, L to SL), which keeps
 # footprint and pins and so every wire, until the path has its slack before
-# the ECO again. Registers and clock cells keep their flavour, and a cell is
-# swapped only while the hold slack at its output stays above the floor.
+# the ECO again. A path left with more than the margin keeps its cells, since
+# a swap there would only add leakage. Registers and clock cells keep their
+# flavour, and a cell is swapped only while the hold slack at its output stays
+# above the floor.
 set hold_floor_ps 10.0
+set margin_ps 25.0
 set report [open $build/7_3_recover.txt w]
 set swap_log [open $build/7_3_swaps.txt w]
 set channel [open $build/7_paths_before_slow.txt r]
@@ -67,7 +70,7 @@ foreach tap $taps {
   set pin [driver_pin $net]
   set after [get_property $pin slack_max]
   set start $after
-  for {set round 1} {$round <= 6 && $after < $before} {incr round} {
+  for {set round 1} {$round <= 6 && $after < $before && $after < $margin_ps} {incr round} {
     # the points are read first: a hold query updates the search and frees the path
     set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
     set points {}
