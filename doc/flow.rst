@@ -683,7 +683,7 @@ one more load and a new wire, so the worst path through it can lose setup
 slack. Where it has less slack than in release 1.0's database (the touched-path
 report, same session setup as sign-off's) and less than 25 ps, the slowest logic cell of that path
 is swapped to the next faster flavour of the same footprint (RVT to LVT, LVT to
-SLVT), up to six times a tap, while the hold slack at the cell's output stays
+SLVT), up to ten times a tap, while the hold slack at the cell's output stays
 above 10 ps. The swaps keep every wire, so ``flow/saturation_apply.tcl``
 applies them to the filled database, which was written before extraction, and
 the extraction stays valid. The touched-path reports list, for every tap, the

@@ -821,3 +821,78 @@ and 10 ps hold uncertainty. Every SRAM figure is therefore an estimate.
      - at most 350 ps at every flop and macro pin, skew within 80 ps
    * - Regional gates
      - clock arrivals within 25 ps of each other
+
+Version 2: saturation ECO
+-------------------------
+
+Version 2 adds ``STATUS.SATURATED`` and reads version 2 in
+``IDENTIFICATION`` (interface page, Coefficient saturation). It is made as an
+ECO on release 1.0's final database, so release 1.0's RTL, constraints and
+stage scripts stay as they are. The RTL change is ``eco/rtl.patch``, and the
+database is patched at net level (flow page, Saturation ECO). No adder is
+copied: each saturator already decides, for each part, whether the 26-bit sum
+lies above or below the 24-bit range, and those selects are tapped.
+
+Each part of each update has two detect registers, for the select above the
+range and the one below it, and each update has a ``write_taken`` register
+that copies its write enable. All ten run on ``solver_clk`` beside the update
+and take their select in the cycle of the coefficient write. In the next
+cycle the register file sets ``saturated_sticky`` when ``write_taken`` and any
+select of that update are 1, and ``solver_edge`` is 1. ``solver_edge`` is a
+copy of the solver gate's enable on the ungated control clock, so it is 1
+exactly in the cycle after a delivered solver edge. After a ``DISARM`` closes
+the gate, the detect registers keep their last values, and ``solver_edge``
+keeps them from setting the bit again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 16 24 22
+
+   * - New register
+     - Region
+     - Leaf
+     - Next state
+   * - ``u_lms_update.clipped_real_high``, ``clipped_real_low``, ``clipped_imag_high``, ``clipped_imag_low``
+     - solver
+     - ``clknet_leaf_33_solver_clk``
+     - the LMS saturators' selects
+   * - ``u_lms_update.write_taken``
+     - solver
+     - ``clknet_leaf_33_solver_clk``
+     - ``lms_write``
+   * - ``u_rls_update.clipped_real_high``, ``clipped_real_low``, ``clipped_imag_high``, ``clipped_imag_low``
+     - solver
+     - ``clknet_leaf_53_solver_clk``
+     - the RLS saturators' selects
+   * - ``u_rls_update.write_taken``
+     - solver
+     - ``clknet_leaf_53_solver_clk``
+     - ``rls_write``
+   * - ``u_register_file.solver_edge``
+     - control
+     - ``clknet_4_3__leaf_control_clk``
+     - ``solver_gate_enable``
+   * - ``u_register_file.saturated_sticky``
+     - control
+     - ``clknet_4_3__leaf_control_clk``
+     - set, kept, cleared as the interface page states
+
+The selects are found by function in release 1.0's netlist. Each is a net
+with two buffered copies, and the copy whose worst path has the most setup
+slack is tapped. The selects below the range are inverted nets there, so
+each passes an inverter before its register. The other 17 cells are RVT: two
+AND4 and two NOR2 for the qualification of each update, four NOR2 and an OA21
+for the sticky bit, and, in the read multiplexer, a tie cell that removes the
+address decode from ``IDENTIFICATION`` bit 8's term, an OR2 that adds it to
+bit 9's, and an OR3 and AND2 that add the sticky bit to ``STATUS`` bit 11's.
+Every new register is a scan flop on ``scan_en``, stitched into the chain
+right after ``u_lms_update.step_real[0]``, ``u_rls_update.step_real[0]`` or
+``u_register_file.aborted_sticky``, which share its gate and leaf, so the
+chains keep their regions and lockup latches and grow by five, five and two
+flops.
+
+The new registers add leakage and, on the control clock, the clock power of
+two flops in every cycle. The ten solver-region registers are clocked only
+while the solver gate is open, which is never in the idle window. The idle
+and full-load power of version 2 and the slack of every tapped and new path
+are given in the run record of the saturation ECO.

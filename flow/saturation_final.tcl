@@ -70,7 +70,7 @@ foreach tap $taps {
   set pin [driver_pin $net]
   set after [get_property $pin slack_max]
   set start $after
-  for {set round 1} {$round <= 6 && $after < $before && $after < $margin_ps} {incr round} {
+  for {set round 1} {$round <= 10 && $after < $before && $after < $margin_ps} {incr round} {
     # the points are read first: a hold query updates the search and frees the path
     set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
     set points {}
@@ -106,7 +106,8 @@ foreach tap $taps {
   puts $report [format "tap %-28s before %7.1f  routed %7.1f  recovered %7.1f" $net $before $start $after]
 }
 close $swap_log
+# this session's whole-design figures after swapMaster are not trusted (the
+# trial read -410 ps here and +0.6 ps in a fresh session), so the apply stage
+# and the touched-path reports time the result in sessions of their own
 puts $report "cells swapped: $swapped"
-puts $report "worst_setup_slack_ps [format %.1f [sta::worst_slack -max]]"
-puts $report "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
 close $report
