@@ -166,8 +166,9 @@ except = [
 reason = "the twelve registers of version 2 are new sinks of the tree: ten detect registers on the solver leaves of the LMS and RLS updates (clknet_leaf_33_solver_clk and clknet_leaf_53_solver_clk) and two register-file registers on a control-region leaf (clknet_4_3__leaf_control_clk); no tree cell is added, moved or resized"
 
 # the ECO's own targets: no existing cell moves or goes, only the patch's own
-# cells are added, at most ten threshold swaps recover each of the two taps
-# that the trial left under 25 ps, and the rerouted nets stay within the
+# cells are added, the recovery's threshold swaps (at most ten for a tap that
+# loses slack and is left under 25 ps; the trial had one such tap and six
+# swaps) stay within two taps' worth, and the rerouted nets stay within the
 # trial's count and a margin (derived in the run record of the saturation ECO)
 [[goal]]
 figure = "cells_moved"
