@@ -22,6 +22,22 @@ instead of 5. The slew misses and the power ratio miss of run 9 are closed, and
 the port arcs of the timing models, the clock insertion delays, the IR drop and
 the power figures changed. Every table below gives run 12.
 
+Version 2
+---------
+
+Version 2 adds ``STATUS`` bit 11 ``SATURATED`` and reads ``0x4450_0202`` in
+``IDENTIFICATION`` at two multipliers, where release 1.0 reads
+``0x4450_0102`` (interface page). Software that checks the version field must
+accept 2. The ports, pins, outline, clock tree and constraints are those of
+release 1.0. Version 2 is an ECO on release 1.0's database: 29 cells are
+added, no cell is moved or removed, and the router rewired 198 nets in the
+trial of the stage. The scan chains grow by five flops in two of the core
+domain's chains and by two in a third, so a tester pattern set written for
+release 1.0 must be regenerated from version 2's chain list. The hand-off set
+of version 2 is built by ``make v2-handoff`` into ``build/eco/handoff``; it is
+not yet part of a release, and every figure on this page is release 1.0's
+until it is.
+
 Hand-off set
 ------------
 

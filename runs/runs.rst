@@ -121,6 +121,15 @@ Runs
      - 0
      - 0 (router, sign-off)
      - 13,975.5 (sign-off)
+   * - 13
+     - Saturation ECO (version 2) and its first sign-off subset
+     - ECO on release 1.0's database to the GDS, sign-off subset (lock, design, bench, equiv, crossings, frozen, slack, goals)
+     - +0.613 (sign-off, routed)
+     - 0.0
+     - +4.791 (FF, function mode), +3.219 (FF, shift mode), sign-off
+     - 0
+     - 0 (router)
+     - not recorded; 29 cells added, 0 moved, 0 removed, 7 resized, 198 nets rerouted
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

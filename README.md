@@ -93,9 +93,31 @@ request into the request synchroniser), which needs a delay cell that the
 routed-database ECO does not place; `signoff/pending` lists it under
 `slack`, so run 11 was not signed off.
 
+## Version 2 (in progress)
+
+Version 2 adds `STATUS` bit 11 `SATURATED`, a sticky bit that every clipped
+LMS or RLS coefficient write sets, and reads version 2 in `IDENTIFICATION`
+(`doc/interface.rst`). It is an ECO on release 1.0's final database: the RTL,
+testbench and model changes are the patches in `eco/`, and `make v2` applies
+them to a copy, synthesises it, finds the saturators' selects in release 1.0's
+netlist by function, adds 29 cells with no existing cell moved, routes the
+touched nets and writes the ECO's database and GDS in `build/eco`. Its
+sign-off configuration is `signoff/dpd_observer_v2.toml`, with the same locked
+limits, a `[frozen]` table on release 1.0's database and its own goals.
+
+Run 13 (`runs/13_saturation_eco.rst`) built it from a clean checkout. The
+first part of its sign-off passed: lock, design, bench (18 of 18), crossings,
+equiv (9,294 registers), frozen (ports, placement, pins, outline, and the
+clock tree but for the twelve new sinks) and slack (48 of 48, +0.613 ps setup,
++3.219 ps hold). The ECO's goals passed (0 cells moved, 29 added, 0 removed,
+7 resized, 198 nets rerouted). **Version 2 is not signed off**: its full
+`--record` run and its `--release` run have not been made, so release 1.1 is
+not yet claimed. Release 1.0 is unchanged, and `make v2-release` keeps all 36
+of its stages.
+
 ## Targets and results
 
-Figures come from run 12 unless the last column says otherwise. Its stages up
+Figures are release 1.0's and come from run 12 unless the last column says otherwise. Its stages up
 to the leakage recovery were kept from run 11's build, since their inputs are
 the same.
 
@@ -155,9 +177,11 @@ The test command, which CI runs:
 
     make ci
 
-It checks the generated cases against their generator, runs the model's
-self-check and the four-state simulation (each also on a bad input), runs
-`signoff run signoff/dpd_observer.toml --only lock,design,bench,coverage,mutants`,
+It checks the generated cases against their generator (version 2's against
+the patched generator), runs the model's self-check and the four-state
+simulation (each also on a bad input), runs
+`signoff run signoff/dpd_observer.toml --only lock,design,bench,coverage,mutants`
+and the version 2 configuration's `--only lock,design,bench` on the patched copy,
 and takes the flow through global placement with its checks, the floorplan
 and scan check and `signoff run --early` on the placed database.
 
@@ -172,6 +196,9 @@ Other targets:
 | `make bench`, `make coverage`, `make mutants` | The sign-off tool's function checks, each into its own folder |
 | `make four-state`, `make scan-shift`, `make clock-report`, `make power-ratio`, `make slvt-share`, `make check-floorplan` | Own checks, each with a `-fails` twin that must fail on a bad input |
 | `make hold-eco-check-fails` | The hold ECO's check on a swap that slows the worst setup path, which must fail |
+| `make v2` | Version 2: release 1.0 kept or rebuilt in `build/flow`, then the saturation ECO's stages in `build/eco` (`ECO_BUILD=`) |
+| `make v2-bench`, `make v2-subset`, `make v2-signoff` | The version 2 configuration's bench, its first sign-off subset, and its full sign-off with every own check on the ECO database |
+| `make v2-own-checks`, `make v2-patch-fails`, `make v2-handoff` | The own checks on the ECO database, the patch check's failing twin, and the hand-off set of version 2 |
 
 `build/` is created by the flow. A stage runs again only when the content
 of its inputs changes. The digest also holds the input's path, so a stage
