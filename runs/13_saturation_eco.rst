@@ -206,7 +206,10 @@ Own checks on the ECO database
 
 The patch check's twin, four-state and its twin, scan shift (16 of 16 chains,
 9,259 flops; chains 2 and 3 grew by five flops and chain 4 by two) and its
-twin, and the clock report and its twin passed. Clock report: SS insertion
+twin, the clock report and its twin, the SLVT share and its twin (12.1%,
+13,123 of 108,114 cells) and the floorplan check (every item, among them 9,259
+scan flops, 16 chains, the ECO's chain list equal to the netlist, signals on
+M2 to M7) passed. Clock report: SS insertion
 307.8 ps (flops) and 302.7 ps (memories), skew 45.2 ps, gate spread 0.7 ps;
 FF 210.7 ps, 206.7 ps, 32.6 ps and 0.8 ps, against 306.0, 301.7, 43.3 and
 0.7 ps (SS) in release 1.0.
@@ -228,9 +231,13 @@ Not run, and open
 
 - The full ``--record`` sign-off of version 2 and its ``--release`` run have
   not been run. The ECO's own goals pass, but version 2 is not signed off.
-- The power ratio, SLVT share and floorplan check on the ECO database were
-  still running when this record was written; their results are in the
-  closing notes of this work, not here.
+- The power ratio on the ECO database (idle and full power of version 2
+  against release 1.0's 4.314 and 29.071 mW at SS) was still running when
+  this record was written, so it has no figure here. The new cells add
+  leakage, and the two control-region registers add clock power in the idle
+  window, against an idle margin of 0.046 mW at SS.
+- The GDS of the ECO database was still being written, so ``drc``, ``lvs``
+  and the other layout checks of the version 2 configuration have not run.
 - ``make v2-handoff`` has not been run.
 - The edit session ranks a tap's candidates with slacks read with the
   constraints before the parasitics, which are not sign-off's (22.8 ps there
