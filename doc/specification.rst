@@ -893,6 +893,8 @@ flops.
 
 The new registers add leakage and, on the control clock, the clock power of
 two flops in every cycle. The ten solver-region registers are clocked only
-while the solver gate is open, which is never in the idle window. The idle
-and full-load power of version 2 and the slack of every tapped and new path
-are given in the run record of the saturation ECO.
+while the solver gate is open, which is never in the idle window. Run 13
+measured 6.0 uW more idle power at SS than release 1.0 (4.320 mW against
+4.314 mW), of the 46 uW left under 15%, and a ratio of 14.8478%. The slack of
+every tapped and new path, before and after, is given in the run record of
+the saturation ECO.

@@ -204,7 +204,7 @@ limit. The ECO repairs only misses, so they stay as they are and are listed.
 Own checks on the ECO database
 ------------------------------
 
-The patch check's twin, four-state and its twin, scan shift (16 of 16 chains,
+Every own check ran with ``make v2-own-checks``, and every one passed. The patch check's twin, four-state and its twin, scan shift (16 of 16 chains,
 9,259 flops; chains 2 and 3 grew by five flops and chain 4 by two) and its
 twin, the clock report and its twin, the SLVT share and its twin (12.1%,
 13,123 of 108,114 cells) and the floorplan check (every item, among them 9,259
@@ -213,6 +213,34 @@ M2 to M7) passed. Clock report: SS insertion
 307.8 ps (flops) and 302.7 ps (memories), skew 45.2 ps, gate spread 0.7 ps;
 FF 210.7 ps, 206.7 ps, 32.6 ps and 0.8 ps, against 306.0, 301.7, 43.3 and
 0.7 ps (SS) in release 1.0.
+
+The power ratio and its twin passed on the ECO's netlist and parasitics,
+with the bench's idle and full-load windows unchanged (2,228 to 6,226 ns and
+19,502 to 30,342 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.0 idle / full (mW)
+     - Version 2 idle / full (mW)
+     - Release 1.0 ratio
+     - Version 2 ratio
+   * - SS
+     - 4.314116 / 29.070723
+     - 4.320129 / 29.096102
+     - 14.8401%
+     - 14.8478%
+   * - TT
+     - 2.869 / 33.603
+     - 2.877895 / 33.635712
+     - 8.5392%
+     - 8.5561%
+
+The change costs 6.0 uW of idle power at SS (leakage of 29 cells and the
+seven swapped ones, and the clock of the two control-region registers), of
+the 46 uW that release 1.0 had left under 15%. The ratio at SS is now 0.15
+points inside the limit.
 
 Goals derived from the trial
 ----------------------------
@@ -231,11 +259,6 @@ Not run, and open
 
 - The full ``--record`` sign-off of version 2 and its ``--release`` run have
   not been run. The ECO's own goals pass, but version 2 is not signed off.
-- The power ratio on the ECO database (idle and full power of version 2
-  against release 1.0's 4.314 and 29.071 mW at SS) was still running when
-  this record was written, so it has no figure here. The new cells add
-  leakage, and the two control-region registers add clock power in the idle
-  window, against an idle margin of 0.046 mW at SS.
 - The GDS of the ECO database was still being written, so ``drc``, ``lvs``
   and the other layout checks of the version 2 configuration have not run.
 - ``make v2-handoff`` has not been run.

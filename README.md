@@ -110,7 +110,9 @@ first part of its sign-off passed: lock, design, bench (18 of 18), crossings,
 equiv (9,294 registers), frozen (ports, placement, pins, outline, and the
 clock tree but for the twelve new sinks) and slack (48 of 48, +0.613 ps setup,
 +3.219 ps hold). The ECO's goals passed (0 cells moved, 29 added, 0 removed,
-7 resized, 198 nets rerouted). **Version 2 is not signed off**: its full
+7 resized, 198 nets rerouted), and every own check passed on the ECO's
+database: the idle-to-full power ratio is 14.8478% at SS (idle 4.320 mW, full
+29.096 mW, 6 uW more idle power than release 1.0) and 8.5561% at TT. **Version 2 is not signed off**: its full
 `--record` run and its `--release` run have not been made, so release 1.1 is
 not yet claimed. Release 1.0 is unchanged, and `make v2-release` keeps all 36
 of its stages.
