@@ -259,8 +259,9 @@ Not run, and open
 
 - The full ``--record`` sign-off of version 2 and its ``--release`` run have
   not been run. The ECO's own goals pass, but version 2 is not signed off.
-- The GDS of the ECO database was still being written, so ``drc``, ``lvs``
-  and the other layout checks of the version 2 configuration have not run.
+- ``make v2`` wrote the ECO's GDS, but ``drc``, ``lvs``, ``routing``,
+  ``antenna``, ``grid``, ``ir`` and the other checks outside the subset have
+  not run on it; the full ``--record`` run does them.
 - ``make v2-handoff`` has not been run.
 - The edit session ranks a tap's candidates with slacks read with the
   constraints before the parasitics, which are not sign-off's (22.8 ps there
