@@ -235,17 +235,17 @@ to E5 come from a review, by reading, of the version 2 saturation ECO.
      - high
      - The saturators' select nets lie on release 1.0's worst coefficient-bank paths, and a select, buffer, AND, OR4 path into one flop is tens of ps longer than the multiplexer path that it taps.
      - Each select is tapped on the buffered copy whose worst path has the most setup slack and registered at once beside its update, with the write enable registered beside it; the qualification and the OR follow in the next cycle.
-     - ECO edit stage (taps chosen by slack) and the touched-path table in the run record
+     - Run 13's touched-path reports (``runs/13_saturation_eco.rst``): every tap keeps positive setup slack at SS; the one that lost slack under 25 ps (RLS imaginary, above the range) went from 6.8 to 2.2 ps and back to 6.9 ps after seven swaps to LVT; sign-off ``slack`` 48 of 48
    * - E3
      - high
      - Copying the changed registers' fan-in cones duplicates four 26-bit adders (about a thousand cells), loads the coefficient registers and spends the idle margin.
      - Net-level patch: the selects are found by function in release 1.0's netlist and tapped, and only the new registers, the logic after them and three gates in the read multiplexer are added (29 cells, RVT).
-     - Patch generator (every register of the patched netlist against the patched RTL's netlist on random states; ``make v2-patch-fails``); sign-off ``equiv`` on the ECO database
+     - Patch generator (all 9,285 registers of the patched netlist against the patched RTL's netlist on random states; ``make v2-patch-fails`` fails a wrong decode); run 13's sign-off ``equiv`` (9,294 registers proved) and goals (29 cells added, none moved or removed); idle power at SS 6.0 uW above release 1.0 (14.8478%)
    * - E4
      - medium
      - A new plain flop fails the floorplan check's scan items, and the scan shift simulation reads the chain list.
      - Every new register is a scan flop on ``scan_en``, stitched beside a flop under the same gate, and the ECO writes its own chain list.
-     - Own checks on the ECO database: floorplan check and scan shift simulation through every chain
+     - Run 13's own checks on the ECO database: floorplan check (9,259 scan flops, 16 chains, chain list equal to the netlist) and scan shift simulation (16 of 16 chains)
    * - E5
      - medium
      - The ECO stage, a ``--record`` sign-off, a ``--release`` run and a second sign-off of release 1.0 do not fit one session, and the command refuses ``--record`` with ``--release``.
