@@ -139,6 +139,16 @@ Make targets
      - The same check with the limit set to ``POWER_FAILING_LIMIT_PCT``, which must fail
    * - ``hold-eco-check-fails``
      - The hold ECO's check on a swap list that also slows the worst ``func`` setup path at SS, which must fail
+   * - ``v2``
+     - Version 2: release 1.0's ``views`` in ``BUILD``, then the saturation ECO's stages in ``ECO_BUILD`` (``build/eco``)
+   * - ``v2-source``, ``v2-bench``
+     - The patched copy, and the version 2 configuration's ``lock``, ``design`` and ``bench`` on it
+   * - ``v2-subset``, ``v2-signoff``
+     - After ``v2``: the first part of version 2's sign-off, or all of it (``ECO_SIGNOFF_ARGS`` adds ``--record`` or ``--release``) followed by ``v2-own-checks``
+   * - ``v2-own-checks``
+     - Every own check on the ECO's database, the ones that read sources in ``ECO_BUILD/tree``, and the patch check's failing twin ``v2-patch-fails``
+   * - ``v2-handoff``
+     - The hand-off set of version 2 in ``ECO_BUILD/handoff``
 
 A stage runs again only when the content of its inputs or its settings
 change. The SHA-256 digest of the inputs is kept beside the outputs
