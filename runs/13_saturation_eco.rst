@@ -254,6 +254,14 @@ detailed router moved. The bound of 220 leaves 10% over the trial for a
 router that moves a few more neighbours. ``cells_resized`` is bounded at 20:
 ten swaps for each of two taps, where the trial needed one tap.
 
+CI
+--
+
+``make ci`` in a clean checkout with an empty ``HOME``, at eight threads,
+ended in ``7 passed, 0 failed`` after 19 min 2 s of wall time, version 2's
+jobs included (its cases against the patched generator, and ``--only
+lock,design,bench`` of the version 2 configuration on the patched copy).
+
 Not run, and open
 -----------------
 
