@@ -163,5 +163,7 @@ v2-signoff: v2
 	$(MAKE) --no-print-directory v2-own-checks || status=1; \
 	exit $$status
 
+# the ECO keeps release 1.0's outline (the frozen table's outline item), so
+# the abstract is checked against release 1.0's floorplan file
 v2-handoff: v2
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD)
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) OUTLINE=$(RELEASE_BUILD)/floorplan_size.txt

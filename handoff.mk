@@ -8,6 +8,8 @@ HANDOFF_THREADS ?= 2
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ARRIVAL_HELPER = /opt/signoff/sdc.tcl
 ROUTED = $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+# the outline that the floorplan stage wrote; an ECO build names its release's
+OUTLINE ?= $(BUILD)/floorplan_size.txt
 
 export HANDOFF HANDOFF_WORK POWER_REPORT
 
@@ -41,18 +43,18 @@ handoff-lef-check: handoff-lib-ss
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE must name the Python that has the klayout module"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
 	$(PYTHON_EXE) scripts/handoff_lef_check.py --lef $(HANDOFF)/dpd_observer.lef --tech $(TECH_LEF) \
-	  --floorplan $(BUILD)/floorplan_size.txt --netlist $(HANDOFF)/dpd_observer.v | tee $(HANDOFF_WORK)/lef_check.txt
+	  --floorplan $(OUTLINE) --netlist $(HANDOFF)/dpd_observer.v | tee $(HANDOFF_WORK)/lef_check.txt
 
 # the check must fail on a copy with an obstruction in the notch
 handoff-lef-check-fails: handoff-lib-ss
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE must name the Python that has the klayout module"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
-	@read -r width height < <(awk '$$1 == "width_um" { w = $$2 } $$1 == "height_um" { h = $$2 } END { print w, h }' $(BUILD)/floorplan_size.txt); \
+	@read -r width height < <(awk '$$1 == "width_um" { w = $$2 } $$1 == "height_um" { h = $$2 } END { print w, h }' $(OUTLINE)); \
 	awk -v box="$$(awk -v w=$$width -v h=$$height 'BEGIN { printf "%.3f %.3f %.3f %.3f", w - 3, h - 3, w - 1, h - 1 }')" \
 	  '{ print } /^    LAYER M3 ;$$/ && !done { print "      RECT " box " ;"; done = 1 }' \
 	  $(HANDOFF)/dpd_observer.lef > $(HANDOFF_WORK)/broken.lef
 	@if $(PYTHON_EXE) scripts/handoff_lef_check.py --lef $(HANDOFF_WORK)/broken.lef --tech $(TECH_LEF) \
-	    --floorplan $(BUILD)/floorplan_size.txt --netlist $(HANDOFF)/dpd_observer.v > $(HANDOFF_WORK)/lef_check_broken.txt; then \
+	    --floorplan $(OUTLINE) --netlist $(HANDOFF)/dpd_observer.v > $(HANDOFF_WORK)/lef_check_broken.txt; then \
 	  echo "LEF check passed an obstruction in the notch"; exit 1; \
 	fi
 	@grep -E '^FAIL' $(HANDOFF_WORK)/lef_check_broken.txt
@@ -86,7 +88,7 @@ handoff-sdc-check-fails: handoff-sdc-func handoff-lib-ss
 # read-back of every view, with the timing model's port arcs against the routed timing
 handoff-readback: handoff-lib-ss handoff-lib-ff handoff-gds handoff-lef-check handoff-sdc-check
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE must name the Python that has the klayout module"; exit 1; }
-	$(call stage,handoff_readback,$(addprefix $(HANDOFF)/dpd_observer,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc) $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/sdc_check_func.txt $(HANDOFF_WORK)/sdc_check_shift.txt $(BUILD)/floorplan_size.txt scripts/handoff_readback.sh scripts/handoff_readback.tcl scripts/handoff_gds.py,,$(HANDOFF)/readback.txt,HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) FLOORPLAN=$(BUILD)/floorplan_size.txt bash scripts/handoff_readback.sh)
+	$(call stage,handoff_readback,$(addprefix $(HANDOFF)/dpd_observer,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc) $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/sdc_check_func.txt $(HANDOFF_WORK)/sdc_check_shift.txt $(OUTLINE) scripts/handoff_readback.sh scripts/handoff_readback.tcl scripts/handoff_gds.py,,$(HANDOFF)/readback.txt,HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) FLOORPLAN=$(OUTLINE) bash scripts/handoff_readback.sh)
 	@cat $(HANDOFF)/readback.txt
 
 # clock and power report
