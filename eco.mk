@@ -164,6 +164,8 @@ v2-signoff: v2
 	exit $$status
 
 # the ECO keeps release 1.0's outline (the frozen table's outline item), so
-# the abstract is checked against release 1.0's floorplan file
+# the abstract is checked against release 1.0's floorplan file. the power
+# report is named here, since the one that handoff.mk exports is of BUILD
 v2-handoff: v2
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) OUTLINE=$(RELEASE_BUILD)/floorplan_size.txt
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) OUTLINE=$(RELEASE_BUILD)/floorplan_size.txt \
+	  POWER_REPORT=$(ECO_BUILD)/power/power_ratio.txt

@@ -15,7 +15,7 @@ export HANDOFF HANDOFF_WORK POWER_REPORT
 
 .PHONY: handoff handoff-lib-ss handoff-lib-ff handoff-sdc-func handoff-sdc-shift handoff-gds \
   handoff-lef-check handoff-lef-check-fails handoff-sdc-check handoff-sdc-check-func handoff-sdc-check-shift \
-  handoff-sdc-check-fails handoff-clock-SS handoff-clock-FF handoff-readback handoff-report
+  handoff-sdc-check-fails handoff-clock-SS handoff-clock-FF handoff-readback handoff-report handoff-report-fails
 
 handoff: handoff-readback handoff-report
 	@ls -l $(HANDOFF)
@@ -97,4 +97,17 @@ handoff-clock-SS handoff-clock-FF: handoff-clock-%:
 
 handoff-report: handoff-clock-SS handoff-clock-FF
 	@mkdir -p $(HANDOFF)
+	bash scripts/handoff_power_check.sh $(BUILD) $(POWER_REPORT)
 	BUILD=$(BUILD) WORK=$(HANDOFF_WORK) bash scripts/handoff_report.sh assemble
+
+# the power check must refuse a power report of another build's database
+handoff-report-fails:
+	@mkdir -p $(HANDOFF_WORK)
+	@sed -E 's|^database .*$$|database build/other/6_final.odb|' $(POWER_REPORT) > $(HANDOFF_WORK)/power_other.txt
+	@if bash scripts/handoff_power_check.sh $(BUILD) $(HANDOFF_WORK)/power_other.txt > $(HANDOFF_WORK)/power_check_fails.log; then \
+	  echo "hand-off power check took another build's power report"; exit 1; \
+	fi
+	@grep -q 'is of database build/other/6_final.odb' $(HANDOFF_WORK)/power_check_fails.log || \
+	  { cat $(HANDOFF_WORK)/power_check_fails.log; echo "hand-off power check failed for another reason"; exit 1; }
+	@cat $(HANDOFF_WORK)/power_check_fails.log
+	@echo "hand-off power check refuses another build's power report as it must"
