@@ -148,7 +148,9 @@ Make targets
    * - ``v2-own-checks``
      - Every own check on the ECO's database, the ones that read sources in ``ECO_BUILD/tree``, and the patch check's failing twin ``v2-patch-fails``
    * - ``v2-handoff``
-     - The hand-off set of version 2 in ``ECO_BUILD/handoff``
+     - The hand-off set of version 2 in ``ECO_BUILD/handoff``, its abstract checked against release 1.0's outline file and its report given the ECO's power report
+   * - ``handoff-report-fails``
+     - The hand-off report's power check on a power report of another build's database, which must fail
 
 A stage runs again only when the content of its inputs or its settings
 change. The SHA-256 digest of the inputs is kept beside the outputs
@@ -604,6 +606,15 @@ time that mode, and then moves ``scan_en``'s case value from the port to the
 pins that it reaches through its buffer tree: 1 on every load but the gates'
 test enables, which keep 0. The written SDC thus holds no case value that
 contradicts another, and a fresh session reads it without warning.
+
+The hand-off report collects the power report that ``make power-ratio`` wrote
+(``POWER_REPORT``, by default ``BUILD/power/power_ratio.txt``), and first
+checks that it names the handed-off build's ``6_final.odb``
+(``scripts/handoff_power_check.sh``). ``make v2-handoff`` once took release
+1.0's power report, since ``handoff.mk`` exports the variable with the
+release's build folder; that check now stops such a report, and
+``make handoff-report-fails`` shows it failing. ``scripts/handoff_compare.py``
+lists what differs between two hand-off sets.
 
 CI fails on an unconstrained endpoint or input (``check_setup``), a
 constraint that matches nothing (any STA warning that reports an object not
