@@ -19,7 +19,8 @@ export RELEASE_BUILD
 
 # the copy is made again whenever a patch or a patched file changes. the tree
 # beside it is the project as version 2 sees it, for the own checks that read
-# the sources from the project root.
+# the sources from the project root; its links to the checkout are made on
+# every call, since a kept build folder may outlive the checkout that made it.
 v2-source:
 	@mkdir -p $(ECO_BUILD)
 	@digest=$$( { sha256sum $(ECO_PATCHES) design.json scripts/eco_design.py; find rtl tb model -type f | sort | xargs sha256sum; } | sha256sum | cut -c1-64 ); \
@@ -35,13 +36,13 @@ v2-source:
 	  done; \
 	  cp $(ECO_SOURCE)/design.json $(ECO_TREE)/design.json; \
 	  for folder in rtl tb model; do ln -s ../source/$$folder $(ECO_TREE)/$$folder; done; \
-	  for file in tests scripts constraints flow Makefile verification.mk handoff.mk eco.mk; do \
-	    ln -s $(CURDIR)/$$file $(ECO_TREE)/$$file; \
-	  done; \
 	  python3 scripts/eco_design.py $(ECO_SOURCE); \
 	  echo "$$digest" > $$stamp; \
 	  echo "v2-source: $(ECO_SOURCE) patched with $(ECO_PATCHES)"; \
-	fi
+	fi; \
+	for file in tests scripts constraints flow Makefile verification.mk handoff.mk eco.mk; do \
+	  ln -sfn $(CURDIR)/$$file $(ECO_TREE)/$$file; \
+	done
 
 v2-bench: v2-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/v2_bench
