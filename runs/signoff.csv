@@ -17,3 +17,21 @@ dpd_observer,setup_slack_ns,0.000535
 dpd_observer,synth_cells,101138
 dpd_observer,timed_endpoints,39072
 dpd_observer,wire_length_um,651984
+dpd_observer_v2,bench_capture_cycles,12139
+dpd_observer_v2,bench_full_end_ns,30342
+dpd_observer_v2,bench_full_start_ns,19502
+dpd_observer_v2,bench_idle_end_ns,6226
+dpd_observer_v2,bench_idle_start_ns,2228
+dpd_observer_v2,cell_area_um2,13981.2
+dpd_observer_v2,core_area_um2,41665
+dpd_observer_v2,die_area_um2,42107
+dpd_observer_v2,excepted_endpoints,510
+dpd_observer_v2,exceptions,16
+dpd_observer_v2,hold_slack_ns,0.003219
+dpd_observer_v2,max_delays_ns,10.941
+dpd_observer_v2,period_ns,0.941
+dpd_observer_v2,power_mw,114.455
+dpd_observer_v2,setup_slack_ns,0.000613
+dpd_observer_v2,synth_cells,101115
+dpd_observer_v2,timed_endpoints,39120
+dpd_observer_v2,wire_length_um,652572
