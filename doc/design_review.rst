@@ -10,7 +10,8 @@ come from reading the first routed design (run 8), rows S1 to S7 from reading
 the run that closed timing (run 9), and rows G1 to G5 from a review, by
 reading, of the idle-power change. Row S8 comes from reading run 10's
 leakage recovery, and row S9 from reading run 11's shift-mode timing. Rows E1
-to E5 come from a review, by reading, of the version 2 saturation ECO.
+to E5 come from a review, by reading, of the version 2 saturation ECO, and
+rows E6 to E8 from the failures of run 14's own checks and hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -250,4 +251,19 @@ to E5 come from a review, by reading, of the version 2 saturation ECO.
      - medium
      - The ECO stage, a ``--record`` sign-off, a ``--release`` run and a second sign-off of release 1.0 do not fit one session, and the command refuses ``--record`` with ``--release``.
      - The runs are ordered: the ECO stage with a ``--only`` subset first, then ``--record``, then ``--release``. Release 1.0 is shown unchanged by its untouched files and by make keeping every one of its stages.
-     - ``make v2-release`` at the ECO's commit keeps every release 1.0 stage (``runs/13_saturation_eco.rst``)
+     - ``make v2-release`` at the ECO's commit keeps every release 1.0 stage (``runs/13_saturation_eco.rst``); run 14's ``--record`` run at ``4af2379`` and its ``--release`` run at ``d614e29``, the commit that holds the record, each on the kept build (``runs/14_v2_signoff.rst``)
+   * - E6
+     - medium
+     - The version 2 tree that the own checks run in linked into the checkout that made it, and a kept build folder outlives its checkout, so the own checks of a later checkout could not start.
+     - ``v2-source`` makes the tree's links to the checkout on every call, apart from the patched copy, which stays kept by its digest.
+     - Run 14: ``make v2-source v2-own-checks`` in a new clean checkout on the kept build, every own check passing (``runs/14_v2_signoff.rst``)
+   * - E7
+     - medium
+     - ``handoff.mk`` exports the power report's path with the release's build folder, so the hand-off of the ECO build took release 1.0's power ratio into its report without an error.
+     - ``make v2-handoff`` names the ECO's power report, and the hand-off report stops on a power report whose database is not the handed-off build's.
+     - Run 14's hand-off report carries 14.8478% at SS and 8.5561% at TT; ``make handoff-report-fails`` fails a power report that names another database (``runs/14_v2_signoff.rst``)
+   * - E8
+     - low
+     - The ECO build has no floorplan stage, so the hand-off's LEF check found no outline file.
+     - The ECO's hand-off checks its abstract against release 1.0's outline file, since ``frozen`` keeps the outline.
+     - Run 14's LEF check passes on the ECO's abstract, which is byte for byte release 1.0's

@@ -22,21 +22,153 @@ instead of 5. The slew misses and the power ratio miss of run 9 are closed, and
 the port arcs of the timing models, the clock insertion delays, the IR drop and
 the power figures changed. Every table below gives run 12.
 
-Version 2
----------
+Release 1.1 (version 2)
+-----------------------
 
-Version 2 adds ``STATUS`` bit 11 ``SATURATED`` and reads ``0x4450_0202`` in
-``IDENTIFICATION`` at two multipliers, where release 1.0 reads
-``0x4450_0102`` (interface page). Software that checks the version field must
-accept 2. The ports, pins, outline, clock tree and constraints are those of
-release 1.0. Version 2 is an ECO on release 1.0's database: 29 cells are
-added, no cell is moved or removed, and the router rewired 198 nets in the
-trial of the stage. The scan chains grow by five flops in two of the core
-domain's chains and by two in a third, so a tester pattern set written for
-release 1.0 must be regenerated from version 2's chain list. The hand-off set
-of version 2 is built by ``make v2-handoff`` into ``build/eco/handoff``; it is
-not yet part of a release, and every figure on this page is release 1.0's
-until it is.
+Release 1.1 is version 2 of the block, an ECO on release 1.0's routed
+database. The figures in this section come from run 14: the ECO database that
+run 13 built in ``build/eco``, the full sign-off of version 2's configuration
+on it, and ``make v2-handoff`` into ``build/eco/handoff``. That sign-off (at
+commit 4af2379) and its release run (at d614e29, which holds the record) both
+ended in SIGNOFF PASS, so version 2
+is release 1.1. Every other section
+of this page gives release 1.0 (run 12), and what differs in release 1.1 is
+listed here.
+
+Registers. ``STATUS`` bit 11 is ``SATURATED``, a sticky bit that every clipped
+LMS or RLS coefficient write sets and that software clears by writing 1, with
+the rules of bits 10 to 8. ``IDENTIFICATION`` reads ``0x4450_0202`` at two
+multipliers, where release 1.0 reads ``0x4450_0102``, so software that checks
+the version field must accept 2. The first read that can return the bit is
+taken two ``core_clk`` cycles after the clipping write (interface page,
+Coefficient saturation). No other register, field or reset value changed.
+
+Unchanged. The ports, their positions and layers, the outline and notch, the
+supply straps, the budgets and the clocks. The abstract ``dpd_observer.lef`` is
+byte for byte release 1.0's. Sign-off's ``frozen`` check kept the ports, pins,
+outline, every existing cell's place and the clock tree but for the twelve new
+sinks.
+
+Changed views, against release 1.0's hand-off set, as
+``scripts/handoff_compare.py build/flow/handoff build/eco/handoff`` reports
+them (run 14's record holds its output):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change in release 1.1
+   * - ``dpd_observer.v``, ``.spef``, ``.gds``
+     - 29 cells added (108,132 instances without filler and tap cells,
+       against 108,103), 7 cells resized from RVT to LVT, 198 nets rerouted
+   * - ``dpd_observer_ss.lib``, ``dpd_observer_ff.lib``
+     - No table value of any port moved by more than 3.2 ps (``scan_out[4]``).
+       Of the functional ports, ``core_clk``'s tables moved by up to 3.0 ps at
+       SS, ``ref_trigger``, ``ref_valid`` and the ``core_rst_n`` and
+       ``obs_rst_n`` arcs by up to 2.7 ps, ``coef_strobe`` by 0.55 ps and the
+       data buses by 0.31 ps or less. Area 20,174.371 against 20,168.678 um2;
+       four pin capacitances moved by under 0.01 fF
+   * - ``dpd_observer_func.sdc``
+     - The same budgets; ``core_clk``'s budgets name another register near the
+       mean arrival (``u_estimation_engine.u_correlator.magnitude_real[18]``)
+   * - ``dpd_observer_shift.sdc``
+     - The same budgets against another reference register; ``scan_en``'s
+       value on 9,270 pins, the twelve new scan flops' included
+   * - Scan chains (``build/eco/scan_chains.txt``)
+     - Chains 2 and 3 carry 604 and 605 flops, and chain 4 carries 602 (its
+       lockup latches now at positions 189, 304, 366, 400 and 483), so a load
+       takes 605 shift cycles. Tester patterns written for release 1.0 must be
+       generated again from this list
+   * - ``dpd_observer_report.txt``
+     - Clock and power figures below
+
+Timing of the hand-off SDCs on the version 2 netlist and parasitics, each equal
+to sign-off's to 0.000 ps (``build/eco/handoff/readback.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Release 1.0 setup, hold
+   * - ``func``, SS
+     - 0.613 ps
+     - 30.183 ps
+     - 0.535 ps, 34.884 ps
+   * - ``func``, FF
+     - 244.052 ps
+     - 4.791 ps
+     - 244.280 ps, 5.508 ps
+   * - ``shift``, SS
+     - 4,618.731 ps
+     - 30.183 ps
+     - 4,618.992 ps, 34.884 ps
+   * - ``shift``, FF
+     - 4,768.957 ps
+     - 3.219 ps
+     - 4,769.185 ps, 5.508 ps
+
+Hold at FF is met with less margin than in release 1.0: the two solver leaves
+and the control leaf that carry the new flops were rerouted and arrive later,
+and paths captured on or beside them lost up to 2.3 ps. The hold figures
+include the 10 ps hold uncertainty.
+
+Clock tree and power of release 1.1, from the hand-off report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Release 1.0, SS and FF
+   * - Largest insertion, flops and banks
+     - 307.8 ps, 302.7 ps
+     - 210.7 ps, 206.7 ps
+     - 306.0 and 301.7 ps, 210.0 and 206.0 ps
+   * - ``core_clk`` mean insertion
+     - 288.5 ps
+     - 192.4 ps
+     - 288.2 ps, 192.1 ps
+   * - ``obs_clk`` mean insertion
+     - 299.4 ps
+     - 189.7 ps
+     - 299.0 ps, 189.4 ps
+   * - Skew over every ``core_clk`` sink
+     - 45.2 ps
+     - 32.6 ps
+     - 43.3 ps, 31.8 ps
+   * - Skew within the solver region
+     - 39.0 ps
+     - 30.4 ps
+     - 27.3 ps, 18.9 ps
+   * - Spread of the four gates
+     - 0.7 ps
+     - 0.8 ps
+     - 0.7 ps, 0.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Idle
+     - Full load
+     - Ratio
+     - Release 1.0
+   * - TT
+     - 2.878 mW
+     - 33.636 mW
+     - 8.5561%
+     - 8.5392%
+   * - SS
+     - 4.320 mW
+     - 29.096 mW
+     - 14.8478%
+     - 14.8401%
+
+The ratio's limit is 15% at each corner. ``ring_clk``'s insertion is unchanged.
 
 Hand-off set
 ------------

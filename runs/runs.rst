@@ -130,6 +130,15 @@ Runs
      - 0
      - 0 (router)
      - not recorded; 29 cells added, 0 moved, 0 removed, 7 resized, 198 nets rerouted
+   * - 14
+     - Version 2 sign-off, release run and hand-off (release 1.1)
+     - full sign-off of version 2 (record, 29 passed), release run (30 passed), own checks and hand-off, on run 13's kept build
+     - +0.613 (sign-off, routed)
+     - 0.0
+     - +4.791 (FF, function mode), +3.219 (FF, shift mode), sign-off
+     - 0
+     - 0 (router, sign-off)
+     - 13,981.2 (sign-off)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

@@ -30,7 +30,9 @@ the floorplan check).
 record. `signoff run signoff/dpd_observer.toml -D build=build/flow --release
 -j 12` on run 12's build ended in `SIGNOFF PASS dpd_observer: 29 passed`,
 with the record's figures compared (`runs/12_release_excerpt.txt`). The
-commits after it change only documents and run records.
+commits after it leave release 1.0's RTL, testbench, model, constraints and
+stage scripts as they were; they add version 2 (below), checks of the
+hand-off set, and documents.
 
 Run 12's main figures:
 
@@ -93,29 +95,99 @@ request into the request synchroniser), which needs a delay cell that the
 routed-database ECO does not place; `signoff/pending` lists it under
 `slack`, so run 11 was not signed off.
 
-## Version 2 (in progress)
+## Release 1.1 (version 2)
 
 Version 2 adds `STATUS` bit 11 `SATURATED`, a sticky bit that every clipped
-LMS or RLS coefficient write sets, and reads version 2 in `IDENTIFICATION`
-(`doc/interface.rst`). It is an ECO on release 1.0's final database: the RTL,
+LMS or RLS coefficient write sets and that software clears by writing 1, and
+reads `0x4450_0202` in `IDENTIFICATION` (`doc/interface.rst`, Coefficient
+saturation). It is an ECO on release 1.0's routed database: the RTL,
 testbench and model changes are the patches in `eco/`, and `make v2` applies
-them to a copy, synthesises it, finds the saturators' selects in release 1.0's
-netlist by function, adds 29 cells with no existing cell moved, routes the
-touched nets and writes the ECO's database and GDS in `build/eco`. Its
-sign-off configuration is `signoff/dpd_observer_v2.toml`, with the same locked
-limits, a `[frozen]` table on release 1.0's database and its own goals.
+them to a copy, synthesises it, finds the saturators' selects in release
+1.0's netlist by function, adds the new cells with every existing cell
+locked, routes the touched nets, recovers the one tap's cost by threshold
+swaps and writes the ECO's database, GDS and timing in `build/eco`. Its
+sign-off configuration is `signoff/dpd_observer_v2.toml`: the same locked
+limits, modes, constraints and macros, a `[frozen]` table on release 1.0's
+database, and the ECO's own goals.
 
-Run 13 (`runs/13_saturation_eco.rst`) built it from a clean checkout. The
-first part of its sign-off passed: lock, design, bench (18 of 18), crossings,
-equiv (9,294 registers), frozen (ports, placement, pins, outline, and the
-clock tree but for the twelve new sinks) and slack (48 of 48, +0.613 ps setup,
-+3.219 ps hold). The ECO's goals passed (0 cells moved, 29 added, 0 removed,
-7 resized, 198 nets rerouted), and every own check passed on the ECO's
-database: the idle-to-full power ratio is 14.8478% at SS (idle 4.320 mW, full
-29.096 mW, 6 uW more idle power than release 1.0) and 8.5561% at TT. **Version 2 is not signed off**: its full
-`--record` run and its `--release` run have not been made, so release 1.1 is
-not yet claimed. Release 1.0 is unchanged, and `make v2-release` keeps all 36
-of its stages.
+<img src="runs/layout_v2.png" alt="Routed layout of version 2" width="420">
+
+Run 13 (`runs/13_saturation_eco.rst`) built the ECO in a clean checkout at
+commit `5e4b972`, and run 14 (`runs/14_v2_signoff.rst`) signed it off on
+that build. `make v2-signoff ECO_SIGNOFF_ARGS="--record -j 12"` in a clean
+checkout of commit `4af2379` kept every stage and ended in
+`SIGNOFF PASS dpd_observer_v2: 29 passed`, with frozen passing and every goal
+met; its figures are the `dpd_observer_v2` rows of `runs/signoff.csv`.
+**Release 1.1 is version 2 at commit `d614e29`**, the commit that holds
+run 14's record: `signoff run signoff/dpd_observer_v2.toml -D build=build/flow
+-D eco=build/eco --release -j 12` in a clean checkout of it ended in `SIGNOFF
+PASS dpd_observer_v2: 30 passed`, with the record's figures compared
+(`runs/14_v2_signoff_excerpt.txt`). The commits after it change only
+documents and run records.
+
+| Figure | Release 1.1 (runs 13 and 14) | Release 1.0 (run 12) |
+|---|---|---|
+| Cells added, moved, removed, resized | 29, 0, 0, 7 (RVT to LVT) | |
+| Nets rerouted | 198 | |
+| Setup at SS, function mode (sign-off) | +0.613 ps | +0.535 ps |
+| Hold at FF, function / shift mode (sign-off) | +4.791 ps / +3.219 ps | +5.508 ps / +5.508 ps |
+| Registers proved by `equiv` against the patched RTL | 9,294 | |
+| Idle-to-full standard-cell power | 14.8478% at SS, 8.5561% at TT | 14.8401%, 8.5392% |
+| `core_clk` insertion, skew, gate spread at SS | 307.8 ps, 45.2 ps, 0.7 ps | 306.0 ps, 43.3 ps, 0.7 ps |
+| SLVT share | 12.1% (13,123 of 108,114) | 12.1% |
+| Total power over the full-load window (sign-off) | 114.455 mW | 114.42 mW |
+| Static IR drop, VDD / VSS | 0.60% / 0.53% | 0.60% / 0.53% |
+
+Setup at SS on the paths through each tapped net, in ps (run 13's
+touched-path reports; "routed" is before the recovery's swaps):
+
+| Tap | Release 1.0 | Routed | Release 1.1 |
+|---|---|---|---|
+| LMS real, above / below the range | 48.1 / 36.9 | 45.8 / 34.3 | 45.8 / 34.3 |
+| LMS imaginary, above / below | 49.4 / 46.2 | 47.3 / 46.1 | 56.5 / 53.9 |
+| RLS real, above / below | 28.6 / 19.8 | 28.5 / 19.9 | 28.5 / 19.9 |
+| RLS imaginary, above / below | 6.8 / 9.0 | 2.2 / 10.9 | 6.9 / 10.9 |
+| LMS, RLS write enable | 365.5, 419.3 | 349.3, 400.4 | 349.3, 400.4 |
+| Solver gate enable | 526.9 | 470.4 | 470.4 |
+
+Every own check passes on the ECO's database (four-state, scan shift through
+all 16 chains, clock report, power ratio, SLVT share, floorplan check, each
+with its failing twin, and the patch check's failing twin `make
+v2-patch-fails`). `make v2-handoff` built the hand-off set of release 1.1 in
+`build/eco/handoff`: the abstract is byte for byte release 1.0's, no timing
+model table moved by more than 3.2 ps, and the scan chains grew by twelve
+flops, so tester patterns must be generated again (integration notes,
+Release 1.1). Release 1.0 is unchanged: `make v2-release` keeps all 36 of
+its stages, and its RTL, testbench, model, constraints and stage scripts are
+those of commit `1e8d044`.
+
+Still open in release 1.1: two hold endpoints lie under release 1.0's 5 ps
+margin (+4.791 and +3.219 ps at FF; sign-off's limit is 0), since the
+rerouted leaves that carry the new flops arrive later; the edit session ranks
+the taps with slacks read before the parasitics; the saturation scripts
+repeat parts of the release's scripts. Both releases share the open points
+below.
+
+## Open points
+
+These hold for release 1.0 and release 1.1 alike. None is a sign-off miss,
+and the pending list is empty.
+
+- Mutants: 28 of 30 are caught (18 of 20 in control). Survivors 2, 25, 92
+  and 98 are argued in the testbench guide, without a new test.
+- `rtl` proves every register's next state but two compare points
+  (`u_basis_generator.fourth_carry[29]` and `[3]`), which rest on 64 random
+  runs of 20,000 cycles. The command says so in a note, in run 12 and in
+  run 14.
+- The kit has no LVS deck and no antenna rules. LVS traces metal and vias to
+  the cells' pins without extracting devices, and DRC runs on 89 of the die's
+  441 windows, with the markers of the 17 rules that stock blocks break too
+  left unjudged.
+- The banks have only a typical Liberty view, so their timing, clock
+  insertion, power and the IR drop are estimates (integration notes,
+  Estimates).
+- The idle-to-full power ratio at SS is 0.15 points under its 15% limit in
+  release 1.1 (0.16 in release 1.0).
 
 ## Targets and results
 
@@ -201,6 +273,7 @@ Other targets:
 | `make v2` | Version 2: release 1.0 kept or rebuilt in `build/flow`, then the saturation ECO's stages in `build/eco` (`ECO_BUILD=`) |
 | `make v2-bench`, `make v2-subset`, `make v2-signoff` | The version 2 configuration's bench, its first sign-off subset, and its full sign-off with every own check on the ECO database |
 | `make v2-own-checks`, `make v2-patch-fails`, `make v2-handoff` | The own checks on the ECO database, the patch check's failing twin, and the hand-off set of version 2 |
+| `make handoff-report-fails` | The hand-off report's power check on a power report of another build, which must fail |
 
 `build/` is created by the flow. A stage runs again only when the content
 of its inputs changes. The digest also holds the input's path, so a stage
