@@ -127,11 +127,11 @@ documents and run records.
 
 | Figure | Release 1.1 (runs 13 and 14) | Release 1.0 (run 12) |
 |---|---|---|
-| Cells added, moved, removed, resized | 29, 0, 0, 7 (RVT to LVT) | |
-| Nets rerouted | 198 | |
+| Cells added, moved, removed, resized | 29, 0, 0, 7 (RVT to LVT) | none (the starting database) |
+| Nets rerouted | 198 | none |
 | Setup at SS, function mode (sign-off) | +0.613 ps | +0.535 ps |
 | Hold at FF, function / shift mode (sign-off) | +4.791 ps / +3.219 ps | +5.508 ps / +5.508 ps |
-| Registers proved by `equiv` against the patched RTL | 9,294 | |
+| Registers proved by `equiv` | 9,294, against the patched RTL's synthesised netlist | 9,282, against release 1.0's synthesised netlist |
 | Idle-to-full standard-cell power | 14.8478% at SS, 8.5561% at TT | 14.8401%, 8.5392% |
 | `core_clk` insertion, skew, gate spread at SS | 307.8 ps, 45.2 ps, 0.7 ps | 306.0 ps, 43.3 ps, 0.7 ps |
 | SLVT share | 12.1% (13,123 of 108,114) | 12.1% |
