@@ -179,6 +179,13 @@ registers near the mean arrival for ``core_clk`` and ``scan_clk``; shift mode
 carries ``scan_en``'s value on 9,270 pins, twelve more. The integration notes
 give the full list.
 
+CI
+--
+
+``make ci`` in a clean checkout of ``cfa7eff`` with an empty ``HOME``, at
+eight threads, ended in ``7 passed, 0 failed`` in about 16.5 minutes of wall
+time, taken from the times at which the run started and its log ended.
+
 Not run, and open
 -----------------
 
@@ -194,3 +201,6 @@ Not run, and open
 - The bench's 40 s budget holds only on a lightly loaded machine.
 - Mutant survivors 2, 25, 92 and 98, argued in the testbench guide.
 - Two ``rtl`` compare points rest on random simulation (above).
+- Release 1.0's hand-off was not built again after ``handoff.mk`` gained the
+  power check. Its stages' inputs are unchanged, so make would keep them and
+  only assemble the report again.
