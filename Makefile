@@ -186,3 +186,4 @@ clean-flow:
 include verification.mk
 include handoff.mk
 include eco.mk
+include lp.mk

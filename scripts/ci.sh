@@ -55,6 +55,11 @@ record "reference model self-check, and its failure on a damaged table" $?
 make four-state four-state-fails BUILD="$out" >"$out/four_state.log" 2>&1
 record "four-state simulation after reset, and its failure without reset" $?
 
+# release 1.2: its copy of the sources and its configuration; its bench is version 2's
+make lp-source ECO_BUILD="$out/lp_eco" LP_BUILD="$out/lp" >"$out/lp.log" 2>&1 &&
+  signoff validate signoff/dpd_observer_v2_lp.toml >>"$out/lp.log" 2>&1
+record "release 1.2: source copy and configuration" $?
+
 wait $function_job
 status=$?
 tail -n 40 "$out/function.log"

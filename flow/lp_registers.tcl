@@ -1,0 +1,271 @@
+# release 1.2: registers to their next slower flavour on the recovered
+# database, where setup at SS keeps the recovery's margin and hold at FF keeps
+# the flow's 5 ps floor in both modes. The synchroniser and reset-synchroniser
+# stages (the DFFASRHQN cells) keep their cells, since a slower first stage
+# loses resolution time on the mesochronous crossing and no check measures it.
+#
+# LP_REGISTER_STEP setup: SS, function mode; chooses the swaps.
+# LP_REGISTER_STEP func or shift: FF in that mode with the swaps kept so far;
+#   drops the swaps that leave a hold endpoint under the floor and worse.
+# Each session loads one corner, as sign-off times it, with the recovery's
+# extraction: the recovery swaps only masters, so the wires are those it extracted.
+set step $::env(LP_REGISTER_STEP)
+if {$step ni {setup func shift}} {
+  error "LP_REGISTER_STEP '$step': expected setup, func or shift"
+}
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
+set corners [list [expr {$step eq "setup" ? "slow" : "fast"}]]
+source flow/common.tcl
+
+set margin_ps $::env(RECOVER_MARGIN_PS)
+set floor_ps 5.0
+set report $build/5_4_lp_registers_$step.txt
+set output [dict get [list setup $build/5_4_lp_registers_setup_swaps.txt func $build/5_4_lp_registers_func_swaps.txt \
+  shift $build/5_4_lp_register_swaps.txt] $step]
+close [open $report w]
+
+read_db $build/5_4_recover.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# a net may not share an instance's name, as in flow/recover.tcl
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+read_spef $build/5_4_recover.spef
+
+# clock gates in shift mode: test enables at 0, as flow/corner_timing.tcl times this mode
+if {$mode eq "shift"} {
+  set gate_pins {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_pins [get_pins -of_objects $gate -filter "name == SE"]
+  }
+  if {[llength $gate_pins] == 0} {
+    error "no clock gate test enable found"
+  }
+  set_case_analysis 0 $gate_pins
+}
+read_sdc constraints/$mode.sdc
+
+proc note {line} {
+  global report
+  puts $line
+  set channel [open $report a]
+  puts $channel $line
+  close $channel
+}
+
+proc summary {} {
+  format "worst_setup_slack_ps %.2f worst_hold_slack_ps %.2f setup_violating_endpoints %d hold_violating_endpoints %d" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]
+}
+
+proc slack_value {value} {
+  expr {[string is double -strict $value] ? $value : 1e30}
+}
+
+# worst slack at a register's pins other than its clock
+proc register_slack {inst path_delay} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK VDD VSS} || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slack [slack_value [get_property $pin slack_$path_delay]]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return ""
+}
+
+# endpoints under a floor, with their slack
+proc ends_below {path_delay floor} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
+    dict set ends [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }
+  return $ends
+}
+
+# swapped registers behind an endpoint that fell under the floor or lost
+# slack there: the path's own start and end registers where swapped, or else
+# the swapped registers on their clock nets, whose clock pins load the leaf
+proc culprits {path_delay floor before swapped} {
+  global block
+  set found {}
+  foreach end [find_timing_paths -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
+    set name [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {[dict exists $before $name] && $slack >= [dict get $before $name] - 0.01} continue
+    set ends {}
+    foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        lappend ends [$iterm getInst]
+      }
+    }
+    set direct {}
+    foreach inst $ends {
+      if {[dict exists $swapped [$inst getName]]} {
+        lappend direct [$inst getName]
+      }
+    }
+    if {[llength $direct] == 0} {
+      set nets {}
+      foreach inst $ends {
+        lappend nets [clock_net $inst]
+      }
+      dict for {swapped_name entry} $swapped {
+        if {[clock_net [$block findInst $swapped_name]] in $nets} {
+          lappend direct $swapped_name
+        }
+      }
+    }
+    foreach swapped_name $direct {
+      dict set found $swapped_name 1
+    }
+  }
+  return [dict keys $found]
+}
+
+proc undo {names swapped_var} {
+  global db block
+  upvar $swapped_var swapped
+  foreach name $names {
+    [$block findInst $name] swapMaster [$db findMaster [lindex [dict get $swapped $name] 0]]
+    dict unset swapped $name
+  }
+}
+
+# a swap list: instance, master before, master after
+proc read_swaps {path} {
+  global db block
+  set swaps {}
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line " "]
+    if {[llength $fields] != 3} {
+      error "$path: cannot parse '$line'"
+    }
+    lassign $fields name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from || [$db findMaster $to] eq "NULL"} {
+      error "$path: $name is not a $from, or $to does not exist"
+    }
+    dict set swaps $name [list $from $to]
+  }
+  close $channel
+  return $swaps
+}
+
+proc write_swaps {path swaps} {
+  set channel [open $path w]
+  dict for {name entry} $swaps {
+    puts $channel "$name [join $entry { }]"
+  }
+  close $channel
+}
+
+if {$step eq "setup"} {
+  # candidates
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $name] || [regexp {^DFFASRHQN} $name] || [$inst isDoNotTouch]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} continue
+    set target [$db findMaster $stem[dict get {SL L L R} $flavour]]
+    if {$target eq "NULL" || [$target getWidth] != [[$inst getMaster] getWidth]} continue
+    lappend candidates $inst $target
+  }
+  note "registers on $build/5_4_recover.odb, setup margin $margin_ps ps at SS, hold floor $floor_ps ps at FF"
+  note "candidates: [expr {[llength $candidates] / 2}] registers in SLVT or LVT, synchroniser stages left out"
+  note "SS before: [summary]"
+
+  # rounds
+  # each round swaps the registers with the round's threshold to spare, then
+  # undoes every swap that falls under the margin or costs an endpoint under it
+  set swapped {}
+  set settled {}
+  set original [ends_below max $margin_ps]
+  set round 0
+  foreach threshold [list 300 150 90 [expr {$margin_ps + 30}]] {
+    incr round
+    set before [ends_below max $margin_ps]
+    set count 0
+    foreach {inst target} $candidates {
+      set name [$inst getName]
+      if {[dict exists $swapped $name] || [dict exists $settled $name]} continue
+      if {[register_slack $inst max] < $threshold} continue
+      dict set swapped $name [list [[$inst getMaster] getName] [$target getName]]
+      $inst swapMaster $target
+      incr count
+    }
+    set undone 0
+    while {1} {
+      sta::find_timing -full_update
+      set violators {}
+      dict for {name entry} $swapped {
+        if {[register_slack [$block findInst $name] max] < $margin_ps} {
+          lappend violators $name
+        }
+      }
+      if {[llength $violators] == 0} {
+        set violators [culprits max $margin_ps $before $swapped]
+      }
+      if {[llength $violators] == 0} break
+      foreach name $violators {
+        dict set settled $name 1
+      }
+      undo $violators swapped
+      incr undone [llength $violators]
+    }
+    note [format "SS round %d: threshold %s ps, %d registers swapped, %d undone, worst_setup_slack_ps %.2f" \
+      $round $threshold $count $undone [sta::worst_slack -max]]
+  }
+  set undone 0
+  while {1} {
+    sta::find_timing -full_update
+    set violators [culprits max $margin_ps $original $swapped]
+    if {[llength $violators] == 0} break
+    undo $violators swapped
+    incr undone [llength $violators]
+  }
+  note "SS against the recovered database: $undone undone"
+  note "SS after: [summary]"
+  write_swaps $output $swapped
+  note "SS selection: [dict size $swapped] registers"
+  exit 0
+}
+
+# hold at FF in one mode
+set input [expr {$step eq "func" ? "$build/5_4_lp_registers_setup_swaps.txt" : "$build/5_4_lp_registers_func_swaps.txt"}]
+set swaps [read_swaps $input]
+note "FF $mode before: [summary]"
+set before [ends_below min $floor_ps]
+dict for {name entry} $swaps {
+  [$block findInst $name] swapMaster [$db findMaster [lindex $entry 1]]
+}
+set dropped 0
+while {1} {
+  sta::find_timing -full_update
+  set violators [culprits min $floor_ps $before $swaps]
+  if {[llength $violators] == 0} break
+  undo $violators swaps
+  incr dropped [llength $violators]
+}
+note "FF $mode after: [summary]"
+note "FF $mode hold: $dropped swaps dropped, [dict size $swaps] kept"
+write_swaps $output $swaps
