@@ -52,31 +52,51 @@ lp-synth: BUILD = $(LP_BUILD)
 lp-route: lp-synth
 	$(LP_STAGES) eco
 
-# the release's leakage recovery at release 1.2's margin
+# the release's leakage recovery at release 1.2's margin, then a second
+# recovery of release 1.2's own for the cells that the first gave back
+LP_RECOVER_SWAPS = $(LP_BUILD)/5_4_lp_recover_swaps.txt
+
 lp-recover: lp-route
 	$(LP_STAGES) -o eco recover
+	$(call stage,lp_recover,$(LP_BUILD)/5_4_recover.odb $(LP_BUILD)/5_4_recover.spef flow/common.tcl flow/lp_recover.tcl constraints/func.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_RECOVER_SWAPS),RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_recover.tcl)
+	@grep -E '^(candidates|SS |slew|swaps)' $(LP_BUILD)/5_4_lp_recover.txt
+
+lp-recover: BUILD = $(LP_BUILD)
 
 # registers to their next slower flavour, then the hold ECO with those swaps
 # made first. The stages are release 1.2's own, since the release's hold ECO
 # stages know only their own two swap lists.
 LP_REGISTER_SWAPS = $(LP_BUILD)/5_4_lp_register_swaps.txt
-LP_REGISTER_INPUTS = $(LP_BUILD)/5_4_recover.odb $(LP_BUILD)/5_4_recover.spef flow/common.tcl flow/lp_registers.tcl
-LP_HOLD_LISTS = $(LP_REGISTER_SWAPS) $(LP_BUILD)/5_5_hold_eco_func.txt $(LP_BUILD)/5_5_hold_eco_shift.txt
+LP_REGISTER_INPUTS = $(LP_BUILD)/5_4_recover.odb $(LP_BUILD)/5_4_recover.spef $(LP_RECOVER_SWAPS) flow/common.tcl flow/lp_registers.tcl
+LP_LEAF_SWAPS = $(LP_BUILD)/5_4_lp_leaf_swaps.txt
+LP_EARLIER_SWAPS = $(LP_RECOVER_SWAPS) $(LP_REGISTER_SWAPS) $(LP_LEAF_SWAPS)
+LP_HOLD_LISTS = $(LP_EARLIER_SWAPS) $(LP_BUILD)/5_5_hold_eco_func.txt $(LP_BUILD)/5_5_hold_eco_shift.txt
 LP_HOLD_INPUTS = $(LP_BUILD)/5_4_recover.odb $(LP_BUILD)/5_4_recover.spef flow/common.tcl flow/hold_eco.tcl
 
-.PHONY: lp-registers lp-hold-eco lp-hold-eco-check lp-hold-eco-check-fails
+.PHONY: lp-registers lp-leaves lp-hold-eco lp-hold-eco-check lp-hold-eco-check-fails
 
 lp-registers: lp-recover
-	$(call stage,lp_registers_setup,$(LP_REGISTER_INPUTS) constraints/func.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_BUILD)/5_4_lp_registers_setup_swaps.txt,LP_REGISTER_STEP=setup RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
-	$(call stage,lp_registers_func,$(LP_REGISTER_INPUTS) $(LP_BUILD)/5_4_lp_registers_setup_swaps.txt constraints/func.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_BUILD)/5_4_lp_registers_func_swaps.txt,LP_REGISTER_STEP=func RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
-	$(call stage,lp_registers_shift,$(LP_REGISTER_INPUTS) $(LP_BUILD)/5_4_lp_registers_func_swaps.txt constraints/shift.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_REGISTER_SWAPS),LP_REGISTER_STEP=shift RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
+	$(call stage,lp_registers_setup,$(LP_REGISTER_INPUTS) constraints/func.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_BUILD)/5_4_lp_registers_setup_swaps.txt,LP_APPLIED=$(LP_RECOVER_SWAPS) LP_REGISTER_STEP=setup RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
+	$(call stage,lp_registers_func,$(LP_REGISTER_INPUTS) $(LP_BUILD)/5_4_lp_registers_setup_swaps.txt constraints/func.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_BUILD)/5_4_lp_registers_func_swaps.txt,LP_APPLIED=$(LP_RECOVER_SWAPS) LP_REGISTER_STEP=func RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
+	$(call stage,lp_registers_shift,$(LP_REGISTER_INPUTS) $(LP_BUILD)/5_4_lp_registers_func_swaps.txt constraints/shift.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_REGISTER_SWAPS),LP_APPLIED=$(LP_RECOVER_SWAPS) LP_REGISTER_STEP=shift RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
 	@grep -hE '^(candidates|SS (round|after|selection)|FF .* hold)' $(LP_BUILD)/5_4_lp_registers_{setup,func,shift}.txt
 
 lp-registers: BUILD = $(LP_BUILD)
 
-lp-hold-eco: lp-registers
-	$(call stage,hold_eco_func,$(LP_HOLD_INPUTS) $(LP_REGISTER_SWAPS) constraints/func.sdc,,$(LP_BUILD)/5_5_hold_eco_func.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=func HOLD_ECO_APPLIED=$(LP_REGISTER_SWAPS) $(OPENROAD) flow/hold_eco.tcl)
-	$(call stage,hold_eco_shift,$(LP_HOLD_INPUTS) $(LP_REGISTER_SWAPS) $(LP_BUILD)/5_5_hold_eco_func.txt constraints/shift.sdc,,$(LP_BUILD)/5_5_hold_eco_shift.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=shift HOLD_ECO_APPLIED="$(LP_REGISTER_SWAPS) $(LP_BUILD)/5_5_hold_eco_func.txt" $(OPENROAD) flow/hold_eco.tcl)
+# the leaf buffers of the ungated clock trees, after the registers
+LP_LEAF_INPUTS = $(LP_REGISTER_INPUTS) $(LP_REGISTER_SWAPS)
+
+lp-leaves: lp-registers
+	$(call stage,lp_leaves_setup,$(LP_LEAF_INPUTS) constraints/func.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_BUILD)/5_4_lp_leaves_setup_swaps.txt,LP_SWAP_SET=leaves LP_APPLIED="$(LP_RECOVER_SWAPS) $(LP_REGISTER_SWAPS)" LP_REGISTER_STEP=setup RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
+	$(call stage,lp_leaves_func,$(LP_LEAF_INPUTS) $(LP_BUILD)/5_4_lp_leaves_setup_swaps.txt constraints/func.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_BUILD)/5_4_lp_leaves_func_swaps.txt,LP_SWAP_SET=leaves LP_APPLIED="$(LP_RECOVER_SWAPS) $(LP_REGISTER_SWAPS)" LP_REGISTER_STEP=func RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
+	$(call stage,lp_leaves_shift,$(LP_LEAF_INPUTS) $(LP_BUILD)/5_4_lp_leaves_func_swaps.txt constraints/shift.sdc,$(LP_RECOVER_MARGIN_PS),$(LP_LEAF_SWAPS),LP_SWAP_SET=leaves LP_APPLIED="$(LP_RECOVER_SWAPS) $(LP_REGISTER_SWAPS)" LP_REGISTER_STEP=shift RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS) $(OPENROAD) flow/lp_registers.tcl)
+	@grep -hE '^(candidates|SS (round|after|selection)|FF .* hold)' $(LP_BUILD)/5_4_lp_leaves_{setup,func,shift}.txt
+
+lp-leaves: BUILD = $(LP_BUILD)
+
+lp-hold-eco: lp-leaves
+	$(call stage,hold_eco_func,$(LP_HOLD_INPUTS) $(LP_EARLIER_SWAPS) constraints/func.sdc,,$(LP_BUILD)/5_5_hold_eco_func.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=func HOLD_ECO_APPLIED="$(LP_EARLIER_SWAPS)" $(OPENROAD) flow/hold_eco.tcl)
+	$(call stage,hold_eco_shift,$(LP_HOLD_INPUTS) $(LP_EARLIER_SWAPS) $(LP_BUILD)/5_5_hold_eco_func.txt constraints/shift.sdc,,$(LP_BUILD)/5_5_hold_eco_shift.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=shift HOLD_ECO_APPLIED="$(LP_EARLIER_SWAPS) $(LP_BUILD)/5_5_hold_eco_func.txt" $(OPENROAD) flow/hold_eco.tcl)
 	@for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory lp-hold-eco-check HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner || exit 1; \
 	done; done

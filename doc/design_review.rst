@@ -11,7 +11,9 @@ the run that closed timing (run 9), and rows G1 to G5 from a review, by
 reading, of the idle-power change. Row S8 comes from reading run 10's
 leakage recovery, and row S9 from reading run 11's shift-mode timing. Rows E1
 to E5 come from a review, by reading, of the version 2 saturation ECO, and
-rows E6 to E8 from the failures of run 14's own checks and hand-off.
+rows E6 to E8 from the failures of run 14's own checks and hand-off. Rows P1 to
+P5 come from a review, by reading, of the plan for release 1.2's power
+recovery.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +269,28 @@ rows E6 to E8 from the failures of run 14's own checks and hand-off.
      - The ECO build has no floorplan stage, so the hand-off's LEF check found no outline file.
      - The ECO's hand-off checks its abstract against release 1.0's outline file, since ``frozen`` keeps the outline.
      - Run 14's LEF check passes on the ECO's abstract, which is byte for byte release 1.0's
+   * - P1
+     - high
+     - A power patch placed in ``eco/`` is picked up by ``eco/*.patch``, so release 1.1's copy, its ``equiv`` reference and its bench change with it, and a new variable in ``flow/common.tcl``, which 29 of release 1.0's 36 stages read, changes their digests and runs them again.
+     - ``eco/`` and every file that the released stages read stay byte for byte. Release 1.2 has its own make file (``lp.mk``), build folder (``build/lp``), patch folder (``lp/``) and stage scripts (``flow/lp_*.tcl``), and calls the release's stages with ``-o synth``.
+     - ``git diff 33e18be -- eco rtl tb model constraints flow`` lists only ``flow/lp_synth.tcl``, ``flow/lp_registers.tcl`` and ``flow/lp_apply.tcl``, all new; ``make v2`` at ``8e84e79`` on the kept build prints all 36 release stages and all 16 version 2 stages kept (``runs/16_stages_kept.txt``)
+   * - P2
+     - medium
+     - The idle power that the ratio allows depends on the mix of changes, because each change lowers the idle and the full-load windows by different amounts, so a target on idle power alone can be met with the ratio missed.
+     - The ratio at SS is the binding target and idle power its consequence. Every change is estimated by instance in both windows at SS and TT before it is built.
+     - Run 15's breakdown (``runs/15_power_breakdown.rst``): per-instance savings of a one-flavour swap in both windows at both corners, and the ratio of each change and of the mix; the routed attempts of runs 16 and 17 measure the result
+   * - P3
+     - medium
+     - Mapping without SLVT looks better at placement, but the routed timing ECO and the recovery decide the leakage, and a build, its sign-off and its release do not fit one session with a trial.
+     - Mapping and margin are judged on routed trials, with only the recovery stages run again for another margin. Each routed trial is an attempt with its ratios, power, slacks, SLVT share and insertion recorded. The sessions are ordered: breakdown and trials, then the chosen build and its ``--record`` sign-off, then ``--release`` and the hand-off.
+     - Runs 16 and 17 (routed attempts); the flow at eight threads never ran beside a sign-off at ``-j 12``
+   * - P4
+     - medium
+     - With a restructured RTL as the configuration's design, ``equiv`` and ``rtl`` prove the netlist only against the restructure, so a rewritten sum that is wrong only for operands the locked cases never produce would pass every check.
+     - ``signoff/dpd_observer_v2_lp.toml`` keeps version 2's unchanged sources (``build/eco/source``) as its design, so ``equiv`` and ``rtl`` prove release 1.2's netlist against version 2's RTL. A restructure must keep every register and is dropped if unproved.
+     - The configuration's ``design`` line; release 1.2 has no RTL patch, so its netlist is synthesised from version 2's sources
+   * - P5
+     - medium
+     - A swap to RVT by slack alone picks the synchroniser and reset-synchroniser stages first, and at SS the slower flop takes 27 ps of resolution time from the first stage of the Gray pointer on the mesochronous ``obs_clk`` crossing, which no check measures.
+     - The register step leaves the 26 asynchronous-reset flops out, and ``make lp-synchronisers`` requires each to keep its synthesised cell in the final netlist and no swap list (timing ECO, recovery, registers, hold ECO) to name one.
+     - ``make lp-synchronisers`` and its twin ``make lp-synchronisers-fails`` on runs 16 and 17; the same check passes on release 1.1 (26 stages, 15,778 swaps in five lists)

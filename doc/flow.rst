@@ -711,6 +711,91 @@ the extraction stays valid. The touched-path reports list, for every tap, the
 worst path through its net, and, for every new register and the three read
 registers, the worst path into and out of it, setup at SS and hold at FF.
 
+Release 1.2 build
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is version 2 built again from synthesis in ``LP_BUILD``
+(``build/lp``) by ``lp.mk``. Release 1.0's and release 1.1's files and stages
+stay as they are: ``lp.mk`` calls the release's stage targets with
+``BUILD=$(LP_BUILD)`` and ``-o synth``, so every stage script and common
+script runs unchanged and make never runs the release's synthesis there.
+Where a stage differs it has a script of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Stage
+     - Script
+     - Result
+   * - copy
+     - ``make lp-source``
+     - ``source/``: version 2's patched copy with release 1.2's own patches (``lp/*.patch``, applied after version 2's; this release has none); ``tree/`` for the own checks
+   * - synthesis
+     - ``flow/lp_synth.tcl``
+     - ``1_synth.v``: the release's synthesis script, with ABC given only the flavours in ``LP_MAPPING_FLAVOURS`` (LVT and RVT)
+   * - floorplan to timing ECO
+     - the release's scripts
+     - ``5_3_eco.odb``
+   * - leakage recovery
+     - ``flow/recover.tcl`` at ``LP_RECOVER_MARGIN_PS`` (5 ps)
+     - ``5_4_recover.odb``
+   * - second recovery
+     - ``flow/lp_recover.tcl``
+     - ``5_4_lp_recover_swaps.txt``
+   * - registers
+     - ``flow/lp_registers.tcl`` (``LP_SWAP_SET=registers``)
+     - ``5_4_lp_register_swaps.txt``
+   * - leaf buffers
+     - ``flow/lp_registers.tcl`` (``LP_SWAP_SET=leaves``)
+     - ``5_4_lp_leaf_swaps.txt``
+   * - hold ECO
+     - ``flow/hold_eco.tcl`` with the earlier swaps made first, then ``flow/lp_apply.tcl``
+     - ``5_5_hold_eco.odb`` with every list applied in order
+   * - finish, corner timing, GDS
+     - the release's scripts
+     - ``6_final.*``, then ``make lp-synchronisers``
+
+Mapping without SLVT leaves SLVT to the repairs of placement and the tree and
+to the timing ECO, which put it only on the paths that need it. The recovery
+margin is the measured difference between the recovery's timing session and
+sign-off's on the same database (run 15): the two extractions are the same
+and internal slacks agree to 0.001 ps, while port paths read up to 4.3 ps off
+because the recovery's session picks each clock's reference register before
+it reads the parasitics. A margin of 5 ps covers that, and it also shrinks the
+set of endpoints under the margin, near which the recovery undoes every swap.
+
+The release's recovery swaps every cell above a round's threshold at once and
+undoes, for good, every swapped cell of a path that falls under the margin,
+so a long path keeps all of its SLVT cells when swapping all of them would
+cost more than its slack. The second recovery works on the recovered
+database in rounds from 60 ps down to the margin plus 2 ps: a path that falls
+under the margin gives back every other swapped cell of its own (every one
+from the fifth pass), or, where none of its cells was swapped, the swapped
+cells that load its nets or drive its cells two stages back. A cell given
+back is tried again in a later round, up to three times. A last pass gives
+back a swap that drives a pin over the slew limit, and the session stops if
+an endpoint under the margin lost slack or the slew violations grew.
+
+The register step swaps flops (not the asynchronous-reset flops of the
+synchroniser and reset-synchroniser stages, not latches or clock gates) to
+their next slower flavour in rounds from 300 ps of slack down to the margin
+plus 30 ps, undoing every swap whose slack falls under the margin or that
+costs an endpoint under the margin any slack. Its hold sessions at FF, first
+in function mode and then in shift mode, drop the swaps that leave a hold
+endpoint under 5 ps and worse than before. The same script then takes the SLVT leaf buffers of the
+ungated trees (control, ``obs_clk`` and ``ring_clk``: no clock gate between the
+buffer and its port) one flavour slower, where every path that their
+registers launch keeps the margin and 15 ps, with the same setup and hold
+sessions. These trees switch in the idle window as in the full one, so their
+saving lowers both windows alike, which the ratio favours; the gated regional
+trees save mostly in the full window and are left alone. The hold ECO's
+sessions take the earlier swaps as made before their own
+(``HOLD_ECO_APPLIED``), and ``flow/lp_apply.tcl`` applies every list to the
+recovered database in order.
+``make lp-synchronisers`` requires the 26 stages to keep their synthesised
+cells in the final netlist and no swap list to name one.
+
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

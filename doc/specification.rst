@@ -898,3 +898,42 @@ measured 6.0 uW more idle power at SS than release 1.0 (4.320 mW against
 4.314 mW), of the 46 uW left under 15%, and a ratio of 14.8478%. The slack of
 every tapped and new path, before and after, is given in the run record of
 the saturation ECO.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is version 2 built again through the whole flow for lower
+leakage. Its function, registers, ports, pins, outline, floorplan, clock
+trunk and regional gates are version 2's, and ``IDENTIFICATION`` still reads
+``0x4450_0202``. The figures below are its own targets, measured by the
+power-ratio script on the routed, extracted netlist over the testbench's idle
+and full-load windows. Every other target of this specification holds as in
+release 1.1, with the same margins: 30 ps setup and 10 ps hold uncertainty,
+5% OCV, the flow's 5 ps hold margin at FF in both modes, at most 350 ps of
+insertion, 80 ps of skew, 25 ps between the gates, at most 32% SLVT and
+54% starting utilisation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Idle-to-full ratio at SS
+     - 14.8478%
+     - at most 13.0%
+   * - Idle-to-full ratio at TT
+     - 8.5561%
+     - at most 8.5561%
+   * - Full-load standard-cell power at SS / TT
+     - 29.096 / 33.636 mW
+     - not above release 1.1's
+   * - Total power over the full-load window (sign-off)
+     - 114.455 mW
+     - not above release 1.1's
+
+The ratio at SS is the binding target, and idle power follows from the mix
+of changes: a swap to a slower flavour lowers both windows, by different
+amounts. The synchroniser and reset-synchroniser stages keep their
+synthesised cells in every swap, since a slower first stage loses resolution
+time on the mesochronous ``obs_clk`` crossing that no check measures.

@@ -1,9 +1,14 @@
-# release 1.2: registers to their next slower flavour on the recovered
-# database, where setup at SS keeps the recovery's margin and hold at FF keeps
-# the flow's 5 ps floor in both modes. The synchroniser and reset-synchroniser
-# stages (the DFFASRHQN cells) keep their cells, since a slower first stage
-# loses resolution time on the mesochronous crossing and no check measures it.
+# release 1.2: registers, or the leaf buffers of the ungated clock trees, to
+# their next slower flavour on the recovered database, where setup at SS keeps
+# the recovery's margin and hold at FF keeps the flow's 5 ps floor in both
+# modes. The synchroniser and reset-synchroniser stages (the DFFASRHQN cells)
+# keep their cells, since a slower first stage loses resolution time on the
+# mesochronous crossing and no check measures it. The leaves of the control,
+# obs_clk and ring_clk trees switch in the idle window as in the full one, so
+# their saving lowers both windows alike; a leaf goes one flavour slower only
+# (SL to L), which delays its registers' clock by a few ps.
 #
+# LP_SWAP_SET registers or leaves.
 # LP_REGISTER_STEP setup: SS, function mode; chooses the swaps.
 # LP_REGISTER_STEP func or shift: FF in that mode with the swaps kept so far;
 #   drops the swaps that leave a hold endpoint under the floor and worse.
@@ -17,11 +22,19 @@ set mode [expr {$step eq "shift" ? "shift" : "func"}]
 set corners [list [expr {$step eq "setup" ? "slow" : "fast"}]]
 source flow/common.tcl
 
+set set_name [expr {[info exists ::env(LP_SWAP_SET)] ? $::env(LP_SWAP_SET) : "registers"}]
+if {$set_name ni {registers leaves}} {
+  error "LP_SWAP_SET '$set_name': expected registers or leaves"
+}
 set margin_ps $::env(RECOVER_MARGIN_PS)
 set floor_ps 5.0
-set report $build/5_4_lp_registers_$step.txt
-set output [dict get [list setup $build/5_4_lp_registers_setup_swaps.txt func $build/5_4_lp_registers_func_swaps.txt \
-  shift $build/5_4_lp_register_swaps.txt] $step]
+set prefix $build/5_4_lp_$set_name
+set report ${prefix}_$step.txt
+set output [dict get [list setup ${prefix}_setup_swaps.txt func ${prefix}_func_swaps.txt \
+  shift [dict get {registers 5_4_lp_register_swaps.txt leaves 5_4_lp_leaf_swaps.txt} $set_name]] $step]
+if {$step eq "shift"} {
+  set output $build/$output
+}
 close [open $report w]
 
 read_db $build/5_4_recover.odb
@@ -102,7 +115,8 @@ proc ends_below {path_delay floor} {
 
 # swapped registers behind an endpoint that fell under the floor or lost
 # slack there: the path's own start and end registers where swapped, or else
-# the swapped registers on their clock nets, whose clock pins load the leaf
+# those that load the path's nets, or else those on the clock nets of its
+# start and end, whose clock pins load the leaf
 proc culprits {path_delay floor before swapped} {
   global block
   set found {}
@@ -121,6 +135,32 @@ proc culprits {path_delay floor before swapped} {
     foreach inst $ends {
       if {[dict exists $swapped [$inst getName]]} {
         lappend direct [$inst getName]
+      }
+    }
+    # a swapped register that loads a net of the path changes its delay by its pin's capacitance
+    if {[llength $direct] == 0} {
+      foreach point [get_property $end points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set load_name [[$load getInst] getName]
+          if {[dict exists $swapped $load_name] && $load_name ni $direct} {
+            lappend direct $load_name
+          }
+        }
+      }
+    }
+    # a swapped leaf buffer that clocks the path's start or end
+    if {[llength $direct] == 0} {
+      foreach inst $ends {
+        set net [clock_net $inst]
+        if {$net eq ""} continue
+        foreach term [[$block findNet $net] getITerms] {
+          set driver_name [[$term getInst] getName]
+          if {[$term isOutputSignal] && [dict exists $swapped $driver_name]} {
+            lappend direct $driver_name
+          }
+        }
       }
     }
     if {[llength $direct] == 0} {
@@ -179,19 +219,94 @@ proc write_swaps {path swaps} {
   close $channel
 }
 
+# swaps made ahead of this step (LP_APPLIED, the second recovery's)
+foreach path [expr {[info exists ::env(LP_APPLIED)] ? $::env(LP_APPLIED) : ""}] {
+  dict for {name entry} [read_swaps $path] {
+    [$block findInst $name] swapMaster [$db findMaster [lindex $entry 1]]
+  }
+}
+
+# the registers that a leaf buffer clocks
+proc sinks_of {inst} {
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+        lappend sinks [$load getInst]
+      }
+    }
+  }
+  return $sinks
+}
+
+# a leaf's slack: the worst setup slack of the paths that its registers launch
+proc leaf_slack {inst} {
+  set worst 1e30
+  foreach sink [sinks_of $inst] {
+    foreach iterm [$sink getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set slack [slack_value [get_property [sta::find_pin "[$sink getName]/[[$iterm getMTerm] getName]"] slack_max]]
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc candidate_slack {inst} {
+  global set_name
+  expr {$set_name eq "registers" ? [register_slack $inst max] : [leaf_slack $inst]}
+}
+
+# an ungated leaf: a clock buffer or inverter that clocks registers, with no
+# clock gate between it and its clock port
+proc ungated {inst} {
+  while {1} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || [$input getName] in {core_clk obs_clk ring_clk scan_clk}} {
+      return 1
+    }
+    set driver ""
+    foreach term [$input getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^ICG} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
 if {$step eq "setup"} {
   # candidates
   set candidates {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(DFF|SDF)} $name] || [regexp {^DFFASRHQN} $name] || [$inst isDoNotTouch]} continue
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} continue
+    if {[$inst isDoNotTouch]} continue
+    if {$set_name eq "registers"} {
+      if {![regexp {^(DFF|SDF)} $name] || [regexp {^DFFASRHQN} $name]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} continue
+    } else {
+      if {![regexp {^(BUF|INV)} $name] || ![regexp {^(.*_ASAP7_75t_)(SL)$} $name -> stem flavour]} continue
+      if {[llength [sinks_of $inst]] == 0 || ![ungated $inst]} continue
+    }
     set target [$db findMaster $stem[dict get {SL L L R} $flavour]]
     if {$target eq "NULL" || [$target getWidth] != [[$inst getMaster] getWidth]} continue
     lappend candidates $inst $target
   }
-  note "registers on $build/5_4_recover.odb, setup margin $margin_ps ps at SS, hold floor $floor_ps ps at FF"
-  note "candidates: [expr {[llength $candidates] / 2}] registers in SLVT or LVT, synchroniser stages left out"
+  note "$set_name on $build/5_4_recover.odb, setup margin $margin_ps ps at SS, hold floor $floor_ps ps at FF"
+  if {$set_name eq "registers"} {
+    note "candidates: [expr {[llength $candidates] / 2}] registers in SLVT or LVT, synchroniser stages left out"
+  } else {
+    note "candidates: [expr {[llength $candidates] / 2}] SLVT leaf buffers of the ungated clock trees"
+  }
   note "SS before: [summary]"
 
   # rounds
@@ -201,14 +316,15 @@ if {$step eq "setup"} {
   set settled {}
   set original [ends_below max $margin_ps]
   set round 0
-  foreach threshold [list 300 150 90 [expr {$margin_ps + 30}]] {
+  set thresholds [expr {$set_name eq "registers" ? [list 300 150 90 [expr {$margin_ps + 30}]] : [list [expr {$margin_ps + 15}]]}]
+  foreach threshold $thresholds {
     incr round
     set before [ends_below max $margin_ps]
     set count 0
     foreach {inst target} $candidates {
       set name [$inst getName]
       if {[dict exists $swapped $name] || [dict exists $settled $name]} continue
-      if {[register_slack $inst max] < $threshold} continue
+      if {[candidate_slack $inst] < $threshold} continue
       dict set swapped $name [list [[$inst getMaster] getName] [$target getName]]
       $inst swapMaster $target
       incr count
@@ -218,7 +334,7 @@ if {$step eq "setup"} {
       sta::find_timing -full_update
       set violators {}
       dict for {name entry} $swapped {
-        if {[register_slack [$block findInst $name] max] < $margin_ps} {
+        if {[candidate_slack [$block findInst $name]] < $margin_ps} {
           lappend violators $name
         }
       }
@@ -232,8 +348,8 @@ if {$step eq "setup"} {
       undo $violators swapped
       incr undone [llength $violators]
     }
-    note [format "SS round %d: threshold %s ps, %d registers swapped, %d undone, worst_setup_slack_ps %.2f" \
-      $round $threshold $count $undone [sta::worst_slack -max]]
+    note [format "SS round %d: threshold %s ps, %d %s swapped, %d undone, worst_setup_slack_ps %.2f" \
+      $round $threshold $count $set_name $undone [sta::worst_slack -max]]
   }
   set undone 0
   while {1} {
@@ -246,12 +362,12 @@ if {$step eq "setup"} {
   note "SS against the recovered database: $undone undone"
   note "SS after: [summary]"
   write_swaps $output $swapped
-  note "SS selection: [dict size $swapped] registers"
+  note "SS selection: [dict size $swapped] $set_name"
   exit 0
 }
 
 # hold at FF in one mode
-set input [expr {$step eq "func" ? "$build/5_4_lp_registers_setup_swaps.txt" : "$build/5_4_lp_registers_func_swaps.txt"}]
+set input [expr {$step eq "func" ? "${prefix}_setup_swaps.txt" : "${prefix}_func_swaps.txt"}]
 set swaps [read_swaps $input]
 note "FF $mode before: [summary]"
 set before [ends_below min $floor_ps]

@@ -139,6 +139,24 @@ Runs
      - 0
      - 0 (router, sign-off)
      - 13,981.2 (sign-off)
+   * - 15
+     - Power breakdown of release 1.1 and the recovery margin
+     - measurements on run 14's database, nothing built
+     - +0.61 (release 1.1, flow session)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - unchanged
+   * - 16
+     - Attempt 1: recovery stages at 5 ps with registers, on release 1.0's routed database
+     - recovery, second recovery, registers, hold ECO, finish, GDS, power ratio
+     - +0.4 (flow, routed, extracted)
+     - 0.0
+     - +12.1 (FF, function mode), +5.7 (FF, shift mode), flow
+     - 0 (release 1.0's route)
+     - 0 (release 1.0's route)
+     - release 1.0's (no cell added)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

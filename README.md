@@ -168,6 +168,39 @@ the taps with slacks read before the parasitics; the saturation scripts
 repeat parts of the release's scripts. Both releases share the open points
 below.
 
+## Release 1.2 (power recovery, in progress)
+
+Release 1.2 is version 2 built again through the whole flow for lower
+leakage, with the same function, registers, ports, pins, outline,
+floorplan, clock trunk and regional gates. Its targets are the
+specification's (Release 1.2: power recovery): at most 13.0% idle-to-full
+standard-cell power at SS and at most release 1.1's 8.5561% at TT, with
+neither full-load power nor sign-off's total power above release 1.1's, and
+every other target held with its margins, the flow's 5 ps hold margin at FF
+in both modes included. `lp.mk` builds it in `build/lp` (`make lp`, `make
+lp-signoff`, `make lp-handoff`), calling release 1.0's stage scripts
+unchanged, with stage scripts of its own for synthesis without SLVT, a second
+leakage recovery, registers and the ungated trees' leaf buffers to slower
+flavours, and the hold ECO with those swaps. Its sign-off configuration is
+`signoff/dpd_observer_v2_lp.toml`, whose design is version 2's unchanged
+sources and whose goal is `power_mw` at most 114.455 mW.
+
+Release 1.2 is not yet built or signed off. The runs so far:
+
+| Run | What | Ratio SS / TT | Idle / full at SS (mW) | Result |
+|---|---|---|---|---|
+| 15 | Breakdown of release 1.1 and the recovery margin (`runs/15_power_breakdown.rst`) | 14.8478% / 8.5561% (release 1.1) | 4.320 / 29.096 | SLVT logic 1.216 of 2.236 mW of leakage at SS idle, 9,577 such cells with 25 ps to spare; margin 5 ps |
+| 16 | Attempt 1: recovery at 5 ps, second recovery, registers, on release 1.0's routed database (`runs/16_attempt_recovery.rst`) | 13.0427% / 8.3063% | 3.655 / 28.022 | misses 13.0% by 0.043 points; setup +0.4 ps, hold +12.1 / +5.7 ps at FF, 7.8% SLVT |
+
+The breakdown puts release 1.1's idle leakage in SLVT logic that the
+recovery left with slack to spare: it undoes every swap of a path that falls
+under its margin and never tries those cells again. The margin was 25 ps by
+hand; the measured difference between the recovery's timing and sign-off's
+is 0.001 ps inside the block and 4.3 ps on port paths, so it is now 5 ps.
+`make v2` on the kept build at `8e84e79` keeps all 36 of release 1.0's stages
+and all 16 of version 2's (`runs/16_stages_kept.txt`), and `git diff 33e18be
+-- eco rtl tb model constraints flow` lists only new files.
+
 ## Open points
 
 These hold for release 1.0 and release 1.1 alike. None is a sign-off miss,
@@ -274,6 +307,9 @@ Other targets:
 | `make v2-bench`, `make v2-subset`, `make v2-signoff` | The version 2 configuration's bench, its first sign-off subset, and its full sign-off with every own check on the ECO database |
 | `make v2-own-checks`, `make v2-patch-fails`, `make v2-handoff` | The own checks on the ECO database, the patch check's failing twin, and the hand-off set of version 2 |
 | `make handoff-report-fails` | The hand-off report's power check on a power report of another build, which must fail |
+| `make lp` | Release 1.2 in `build/lp` (`LP_BUILD=`): version 2's copy, synthesis without SLVT, the release's stages to the timing ECO, both recoveries, registers and leaf buffers, the hold ECO, the finish and the GDS |
+| `make lp-signoff`, `make lp-own-checks`, `make lp-handoff` | Release 1.2's full sign-off with every own check, the own checks alone, and its hand-off set |
+| `make lp-power-ratio`, `make lp-clock-compare`, `make lp-synchronisers` | Release 1.2's power targets, its insertion against release 1.1's, and the synchroniser stages' cells, each with a `-fails` twin |
 
 `build/` is created by the flow. A stage runs again only when the content
 of its inputs changes. The digest also holds the input's path, so a stage
