@@ -258,8 +258,10 @@ proc candidate_slack {inst} {
   expr {$set_name eq "registers" ? [register_slack $inst max] : [leaf_slack $inst]}
 }
 
-# an ungated leaf: a clock buffer or inverter that clocks registers, with no
-# clock gate between it and its clock port
+# a leaf outside the regional trees: a clock buffer or inverter that clocks
+# registers, with none of the four regional gates between it and the port
+# that drives its tree. The control tree's own local gates are open in the
+# idle window as in the full one (run 15: the tree draws the same power in both).
 proc ungated {inst} {
   while {1} {
     set input ""
@@ -277,7 +279,10 @@ proc ungated {inst} {
         set driver [$term getInst]
       }
     }
-    if {$driver eq "" || [regexp {^ICG} [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 1
+    }
+    if {[regexp {^u_(capture|engine|solver|log)_gate\.} [$driver getName]]} {
       return 0
     }
     set inst $driver
@@ -305,7 +310,7 @@ if {$step eq "setup"} {
   if {$set_name eq "registers"} {
     note "candidates: [expr {[llength $candidates] / 2}] registers in SLVT or LVT, synchroniser stages left out"
   } else {
-    note "candidates: [expr {[llength $candidates] / 2}] SLVT leaf buffers of the ungated clock trees"
+    note "candidates: [expr {[llength $candidates] / 2}] SLVT leaf buffers outside the regional trees"
   }
   note "SS before: [summary]"
 

@@ -157,6 +157,15 @@ Runs
      - 0 (release 1.0's route)
      - 0 (release 1.0's route)
      - release 1.0's (no cell added)
+   * - 17
+     - Attempt 2: release 1.2 mapped without SLVT
+     - timing ECO on the routed database; recovery stages running at the stop
+     - -80.4 (placed); -32.3 at global route; +1.0 after the timing ECO (flow, routed, extracted)
+     - -35.2 (placed)
+     - +4.2 (flow, after the timing ECO)
+     - 0
+     - 0 (router)
+     - 13,081.5 before placement (53.51%)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

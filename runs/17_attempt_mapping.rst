@@ -1,0 +1,65 @@
+Run 17: attempt 2, release 1.2 mapped without SLVT, routed
+============================================================
+
+Run 17 is release 1.2's own build in ``build/lp`` (``make lp-route``, then
+``make lp-final``, at eight threads, from a checkout of ``8e84e79`` and, for
+the stages after the timing ECO, of this run's commit). It synthesises
+version 2's unchanged sources with ABC given only the LVT and RVT Liberty,
+so that SLVT comes only from the repairs of placement and the tree and from
+the timing ECO, and runs every later stage of the release unchanged. The
+sources are version 2's patched copy with no patch of release 1.2's own.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 101,178 cells (101,133 for version 2) and 18,598.2 um2 with
+the banks (18,594.3), so the starting utilisation over the L is 53.51%, as
+in release 1.1. It maps 30,582 cells to LVT and 70,578 to RVT, against
+version 2's 11,916 LVT, 66,393 RVT and 22,806 SLVT. ABC's delay estimate of
+the slowest unit rises from 677 to 824 ps, and ten units map at 650 to 712
+ps against the 580 ps target.
+
+The repairs then carry the difference, and the flow's stages are unchanged,
+so the early figures are far from the release's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 17 (no SLVT in mapping)
+     - Release 1.0 (run 12)
+   * - Placement, ideal clocks
+     - -80.4 ps, 1,329 endpoints, -35.2 ns
+     - +0.3 ps
+   * - After the tree / after its repair
+     - -112.1 ps (1,791) / -32.7 ps (493)
+     - -34.0 ps (222) / +19.9 ps (0)
+   * - Global route
+     - -32.3 ps, 566 endpoints, -6.49 ns
+     - -0.5 ps, 2 endpoints
+   * - Detailed route
+     - 0 violations, 1 h 28 min, peak 32.2 GB
+     - 0 violations
+   * - Timing ECO, before
+     - -41.2 ps, 214 endpoints, SLVT 11.14%
+     - -4.7 ps, 12 endpoints, SLVT 23.62%
+   * - Timing ECO, after
+     - +1.0 ps, 1,775 cells to SLVT, SLVT 12.78%
+     - +0.4 ps, 27 cells, SLVT 23.64%
+
+The placement figure misses the specification's placed-timing target (-47
+ps) and global route did not meet timing; the run was routed all the same,
+since the mapping is to be judged on a routed database, where the timing
+ECO and the recovery decide the leakage. The ECO closed every endpoint in
+one round, and the design enters the recovery with about half of release
+1.0's SLVT cells. Hold at FF after the ECO is +4.2 ps in the flow's two-corner
+session, which the hold ECO raises to its 5 ps floor.
+
+Recovery and power
+------------------
+
+``make lp-final`` (both recoveries, registers, leaf buffers, the hold ECO,
+finish and GDS) and ``make lp-power-ratio`` were started on this build and
+had not ended when the session stopped. Every stage that ended is kept by
+its digest for the next run. The ratio, power, timing and insertion of this
+attempt are therefore not yet measured.
