@@ -783,13 +783,18 @@ their next slower flavour in rounds from 300 ps of slack down to the margin
 plus 30 ps, undoing every swap whose slack falls under the margin or that
 costs an endpoint under the margin any slack. Its hold sessions at FF, first
 in function mode and then in shift mode, drop the swaps that leave a hold
-endpoint under 5 ps and worse than before. The same script then takes the SLVT leaf buffers of the
-ungated trees (control, ``obs_clk`` and ``ring_clk``: no clock gate between the
-buffer and its port) one flavour slower, where every path that their
-registers launch keeps the margin and 15 ps, with the same setup and hold
-sessions. These trees switch in the idle window as in the full one, so their
-saving lowers both windows alike, which the ratio favours; the gated regional
-trees save mostly in the full window and are left alone. The hold ECO's
+endpoint under 5 ps and worse than before.
+
+The same script then takes the SLVT leaf buffers of the trees outside the
+four regional gates (control, ``obs_clk`` and ``ring_clk``) one flavour
+slower, where every path that their registers launch keeps the margin and
+15 ps, with the same setup and hold sessions. These trees draw the same power
+in the idle window as in the full one (run 15), the control tree's local
+gates included, so their saving lowers both windows alike, which the ratio
+favours. The regional trees save mostly in the full window, which would raise
+the ratio at TT, and are left alone. Only the leaves move, so insertion grows
+by a few ps; the clock report and ``make lp-clock-compare`` hold it to 350 ps
+and to 20 ps of release 1.1's. The hold ECO's
 sessions take the earlier swaps as made before their own
 (``HOLD_ECO_APPLIED``), and ``flow/lp_apply.tcl`` applies every list to the
 recovered database in order.

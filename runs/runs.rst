@@ -166,6 +166,15 @@ Runs
      - 0
      - 0 (router)
      - 13,081.5 before placement (53.51%)
+   * - 18
+     - Attempt 3: attempt 1 with the leaf buffers outside the regional trees
+     - leaf buffers, hold ECO, finish, GDS, power ratio, clock report
+     - +0.4 (flow, routed, extracted)
+     - 0.0
+     - +12.1 (FF, function mode), +5.7 (FF, shift mode), flow
+     - 0 (release 1.0's route)
+     - 0 (release 1.0's route)
+     - release 1.0's (no cell added)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

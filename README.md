@@ -180,8 +180,8 @@ every other target held with its margins, the flow's 5 ps hold margin at FF
 in both modes included. `lp.mk` builds it in `build/lp` (`make lp`, `make
 lp-signoff`, `make lp-handoff`), calling release 1.0's stage scripts
 unchanged, with stage scripts of its own for synthesis without SLVT, a second
-leakage recovery, registers and the ungated trees' leaf buffers to slower
-flavours, and the hold ECO with those swaps. Its sign-off configuration is
+leakage recovery, registers and the leaf buffers outside the regional gates
+to slower flavours, and the hold ECO with those swaps. Its sign-off configuration is
 `signoff/dpd_observer_v2_lp.toml`, whose design is version 2's unchanged
 sources and whose goal is `power_mw` at most 114.455 mW.
 
@@ -192,6 +192,15 @@ Release 1.2 is not yet built or signed off. The runs so far:
 | 15 | Breakdown of release 1.1 and the recovery margin (`runs/15_power_breakdown.rst`) | 14.8478% / 8.5561% (release 1.1) | 4.320 / 29.096 | SLVT logic 1.216 of 2.236 mW of leakage at SS idle, 9,577 such cells with 25 ps to spare; margin 5 ps |
 | 16 | Attempt 1: recovery at 5 ps, second recovery, registers, on release 1.0's routed database (`runs/16_attempt_recovery.rst`) | 13.0427% / 8.3063% | 3.655 / 28.022 | misses 13.0% by 0.043 points; setup +0.4 ps, hold +12.1 / +5.7 ps at FF, 7.8% SLVT |
 | 17 | Attempt 2: release 1.2's build mapped without SLVT, routed (`runs/17_attempt_mapping.rst`) | not yet measured | not yet measured | routed with 0 violations; the timing ECO took -41.2 ps at 214 endpoints to +1.0 ps with 1,775 swaps, 12.78% SLVT before any recovery (release 1.0: 23.64%); its recovery stages were running at the stop |
+| 18 | Attempt 3: attempt 1 with the leaf buffers outside the regional trees to LVT (`runs/18_attempt_leaves.rst`) | 12.7771% / 8.2257% | 3.570 / 27.937 | meets both ratio targets and both full-load bounds on release 1.0's netlist; insertion 309.1 ps at SS, skew 42.9 ps, 7.6% SLVT |
+
+Attempt 3 shows that the stages reach the targets: the second recovery and
+the registers save leakage, and the leaf buffers of the trees that run in
+both windows lower idle and full power alike. It ran on release 1.0's
+netlist, so release 1.2 itself is still to be built from version 2's sources
+with these stages, on attempt 2's mapping if its recovery ends better, and
+then to be signed off, handed off and released. Until then release 1.1
+stays the signed-off release.
 
 The breakdown puts release 1.1's idle leakage in SLVT logic that the
 recovery left with slack to spare: it undoes every swap of a path that falls
@@ -222,6 +231,11 @@ and the pending list is empty.
   Estimates).
 - The idle-to-full power ratio at SS is 0.15 points under its 15% limit in
   release 1.1 (0.16 in release 1.0).
+- Release 1.2's stages, as run on release 1.0's database (runs 16 and 18):
+  the register step does not trace the clock-arrival shift that RVT clock
+  pins cause (3% less capacitance), so one endpoint went from +0.80 to
+  +0.40 ps at SS. Its scripts repeat parts of the release's recovery and
+  hold ECO scripts, which must stay byte for byte as they are.
 
 ## Targets and results
 
