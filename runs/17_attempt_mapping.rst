@@ -58,8 +58,38 @@ session, which the hold ECO raises to its 5 ps floor.
 Recovery and power
 ------------------
 
-``make lp-final`` (both recoveries, registers, leaf buffers, the hold ECO,
-finish and GDS) and ``make lp-power-ratio`` were started on this build and
-had not ended when the session stopped. Every stage that ended is kept by
-its digest for the next run. The ratio, power, timing and insertion of this
-attempt are therefore not yet measured.
+``make lp-final`` then ran the recovery stages, in the same form as attempt
+3 (run 18), on this database. The leakage in the recovery's SS session, a
+sum over the cells at their static state, shows what the mapping gives
+before and after them, against attempt 1 on release 1.0's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 17 (mW)
+     - Attempt 1 (mW)
+     - Swaps (run 17)
+   * - after the timing ECO
+     - 1.4776
+     - 2.0024
+     - 1,775 to SLVT
+   * - release's recovery at 5 ps
+     - 1.0776
+     - 1.2950
+     - 16,653 (SL to L 3,858, L to R 9,910, SL to R 2,885)
+   * - second recovery
+     - 0.9590
+     - 1.1248
+     - 6,016
+   * - registers, leaf buffers
+     - not summed
+     - not summed
+     - 5,995 registers, 147 of 161 leaves
+
+Setup at SS stayed at +2.0 to +2.4 ps through these steps, and no register
+or leaf swap was dropped for hold at FF in either mode. The hold ECO, the
+finish, the GDS and ``make lp-power-ratio`` were running at the stop; every
+stage that ended is kept by its digest, so the next run starts where this
+one stopped. The ratio, power, hold and insertion of this attempt are
+therefore not yet measured.
