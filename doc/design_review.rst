@@ -278,12 +278,12 @@ recovery.
      - medium
      - The idle power that the ratio allows depends on the mix of changes, because each change lowers the idle and the full-load windows by different amounts, so a target on idle power alone can be met with the ratio missed.
      - The ratio at SS is the binding target and idle power its consequence. Every change is estimated by instance in both windows at SS and TT before it is built.
-     - Run 15's breakdown (``runs/15_power_breakdown.rst``): per-instance savings of a one-flavour swap in both windows at both corners, and the ratio of each change and of the mix; the routed attempts of runs 16 and 17 measure the result
+     - Run 15's breakdown (``runs/15_power_breakdown.rst``): per-instance savings of a one-flavour swap in both windows at both corners, and the ratio of each change and of the mix; the routed attempts of runs 16 to 18 measure the result (the leaf buffers saved 0.085 mW in each window at SS, as estimated)
    * - P3
      - medium
      - Mapping without SLVT looks better at placement, but the routed timing ECO and the recovery decide the leakage, and a build, its sign-off and its release do not fit one session with a trial.
      - Mapping and margin are judged on routed trials, with only the recovery stages run again for another margin. Each routed trial is an attempt with its ratios, power, slacks, SLVT share and insertion recorded. The sessions are ordered: breakdown and trials, then the chosen build and its ``--record`` sign-off, then ``--release`` and the hand-off.
-     - Runs 16 and 17 (routed attempts); the flow at eight threads never ran beside a sign-off at ``-j 12``
+     - Runs 16 to 18 (routed attempts); the flow at eight threads never ran beside a sign-off at ``-j 12``
    * - P4
      - medium
      - With a restructured RTL as the configuration's design, ``equiv`` and ``rtl`` prove the netlist only against the restructure, so a rewritten sum that is wrong only for operands the locked cases never produce would pass every check.
@@ -293,4 +293,4 @@ recovery.
      - medium
      - A swap to RVT by slack alone picks the synchroniser and reset-synchroniser stages first, and at SS the slower flop takes 27 ps of resolution time from the first stage of the Gray pointer on the mesochronous ``obs_clk`` crossing, which no check measures.
      - The register step leaves the 26 asynchronous-reset flops out, and ``make lp-synchronisers`` requires each to keep its synthesised cell in the final netlist and no swap list (timing ECO, recovery, registers, hold ECO) to name one.
-     - ``make lp-synchronisers`` and its twin ``make lp-synchronisers-fails`` on runs 16 and 17; the same check passes on release 1.1 (26 stages, 15,778 swaps in five lists)
+     - ``make lp-synchronisers`` on runs 16 and 18 (26 stages, 30,000 swaps in seven lists) and its twin ``make lp-synchronisers-fails`` on run 18's database, which fails a stage on RVT and a swap list that names it; the same check passes on release 1.1 (26 stages, 15,778 swaps in five lists)
