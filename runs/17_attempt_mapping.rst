@@ -88,8 +88,49 @@ before and after them, against attempt 1 on release 1.0's database:
      - 5,995 registers, 147 of 161 leaves
 
 Setup at SS stayed at +2.0 to +2.4 ps through these steps, and no register
-or leaf swap was dropped for hold at FF in either mode. The hold ECO, the
-finish, the GDS and ``make lp-power-ratio`` were running at the stop; every
-stage that ended is kept by its digest, so the next run starts where this
-one stopped. The ratio, power, hold and insertion of this attempt are
-therefore not yet measured.
+or leaf swap was dropped for hold at FF in either mode. The hold ECO found
+nothing to swap (hold +9.48 ps at FF in both modes), and the finish, corner
+timing and GDS ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - function, SS
+     - +2.0
+     - +27.6
+   * - function, FF
+     - +260.2
+     - +9.5
+   * - shift, SS
+     - +4,672.5
+     - +27.6
+   * - shift, FF
+     - +4,784.2
+     - +9.5
+
+The final netlist holds 5,145 SLVT cells (attempt 3: 8,239), 11,225 LVT and
+91,759 RVT.
+
+``make lp-synchronisers`` failed on this database, and with it ``make
+lp-final``:
+
+::
+
+  FAIL u_fb_crossing.u_write_pointer_sync.stage_2[1]$_DFF_PN0_: DFFASRHQNx1_ASAP7_75t_L after synthesis, DFFASRHQNx1_ASAP7_75t_SL in build/lp/6_final.v
+  FAIL u_fb_crossing.u_write_pointer_sync.stage_2[2]$_DFF_PN0_: ...
+  FAIL u_fb_crossing.u_write_pointer_sync.stage_2[3]$_DFF_PN0_: ...
+  SYNCHRONISER CHECK FAIL: 3 synchroniser stages changed
+
+No swap list names them, so a repair of placement or the tree, which may
+change a cell's flavour, took three second stages of the write-pointer
+synchroniser to SLVT. With the mapping's slower logic the paths out of those
+stages became critical, and the repairs treat a synchroniser stage as any
+other register. The release's mapping leaves them on LVT (runs 16 and 18).
+Before this build can be chosen, the stages must be kept from the repairs
+from the floorplan on; that is not done yet.
+
+``make lp-power-ratio`` was running at the stop, so the ratio, power and
+insertion of this attempt are not yet measured.

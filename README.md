@@ -192,7 +192,7 @@ Release 1.2 is not yet built or signed off. The runs so far:
 |---|---|---|---|---|
 | 15 | Breakdown of release 1.1 and the recovery margin (`runs/15_power_breakdown.rst`) | 14.8478% / 8.5561% (release 1.1) | 4.320 / 29.096 | SLVT logic 1.216 of 2.236 mW of leakage at SS idle, 9,577 such cells with 25 ps to spare; margin 5 ps |
 | 16 | Attempt 1: recovery at 5 ps, second recovery, registers, on release 1.0's routed database (`runs/16_attempt_recovery.rst`) | 13.0427% / 8.3063% | 3.655 / 28.022 | misses 13.0% by 0.043 points; setup +0.4 ps, hold +12.1 / +5.7 ps at FF, 7.8% SLVT |
-| 17 | Attempt 2: release 1.2's build mapped without SLVT, routed (`runs/17_attempt_mapping.rst`) | not yet measured | not yet measured | routed with 0 violations; the timing ECO took -41.2 ps at 214 endpoints to +1.0 ps with 1,775 swaps, 12.78% SLVT before any recovery (release 1.0: 23.64%); recovery leakage at SS 0.959 mW after the second recovery against attempt 1's 1.125 mW; its hold ECO, finish and power ratio were running at the stop |
+| 17 | Attempt 2: release 1.2's build mapped without SLVT, routed (`runs/17_attempt_mapping.rst`) | not yet measured | not yet measured | routed with 0 violations; the timing ECO took -41.2 ps at 214 endpoints to +1.0 ps with 1,775 swaps, 12.78% SLVT before any recovery (release 1.0: 23.64%); recovery leakage at SS 0.959 mW after the second recovery against attempt 1's 1.125 mW; setup +2.0 ps, hold +9.5 ps at FF in both modes, 5,145 SLVT cells; fails the synchroniser check (three write-pointer second stages taken to SLVT by the repairs); power ratio not yet measured |
 | 18 | Attempt 3: attempt 1 with the leaf buffers outside the regional trees to LVT (`runs/18_attempt_leaves.rst`) | 12.7771% / 8.2257% | 3.570 / 27.937 | meets both ratio targets and both full-load bounds on release 1.0's netlist; insertion 309.1 ps at SS, skew 42.9 ps, 7.6% SLVT |
 
 Attempt 3 shows that the stages reach the targets: the second recovery and
