@@ -9,8 +9,10 @@ LP_TREE = $(LP_BUILD)/tree
 LP_PATCHES = $(sort $(wildcard lp/*.patch))
 LP_CONFIG ?= signoff/dpd_observer_v2_lp.toml
 LP_SIGNOFF_ARGS ?=
-# ABC maps against these flavours alone, and SLVT comes from the repairs
-LP_MAPPING_FLAVOURS ?= L R
+# ABC maps against these flavours alone. Release 1.2 keeps the release's
+# mapping (all three); attempt 2 (run 17) mapped with "L R" only, so that SLVT
+# came only from the repairs, and is rebuilt with LP_MAPPING_FLAVOURS="L R"
+LP_MAPPING_FLAVOURS ?= L R SL
 LP_MAPPING_TARGET ?= 580
 LP_RECOVER_MARGIN_PS ?= 5
 LP_STAGES = $(MAKE) --no-print-directory -o synth BUILD=$(LP_BUILD) RECOVER_MARGIN_PS=$(LP_RECOVER_MARGIN_PS)

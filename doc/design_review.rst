@@ -283,7 +283,7 @@ recovery.
      - medium
      - Mapping without SLVT looks better at placement, but the routed timing ECO and the recovery decide the leakage, and a build, its sign-off and its release do not fit one session with a trial.
      - Mapping and margin are judged on routed trials, with only the recovery stages run again for another margin. Each routed trial is an attempt with its ratios, power, slacks, SLVT share and insertion recorded. The sessions are ordered: breakdown and trials, then the chosen build and its ``--record`` sign-off, then ``--release`` and the hand-off.
-     - Runs 16 to 18 (routed attempts); the flow at eight threads never ran beside a sign-off at ``-j 12``
+     - Runs 16 to 18 (routed attempts) and run 19 (release 1.2's own build with the chosen mapping and margin); the flow at eight threads never ran beside a sign-off at ``-j 12``
    * - P4
      - medium
      - With a restructured RTL as the configuration's design, ``equiv`` and ``rtl`` prove the netlist only against the restructure, so a rewritten sum that is wrong only for operands the locked cases never produce would pass every check.
@@ -293,4 +293,4 @@ recovery.
      - medium
      - A swap to RVT by slack alone picks the synchroniser and reset-synchroniser stages first, and at SS the slower flop takes 27 ps of resolution time from the first stage of the Gray pointer on the mesochronous ``obs_clk`` crossing, which no check measures.
      - The register step leaves the 26 asynchronous-reset flops out, and ``make lp-synchronisers`` requires each to keep its synthesised cell in the final netlist and no swap list (timing ECO, recovery, registers, hold ECO) to name one.
-     - ``make lp-synchronisers`` on runs 16 and 18 (26 stages, 30,000 swaps in seven lists) and its twin ``make lp-synchronisers-fails`` on run 18's database, which fails a stage on RVT and a swap list that names it; the same check passes on release 1.1 (26 stages, 15,778 swaps in five lists)
+     - ``make lp-synchronisers`` on runs 16 and 18 (26 stages, 30,000 swaps in seven lists) and its twin ``make lp-synchronisers-fails`` on run 18's database, which fails a stage on RVT and a swap list that names it; the same check passes on release 1.1 (26 stages, 15,778 swaps in five lists); it fails runs 17 and 19, where the release's repairs (in run 19 the setup repair after the tree) took write-pointer second stages to SLVT, so the row stays open until release 1.2 bars the stages from the repairs

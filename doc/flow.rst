@@ -733,7 +733,7 @@ Where a stage differs it has a script of its own:
      - ``source/``: version 2's patched copy with release 1.2's own patches (``lp/*.patch``, applied after version 2's; this release has none); ``tree/`` for the own checks
    * - synthesis
      - ``flow/lp_synth.tcl``
-     - ``1_synth.v``: the release's synthesis script, with ABC given only the flavours in ``LP_MAPPING_FLAVOURS`` (LVT and RVT)
+     - ``1_synth.v``: the release's synthesis script, with ABC given only the flavours in ``LP_MAPPING_FLAVOURS`` (all three for release 1.2, as in the release; LVT and RVT for attempt 2, run 17)
    * - floorplan to timing ECO
      - the release's scripts
      - ``5_3_eco.odb``
@@ -756,8 +756,16 @@ Where a stage differs it has a script of its own:
      - the release's scripts
      - ``6_final.*``, then ``make lp-synchronisers``
 
-Mapping without SLVT leaves SLVT to the repairs of placement and the tree and
-to the timing ECO, which put it only on the paths that need it. The recovery
+Mapping without SLVT (attempt 2, run 17) leaves SLVT to the repairs of
+placement and the tree and to the timing ECO, which put it only on the paths
+that need it. That build missed the placed-timing target (-80.4 ps against
+-47 ps), and its repairs took three synchroniser stages to SLVT, which the
+release's stage scripts give no means to prevent. Attempt 3 (run 18) met both
+ratio targets with the release's mapping, so release 1.2 maps as the release
+does and leaves the saving to the stages below. With that mapping on version
+2's netlist (run 19) the setup repair after the tree still took one
+synchroniser stage to SLVT, so release 1.2 needs repair stages of its own
+that bar the stages' other flavours; they are not written yet. The recovery
 margin is the measured difference between the recovery's timing session and
 sign-off's on the same database (run 15): the two extractions are the same
 and internal slacks agree to 0.001 ps, while port paths read up to 4.3 ps off

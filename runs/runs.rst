@@ -159,8 +159,8 @@ Runs
      - release 1.0's (no cell added)
    * - 17
      - Attempt 2: release 1.2 mapped without SLVT
-     - timing ECO on the routed database; recovery stages running at the stop
-     - -80.4 (placed); -32.3 at global route; +1.0 after the timing ECO (flow, routed, extracted)
+     - finish and GDS; fails the synchroniser check; power ratio not measured (build folder lost with the machine)
+     - -80.4 (placed); -32.3 at global route; +1.0 after the timing ECO, +2.0 finished (flow, routed, extracted)
      - -35.2 (placed)
      - +4.2 (flow, after the timing ECO)
      - 0
@@ -175,6 +175,15 @@ Runs
      - 0 (release 1.0's route)
      - 0 (release 1.0's route)
      - release 1.0's (no cell added)
+   * - 19
+     - Release 1.2 built from version 2's sources (attempt 4)
+     - finish, corner timing and GDS; fails the synchroniser check and shift-mode hold at FF
+     - -0.2 (placed); 0.0 at global route; +0.8 after the timing ECO; +1.2 finished (flow, routed, extracted)
+     - -0.0004 (placed)
+     - +6.6 (FF, function mode), -2.6 (FF, shift mode, 1 endpoint), flow
+     - 0
+     - 0 (router)
+     - 13,077.6 before placement (53.50%)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

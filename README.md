@@ -194,14 +194,31 @@ Release 1.2 is not yet built or signed off. The runs so far:
 | 16 | Attempt 1: recovery at 5 ps, second recovery, registers, on release 1.0's routed database (`runs/16_attempt_recovery.rst`) | 13.0427% / 8.3063% | 3.655 / 28.022 | misses 13.0% by 0.043 points; setup +0.4 ps, hold +12.1 / +5.7 ps at FF, 7.8% SLVT |
 | 17 | Attempt 2: release 1.2's build mapped without SLVT, routed (`runs/17_attempt_mapping.rst`) | not yet measured | not yet measured | routed with 0 violations; the timing ECO took -41.2 ps at 214 endpoints to +1.0 ps with 1,775 swaps, 12.78% SLVT before any recovery (release 1.0: 23.64%); recovery leakage at SS 0.959 mW after the second recovery against attempt 1's 1.125 mW; setup +2.0 ps, hold +9.5 ps at FF in both modes, 5,145 SLVT cells; fails the synchroniser check (three write-pointer second stages taken to SLVT by the repairs); power ratio not yet measured |
 | 18 | Attempt 3: attempt 1 with the leaf buffers outside the regional trees to LVT (`runs/18_attempt_leaves.rst`) | 12.7771% / 8.2257% | 3.570 / 27.937 | meets both ratio targets and both full-load bounds on release 1.0's netlist; insertion 309.1 ps at SS, skew 42.9 ps, 7.6% SLVT |
+| 19 | Attempt 4: release 1.2 built from version 2's sources with the release's mapping and every recovery stage (`runs/19_release_build.rst`) | not measured yet | not measured yet | routed with 0 violations; timing ECO -6.2 ps to +0.8 ps with 89 swaps; recovery-session leakage at SS 1.9624 to 1.0918 mW after both recoveries (attempt 1: 2.0024 to 1.1248); 6,133 registers and 149 leaf buffers swapped; misses shift-mode hold at FF by -2.6 ps at one synchroniser input (`u_request_sync.stage_1`), which the swap-only hold ECO cannot mend; setup +1.2 ps, function-mode hold +6.6 ps at FF; fails the synchroniser check (one write-pointer second stage taken to SLVT by the release's setup repair after the tree) |
 
 Attempt 3 shows that the stages reach the targets: the second recovery and
 the registers save leakage, and the leaf buffers of the trees that run in
 both windows lower idle and full power alike. It ran on release 1.0's
-netlist, so release 1.2 itself is still to be built from version 2's sources
-with these stages, on attempt 2's mapping if its recovery ends better, and
-then to be signed off, handed off and released. Until then release 1.1
-stays the signed-off release.
+netlist. Release 1.2 is therefore built from version 2's sources with the
+release's mapping (`LP_MAPPING_FLAVOURS`, all three flavours), since attempt
+2's mapping missed the placed-timing target. That build (run 19) shows that
+the repairs move a synchroniser stage with this mapping too (one, in the
+setup repair after the tree), so the stages must be barred from the repairs
+by stage scripts of release 1.2's own, which is not done yet. It also leaves
+one shift-mode hold miss at
+FF on the routed database, -10.71 ps after the timing ECO and -2.57 ps after
+the register step, at the first stage of the request synchroniser, launched
+by a register that is already RVT: the hold ECO swaps launching registers
+only, and the fix needs a delay cell and a local route on the routed
+database, which no stage makes yet. Release 1.2 is not signed off, and
+release 1.1 stays the signed-off release.
+
+The machine that held runs 15 to 18's build folders was replaced before run
+19, so attempt 2's build was lost before its power ratio was measured, and
+release 1.0's and release 1.1's build folders are to be built again (release
+1.0's stages to global route ran again beside run 19 and gave run 12's
+figures). `make lp-clock-compare` and the hand-off comparison read release
+1.1's build folder, so neither has run on release 1.2.
 
 The breakdown puts release 1.1's idle leakage in SLVT logic that the
 recovery left with slack to spare: it undoes every swap of a path that falls
@@ -237,6 +254,12 @@ and the pending list is empty.
   pins cause (3% less capacitance), so one endpoint went from +0.80 to
   +0.40 ps at SS. Its scripts repeat parts of the release's recovery and
   hold ECO scripts, which must stay byte for byte as they are.
+- Release 1.2's build (run 19): shift-mode hold at FF misses by -2.57 ps at
+  `u_request_sync.stage_1`, launched from the `ring_clk` tree by a register
+  that is already RVT; no stage yet adds a delay cell on a routed database.
+  The release's setup repair after the tree took one synchroniser stage to
+  SLVT, so the build fails `make lp-synchronisers`. Its own checks,
+  sign-off and hand-off have not run.
 
 ## Targets and results
 
@@ -323,7 +346,7 @@ Other targets:
 | `make v2-bench`, `make v2-subset`, `make v2-signoff` | The version 2 configuration's bench, its first sign-off subset, and its full sign-off with every own check on the ECO database |
 | `make v2-own-checks`, `make v2-patch-fails`, `make v2-handoff` | The own checks on the ECO database, the patch check's failing twin, and the hand-off set of version 2 |
 | `make handoff-report-fails` | The hand-off report's power check on a power report of another build, which must fail |
-| `make lp` | Release 1.2 in `build/lp` (`LP_BUILD=`): version 2's copy, synthesis without SLVT, the release's stages to the timing ECO, both recoveries, registers and leaf buffers, the hold ECO, the finish and the GDS |
+| `make lp` | Release 1.2 in `build/lp` (`LP_BUILD=`): version 2's copy, synthesis (`LP_MAPPING_FLAVOURS`, the release's three flavours), the release's stages to the timing ECO, both recoveries, registers and leaf buffers, the hold ECO, the finish and the GDS |
 | `make lp-signoff`, `make lp-own-checks`, `make lp-handoff` | Release 1.2's full sign-off with every own check, the own checks alone, and its hand-off set |
 | `make lp-power-ratio`, `make lp-clock-compare`, `make lp-synchronisers` | Release 1.2's power targets, its insertion against release 1.1's, and the synchroniser stages' cells, each with a `-fails` twin |
 
