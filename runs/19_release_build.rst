@@ -186,7 +186,45 @@ this needs release 1.2 stage scripts of its own for the repairs.
 Power and clock
 ---------------
 
-``make lp-power-ratio`` was running when this record was written; its figures follow in the next commit if it finishes before the stop.
+``make lp-power-ratio POWER_THREADS=4`` on ``6_final.*`` (full report in
+``runs/19_power_ratio.txt``) meets every power target of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19
+     - Attempt 3 (run 18)
+     - Release 1.1
+     - Release 1.2 target
+   * - Idle-to-full ratio at SS
+     - 12.3968%
+     - 12.7771%
+     - 14.8478%
+     - at most 13.0%
+   * - Idle-to-full ratio at TT
+     - 7.8481%
+     - 8.2257%
+     - 8.5561%
+     - at most 8.5561%
+   * - Idle / full-load power at SS (mW)
+     - 3.4274 / 27.6477
+     - 3.5695 / 27.9371
+     - 4.3201 / 29.0961
+     - full not above 29.096
+   * - Idle / full-load power at TT (mW)
+     - 2.5741 / 32.7986
+     - 2.7242 / 33.1185
+     - 2.8779 / 33.6357
+     - full not above 33.636
+   * - SLVT cells in the power session
+     - 8,084 of 108,043
+     - 8,239 of 108,085
+     - 13,123
+     - share at most 32%
+
+The clock report and the insertion comparison with release 1.1 were not run
+(release 1.1's build folder is not on this machine).
 
 Own checks
 ----------

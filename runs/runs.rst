@@ -177,7 +177,7 @@ Runs
      - release 1.0's (no cell added)
    * - 19
      - Release 1.2 built from version 2's sources (attempt 4)
-     - finish, corner timing and GDS; fails the synchroniser check and shift-mode hold at FF
+     - finish, corner timing, GDS and power ratio (12.3968% SS, 7.8481% TT); fails the synchroniser check and shift-mode hold at FF
      - -0.2 (placed); 0.0 at global route; +0.8 after the timing ECO; +1.2 finished (flow, routed, extracted)
      - -0.0004 (placed)
      - +6.6 (FF, function mode), -2.6 (FF, shift mode, 1 endpoint), flow

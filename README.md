@@ -194,7 +194,7 @@ Release 1.2 is not yet built or signed off. The runs so far:
 | 16 | Attempt 1: recovery at 5 ps, second recovery, registers, on release 1.0's routed database (`runs/16_attempt_recovery.rst`) | 13.0427% / 8.3063% | 3.655 / 28.022 | misses 13.0% by 0.043 points; setup +0.4 ps, hold +12.1 / +5.7 ps at FF, 7.8% SLVT |
 | 17 | Attempt 2: release 1.2's build mapped without SLVT, routed (`runs/17_attempt_mapping.rst`) | not yet measured | not yet measured | routed with 0 violations; the timing ECO took -41.2 ps at 214 endpoints to +1.0 ps with 1,775 swaps, 12.78% SLVT before any recovery (release 1.0: 23.64%); recovery leakage at SS 0.959 mW after the second recovery against attempt 1's 1.125 mW; setup +2.0 ps, hold +9.5 ps at FF in both modes, 5,145 SLVT cells; fails the synchroniser check (three write-pointer second stages taken to SLVT by the repairs); power ratio not yet measured |
 | 18 | Attempt 3: attempt 1 with the leaf buffers outside the regional trees to LVT (`runs/18_attempt_leaves.rst`) | 12.7771% / 8.2257% | 3.570 / 27.937 | meets both ratio targets and both full-load bounds on release 1.0's netlist; insertion 309.1 ps at SS, skew 42.9 ps, 7.6% SLVT |
-| 19 | Attempt 4: release 1.2 built from version 2's sources with the release's mapping and every recovery stage (`runs/19_release_build.rst`) | not measured yet | not measured yet | routed with 0 violations; timing ECO -6.2 ps to +0.8 ps with 89 swaps; recovery-session leakage at SS 1.9624 to 1.0918 mW after both recoveries (attempt 1: 2.0024 to 1.1248); 6,133 registers and 149 leaf buffers swapped; misses shift-mode hold at FF by -2.6 ps at one synchroniser input (`u_request_sync.stage_1`), which the swap-only hold ECO cannot mend; setup +1.2 ps, function-mode hold +6.6 ps at FF; fails the synchroniser check (one write-pointer second stage taken to SLVT by the release's setup repair after the tree) |
+| 19 | Attempt 4: release 1.2 built from version 2's sources with the release's mapping and every recovery stage (`runs/19_release_build.rst`) | 12.3968% / 7.8481% | 3.427 / 27.648 | routed with 0 violations; timing ECO -6.2 ps to +0.8 ps with 89 swaps; recovery-session leakage at SS 1.9624 to 1.0918 mW after both recoveries (attempt 1: 2.0024 to 1.1248); 6,133 registers and 149 leaf buffers swapped; meets every power target (TT full 32.799 mW); misses shift-mode hold at FF by -2.6 ps at one synchroniser input (`u_request_sync.stage_1`), which the swap-only hold ECO cannot mend; setup +1.2 ps, function-mode hold +6.6 ps at FF; fails the synchroniser check (one write-pointer second stage taken to SLVT by the release's setup repair after the tree) |
 
 Attempt 3 shows that the stages reach the targets: the second recovery and
 the registers save leakage, and the leaf buffers of the trees that run in
