@@ -19,7 +19,7 @@ LP_STAGES = $(MAKE) --no-print-directory -o synth BUILD=$(LP_BUILD) RECOVER_MARG
 
 export LP_MAPPING_FLAVOURS
 
-.PHONY: lp-source lp-synth lp-route lp-recover lp-final lp-gds lp
+.PHONY: lp-source lp-synth lp-place lp-tree lp-global-route lp-route lp-recover lp-final lp-gds lp
 
 # version 2's patched copy, and release 1.2's own patches on top of it
 lp-source: v2-source
@@ -50,9 +50,42 @@ lp-synth: lp-source
 
 lp-synth: BUILD = $(LP_BUILD)
 
-# the release's stages from the floorplan to the timing ECO
-lp-route: lp-synth
-	$(LP_STAGES) eco
+# the release's stages from the floorplan to placement and the tree. The tree
+# stage is the release's own line, since the release's cts target also runs
+# the two repairs below. All 26 synchroniser stages keep their LVT cell
+# through the tree stage (run 19).
+lp-place: lp-synth
+	$(LP_STAGES) place
+
+lp-place: BUILD = $(LP_BUILD)
+
+# the repairs after the tree and at global route: the release's scripts, run
+# by flow/lp_wrap.tcl with the synchroniser cell's RVT and SLVT flavours barred
+# (the release's setup repair after the tree took a synchroniser stage to SLVT
+# in run 19). The stages write the release's file names under stage names of
+# their own, so the release's cts and global-route targets are never run here.
+LP_WRAPPED = LP_STAGE_SCRIPT=flow/$(1).tcl $(OPENROAD) flow/lp_wrap.tcl
+
+lp-tree: lp-place
+	$(call stage,cts,$(LP_BUILD)/3_place.odb flow/common.tcl flow/cts.tcl constraints/func.sdc,,$(LP_BUILD)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	@head -n 7 $(LP_BUILD)/4_cts_timing.txt
+	$(call stage,lp_tree_setup,$(LP_BUILD)/4_cts.odb flow/common.tcl flow/tree_setup.tcl flow/lp_wrap.tcl constraints/func.sdc,$(TREE_SETUP_MARGIN),$(LP_BUILD)/4_cts_setup.odb,$(call LP_WRAPPED,tree_setup))
+	@head -n 3 $(LP_BUILD)/4_cts_setup.txt
+	$(call stage,lp_shift_hold,$(LP_BUILD)/4_cts_setup.odb flow/common.tcl flow/shift_hold.tcl flow/lp_wrap.tcl constraints/shift.sdc,,$(LP_BUILD)/4_2_shift_hold.odb,$(call LP_WRAPPED,shift_hold))
+	@head -n 3 $(LP_BUILD)/4_2_shift_hold.txt
+
+lp-tree: BUILD = $(LP_BUILD)
+
+lp-global-route: lp-tree
+	$(call stage,lp_global_route,$(LP_BUILD)/4_2_shift_hold.odb flow/common.tcl flow/global_route.tcl flow/lp_wrap.tcl constraints/func.sdc,,$(LP_BUILD)/5_1_global_route.odb,$(call LP_WRAPPED,global_route))
+	@head -n 6 $(LP_BUILD)/5_1_global_route_timing.txt
+
+lp-global-route: BUILD = $(LP_BUILD)
+
+# the release's detailed route and timing ECO on release 1.2's global route;
+# -o global-route keeps make from the release's tree and global-route stages
+lp-route: lp-global-route
+	$(LP_STAGES) -o global-route eco
 
 # the release's leakage recovery at release 1.2's margin, then a second
 # recovery of release 1.2's own for the cells that the first gave back
@@ -102,7 +135,7 @@ lp-hold-eco: lp-leaves
 	@for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory lp-hold-eco-check HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner || exit 1; \
 	done; done
-	$(call stage,hold_eco_apply,$(LP_BUILD)/5_4_recover.odb $(LP_HOLD_LISTS) flow/common.tcl flow/lp_apply.tcl,,$(LP_BUILD)/5_5_hold_eco.odb,LP_SWAP_LISTS="$(LP_HOLD_LISTS)" $(OPENROAD) flow/lp_apply.tcl)
+	$(call stage,hold_eco_apply,$(LP_BUILD)/5_4_recover.odb $(LP_HOLD_LISTS) flow/common.tcl flow/lp_apply.tcl,,$(LP_BUILD)/5_5_hold_swaps.odb,LP_SWAP_LISTS="$(LP_HOLD_LISTS)" $(OPENROAD) flow/lp_apply.tcl)
 	@grep -hE '^(choose|check .*PASS|swaps applied)' $(LP_BUILD)/5_5_hold_eco_choose_*.txt $(LP_BUILD)/5_5_hold_eco_check_*.txt $(LP_BUILD)/5_5_hold_eco.txt
 
 lp-hold-eco: BUILD = $(LP_BUILD)
@@ -129,10 +162,62 @@ lp-hold-eco-check-fails:
 	@grep -E '^FAIL check func slow setup' $(LP_BUILD)/hold_eco_fails/check.txt
 	@echo "hold ECO check fails a swap that slows the worst setup path as it must"
 
-# the finish, corner timing and GDS of the release on release 1.2's swaps
-lp-final: lp-hold-eco
+# hold delay cells on the routed database (flow/lp_hold_buffers.tcl) for the
+# endpoints that the swaps leave under the 5 ps floor at FF, chosen in each
+# mode at the fast corner, then put in and routed incrementally; the result is
+# 5_5_hold_eco.odb, which the release's finish reads
+LP_HOLD_BUFFER_INPUTS = $(LP_BUILD)/5_5_hold_swaps.odb $(LP_BUILD)/5_4_recover.spef flow/common.tcl flow/lp_hold_buffers.tcl
+LP_HOLD_BUFFER_LISTS = $(LP_BUILD)/5_6_hold_buffers_func.txt $(LP_BUILD)/5_6_hold_buffers_shift.txt
+
+.PHONY: lp-hold-buffers lp-timing-floor lp-timing-floor-fails lp-wrap-fails
+
+lp-hold-buffers: lp-hold-eco
+	$(call stage,lp_hold_buffers_func,$(LP_HOLD_BUFFER_INPUTS) constraints/func.sdc,,$(LP_BUILD)/5_6_hold_buffers_func.txt,LP_HOLD_BUFFER_STEP=choose LP_HOLD_BUFFER_MODE=func $(OPENROAD) flow/lp_hold_buffers.tcl)
+	$(call stage,lp_hold_buffers_shift,$(LP_HOLD_BUFFER_INPUTS) $(LP_BUILD)/5_6_hold_buffers_func.txt constraints/shift.sdc,,$(LP_BUILD)/5_6_hold_buffers_shift.txt,LP_HOLD_BUFFER_STEP=choose LP_HOLD_BUFFER_MODE=shift LP_HOLD_BUFFER_APPLIED=$(LP_BUILD)/5_6_hold_buffers_func.txt $(OPENROAD) flow/lp_hold_buffers.tcl)
+	$(call stage,lp_hold_edit,$(LP_BUILD)/5_5_hold_swaps.odb $(LP_HOLD_BUFFER_LISTS) flow/common.tcl flow/lp_hold_buffers.tcl,,$(LP_BUILD)/5_6_hold_edit.odb,LP_HOLD_BUFFER_STEP=edit LP_HOLD_BUFFER_APPLIED="$(LP_HOLD_BUFFER_LISTS)" $(OPENROAD) flow/lp_hold_buffers.tcl)
+	$(call stage,lp_hold_route,$(LP_BUILD)/5_6_hold_edit.odb $(LP_BUILD)/5_6_hold_edit.txt flow/common.tcl flow/lp_hold_buffers.tcl,,$(LP_BUILD)/5_5_hold_eco.odb,LP_HOLD_BUFFER_STEP=route $(OPENROAD) flow/lp_hold_buffers.tcl)
+	@grep -hE '^choose|ps: ' $(LP_BUILD)/5_6_hold_buffers_choose_func.txt $(LP_BUILD)/5_6_hold_buffers_choose_shift.txt
+	@grep -E '^cell' $(LP_BUILD)/5_6_hold_edit.txt || echo "no hold delay cell"
+
+lp-hold-buffers: BUILD = $(LP_BUILD)
+
+# the finish, corner timing and GDS of the release on release 1.2's database
+lp-final: lp-hold-buffers
 	$(LP_STAGES) -o hold-eco gds
 	$(MAKE) --no-print-directory lp-synchronisers
+	$(MAKE) --no-print-directory lp-timing-floor
+
+# the finished timing, one mode at one corner a session (flow/corner_timing.tcl):
+# setup at least 0 at both corners, and hold at least 0 at SS and at least the
+# flow's 5 ps floor at FF, in both modes
+LP_HOLD_FLOOR_PS = 5.0
+
+lp-timing-floor:
+	@status=0; \
+	for mode in func shift; do \
+	  python3 scripts/timing_floor.py --report $(LP_BUILD)/6_timing_$${mode}_slow.txt --setup-min 0 --hold-min 0 || status=1; \
+	  python3 scripts/timing_floor.py --report $(LP_BUILD)/6_timing_$${mode}_fast.txt --setup-min 0 --hold-min $(LP_HOLD_FLOOR_PS) || status=1; \
+	done; \
+	exit $$status
+
+# the floor check must fail the shift-mode report at FF with a hold floor of 1 ns
+lp-timing-floor-fails:
+	@if python3 scripts/timing_floor.py --report $(LP_BUILD)/6_timing_shift_fast.txt --setup-min 0 --hold-min 1000 \
+	    > $(LP_BUILD)/logs/timing_floor_fails.log; then \
+	  echo "timing floor check passed a hold floor of 1 ns"; exit 1; \
+	fi
+	@grep -E 'worst_hold_slack_ps .* floor 1000.0, FAIL' $(LP_BUILD)/logs/timing_floor_fails.log
+	@echo "timing floor check fails a hold floor of 1 ns as it must"
+
+# the stage wrapper must stop a script that changes a synchroniser stage
+lp-wrap-fails:
+	@mkdir -p $(LP_BUILD)/wrap_fails $(LP_BUILD)/logs
+	@if BUILD=$(LP_BUILD) LP_STAGE_SCRIPT=tests/lp_wrap_fails.tcl $(OPENROAD) flow/lp_wrap.tcl > $(LP_BUILD)/logs/wrap_fails.log 2>&1; then \
+	  echo "stage wrapper passed a changed synchroniser stage"; exit 1; \
+	fi
+	@grep -E 'synchroniser stage .* changed from DFFASRHQNx1_ASAP7_75t_L to DFFASRHQNx1_ASAP7_75t_R' $(LP_BUILD)/logs/wrap_fails.log
+	@[ ! -e $(LP_BUILD)/wrap_fails/changed.odb ] || { echo "stage wrapper wrote the changed database"; exit 1; }
+	@echo "stage wrapper stops a changed synchroniser stage as it must"
 
 lp-gds: lp-final
 
@@ -219,7 +304,8 @@ lp-clock-compare-fails:
 # run in release 1.2's tree, and the floorplan check compares with its own start
 LP_OWN_CHECKS = four-state four-state-fails scan-shift scan-shift-fails clock-report clock-report-fails \
   lp-clock-compare lp-clock-compare-fails lp-power-ratio lp-power-ratio-fails slvt-share slvt-share-fails \
-  lp-hold-eco-check-fails lp-synchronisers lp-synchronisers-fails check-floorplan
+  lp-hold-eco-check-fails lp-synchronisers lp-synchronisers-fails lp-timing-floor lp-timing-floor-fails \
+  lp-wrap-fails check-floorplan
 
 lp-own-checks:
 	@mkdir -p $(LP_BUILD)/logs

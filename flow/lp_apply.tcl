@@ -42,4 +42,4 @@ foreach path $::env(LP_SWAP_LISTS) {
 }
 close $report
 
-write_db $build/5_5_hold_eco.odb
+write_db $build/5_5_hold_swaps.odb

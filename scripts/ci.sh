@@ -60,6 +60,16 @@ make lp-source ECO_BUILD="$out/lp_eco" LP_BUILD="$out/lp" >"$out/lp.log" 2>&1 &&
   signoff validate signoff/dpd_observer_v2_lp.toml >>"$out/lp.log" 2>&1
 record "release 1.2: source copy and configuration" $?
 
+# release 1.2's finished-timing floors on a made-up report: 6.0 ps of hold
+# passes a 5 ps floor and fails a 6.1 ps one, and a report without its hold
+# figure fails
+printf 'mode shift, corner fast, made-up report\nworst_setup_slack_ps 12.0\nworst_hold_slack_ps 6.0\n' >"$out/timing_floor.txt"
+printf 'mode shift, corner fast, made-up report\nworst_setup_slack_ps 12.0\n' >"$out/timing_floor_short.txt"
+{ python3 scripts/timing_floor.py --report "$out/timing_floor.txt" --setup-min 0 --hold-min 5 &&
+  ! python3 scripts/timing_floor.py --report "$out/timing_floor.txt" --setup-min 0 --hold-min 6.1 &&
+  ! python3 scripts/timing_floor.py --report "$out/timing_floor_short.txt" --setup-min 0 --hold-min 5; } >"$out/timing_floor.log" 2>&1
+record "release 1.2: timing floor check passes, and fails a higher floor and a short report" $?
+
 wait $function_job
 status=$?
 tail -n 40 "$out/function.log"
