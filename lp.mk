@@ -230,14 +230,16 @@ lp-synchronisers:
 	python3 scripts/synchroniser_check.py --synthesised $(LP_BUILD)/1_synth.v --netlist $(LP_BUILD)/6_final.v --swaps $(LP_SWAP_FILES)
 
 # the check must fail a netlist with one synchroniser stage on RVT and a swap
-# list that names one
+# list that names one; the stage is a bus bit, named in the list with the
+# escaped brackets that the database gives it, as the stages' swap lists do
 lp-synchronisers-fails:
 	@mkdir -p $(LP_BUILD)/synchronisers_fails
-	@stage=$$(awk '$$1 ~ /^DFFASRHQN.*_L$$/ { print $$2; exit }' $(LP_BUILD)/6_final.v); \
-	[ -n "$$stage" ] || { echo "no LVT synchroniser stage to change"; exit 1; }; \
+	@stage=$$(awk '$$1 ~ /^DFFASRHQN.*_L$$/ && $$2 ~ /\[/ { print $$2; exit }' $(LP_BUILD)/6_final.v); \
+	[ -n "$$stage" ] || { echo "no LVT synchroniser stage with a bus-bit name to change"; exit 1; }; \
 	awk -v stage="$$stage" '$$2 == stage { sub(/_ASAP7_75t_L /, "_ASAP7_75t_R ") } { print }' $(LP_BUILD)/6_final.v \
 	  > $(LP_BUILD)/synchronisers_fails/netlist.v; \
-	echo "$${stage#\\} DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_R" > $(LP_BUILD)/synchronisers_fails/swaps.txt
+	escaped=$$(echo "$${stage#\\}" | sed 's/\[/\\[/g; s/\]/\\]/g'); \
+	echo "$$escaped DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_R" > $(LP_BUILD)/synchronisers_fails/swaps.txt
 	@if python3 scripts/synchroniser_check.py --synthesised $(LP_BUILD)/1_synth.v --netlist $(LP_BUILD)/synchronisers_fails/netlist.v \
 	    --swaps $(LP_BUILD)/synchronisers_fails/swaps.txt > $(LP_BUILD)/synchronisers_fails/result.txt; then \
 	  echo "synchroniser check passed a changed stage"; exit 1; \

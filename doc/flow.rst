@@ -734,7 +734,13 @@ Where a stage differs it has a script of its own:
    * - synthesis
      - ``flow/lp_synth.tcl``
      - ``1_synth.v``: the release's synthesis script, with ABC given only the flavours in ``LP_MAPPING_FLAVOURS`` (all three for release 1.2, as in the release; LVT and RVT for attempt 2, run 17)
-   * - floorplan to timing ECO
+   * - floorplan to the tree
+     - the release's scripts
+     - ``4_cts.odb``
+   * - setup repair after the tree, shift-mode hold repair, global route
+     - the release's scripts, run by ``flow/lp_wrap.tcl``
+     - ``4_cts_setup.odb``, ``4_2_shift_hold.odb``, ``5_1_global_route.odb``
+   * - detailed route, timing ECO
      - the release's scripts
      - ``5_3_eco.odb``
    * - leakage recovery
@@ -751,10 +757,13 @@ Where a stage differs it has a script of its own:
      - ``5_4_lp_leaf_swaps.txt``
    * - hold ECO
      - ``flow/hold_eco.tcl`` with the earlier swaps made first, then ``flow/lp_apply.tcl``
-     - ``5_5_hold_eco.odb`` with every list applied in order
+     - ``5_5_hold_swaps.odb`` with every list applied in order
+   * - hold delay cells
+     - ``flow/lp_hold_buffers.tcl``
+     - ``5_6_hold_buffers_{func,shift}.txt``, ``5_6_hold_edit.odb``, then ``5_5_hold_eco.odb`` routed
    * - finish, corner timing, GDS
      - the release's scripts
-     - ``6_final.*``, then ``make lp-synchronisers``
+     - ``6_final.*``, then ``make lp-synchronisers`` and ``make lp-timing-floor``
 
 Mapping without SLVT (attempt 2, run 17) leaves SLVT to the repairs of
 placement and the tree and to the timing ECO, which put it only on the paths
@@ -764,8 +773,17 @@ release's stage scripts give no means to prevent. Attempt 3 (run 18) met both
 ratio targets with the release's mapping, so release 1.2 maps as the release
 does and leaves the saving to the stages below. With that mapping on version
 2's netlist (run 19) the setup repair after the tree still took one
-synchroniser stage to SLVT, so release 1.2 needs repair stages of its own
-that bar the stages' other flavours; they are not written yet. The recovery
+synchroniser stage to SLVT, so release 1.2 runs the repairs after the tree
+and at global route through ``flow/lp_wrap.tcl``. The wrapper sources the
+release's script unchanged; each ``set_dont_use`` of the script also bars
+``DFFASRHQNx1`` in RVT and SLVT (every ``DFFASRHQN`` instance of the netlist
+is a synchroniser or reset-synchroniser stage or the register that a crossing
+samples, all mapped to LVT), and before the script writes its database the
+wrapper compares each such instance with its cell when the script first barred
+cells, and stops the stage on a change. ``make lp-wrap-fails`` runs it on a
+script that moves one stage to RVT, which it must stop. The tree stage itself
+is the release's line: all 26 stages keep their cell through it (run 19). The
+recovery
 margin is the measured difference between the recovery's timing session and
 sign-off's on the same database (run 15): the two extractions are the same
 and internal slacks agree to 0.001 ps, while port paths read up to 4.3 ps off
@@ -789,7 +807,13 @@ The register step swaps flops (not the asynchronous-reset flops of the
 synchroniser and reset-synchroniser stages, not latches or clock gates) to
 their next slower flavour in rounds from 300 ps of slack down to the margin
 plus 30 ps, undoing every swap whose slack falls under the margin or that
-costs an endpoint under the margin any slack. Its hold sessions at FF, first
+costs an endpoint under the margin any slack. A last pass gives back every
+swap that drives a pin over the slew limit at SS, or drives a cell that does,
+and the session stops if the slew violations grew: a register one flavour
+slower drives its net more weakly, and in run 19, which had no such pass, one
+register taken to RVT drove seven pins to 323 to 327 ps against the 320 ps
+limit (sign-off's ``electrical`` check, run on run 19's database beside run
+20). Its hold sessions at FF, first
 in function mode and then in shift mode, drop the swaps that leave a hold
 endpoint under 5 ps and worse than before.
 
@@ -807,7 +831,29 @@ sessions take the earlier swaps as made before their own
 (``HOLD_ECO_APPLIED``), and ``flow/lp_apply.tcl`` applies every list to the
 recovered database in order.
 ``make lp-synchronisers`` requires the 26 stages to keep their synthesised
-cells in the final netlist and no swap list to name one.
+cells in the final netlist and no swap list to name one. The hold ECO's
+choice (``flow/hold_eco.tcl``, the release's script) does not bar the stages:
+a stage that launches a hold miss would be swapped, and only that check would
+show it.
+
+The swap-only hold ECO lengthens a hold path only at its launching register,
+so a miss launched by a register that is already RVT, or ending on a
+synchroniser stage, stays (run 19: -2.57 ps in shift mode at FF at the
+request synchroniser's first stage). ``flow/lp_hold_buffers.tcl`` then puts
+a delay cell in front of each endpoint under the 5 ps floor at FF. In each
+mode at the fast corner, in a session of its own and on the recovery's
+extraction with every swap made, it tries HB1 to HB4 in RVT at the endpoint
+and keeps the first that lifts it to the floor plus a 5 ps guard for the new
+wires, which that session times without parasitics. The edit step puts the
+chosen cells into the database inside an incremental global route, legalises
+the new cells alone (every other cell is locked) and takes the wires of the
+nets whose pins changed; the route step routes them in detail. With no
+endpoint under the floor the database passes unchanged.
+``make lp-timing-floor`` then reads the finished timing of each mode at each
+corner, one session each (``flow/corner_timing.tcl``), and fails unless
+setup is at least 0 ps at both corners, hold at least 0 ps at SS and at
+least 5 ps at FF; ``make lp-timing-floor-fails`` must fail a hold floor of
+1 ns.
 
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -87,6 +87,20 @@ proc slew_violators {} {
   return $pins
 }
 
+# the net of a pin that the slew report names (the report drops the escapes
+# that the database keeps in bus-bit names, so the pin is found through STA)
+proc violator_net {inst_name pin_name} {
+  set pin [sta::find_pin "$inst_name/$pin_name"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "slew report: no pin $inst_name/$pin_name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "slew report: no instance pin $inst_name/$pin_name"
+  }
+  return [$iterm getNet]
+}
+
 # clock network
 # every cell from the clock ports down to the clock pins keeps its cell, and
 # so does every other cell that loads a clock net, as in flow/recover.tcl
@@ -264,7 +278,7 @@ foreach threshold [list 60 40 30 20 15 10 [expr {$margin_ps + 2}] [expr {$margin
 for {set pass 1} {$pass <= 10} {incr pass} {
   set culprits {}
   foreach {inst_name pin_name} [slew_violators] {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set net [violator_net $inst_name $pin_name]
     if {$net eq "NULL"} continue
     foreach term [$net getITerms] {
       if {![$term isOutputSignal]} continue

@@ -219,6 +219,36 @@ proc write_swaps {path swaps} {
   close $channel
 }
 
+# pins over the slew limit (Liberty's and the SDC's), as instance and pin
+proc slew_violators {} {
+  global prefix
+  set path ${prefix}_slew.rpt
+  report_check_types -max_slew -violators > $path
+  set pins {}
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst pin]} {
+      lappend pins [string map {\\ {}} $inst] $pin
+    }
+  }
+  close $stream
+  return $pins
+}
+
+# the net of a pin that the slew report names (the report drops the escapes
+# that the database keeps in bus-bit names, so the pin is found through STA)
+proc violator_net {inst_name pin_name} {
+  set pin [sta::find_pin "$inst_name/$pin_name"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "slew report: no pin $inst_name/$pin_name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "slew report: no instance pin $inst_name/$pin_name"
+  }
+  return [$iterm getNet]
+}
+
 # swaps made ahead of this step (LP_APPLIED, the second recovery's)
 foreach path [expr {[info exists ::env(LP_APPLIED)] ? $::env(LP_APPLIED) : ""}] {
   dict for {name entry} [read_swaps $path] {
@@ -313,6 +343,7 @@ if {$step eq "setup"} {
     note "candidates: [expr {[llength $candidates] / 2}] SLVT leaf buffers outside the regional trees"
   }
   note "SS before: [summary]"
+  set slew_before [expr {[llength [slew_violators]] / 2}]
 
   # rounds
   # each round swaps the registers with the round's threshold to spare, then
@@ -365,6 +396,47 @@ if {$step eq "setup"} {
     incr undone [llength $violators]
   }
   note "SS against the recovered database: $undone undone"
+
+  # slew: a swapped cell that drives a pin over the limit, or drives a cell
+  # that does, is given back, as in flow/lp_recover.tcl. A register or a leaf
+  # one flavour slower drives its net more weakly: in run 19 a register that
+  # this step took to RVT drove seven pins to 323 to 327 ps at SS, over the
+  # 320 ps limit, where it had given 269 ps.
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set culprits {}
+    foreach {inst_name pin_name} [slew_violators] {
+      set net [violator_net $inst_name $pin_name]
+      if {$net eq "NULL"} continue
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set driver [$term getInst]
+        set near [list $driver]
+        foreach input [$driver getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          foreach other [[$input getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend near [$other getInst]
+            }
+          }
+        }
+        foreach cell $near {
+          if {[dict exists $swapped [$cell getName]]} {
+            dict set culprits [$cell getName] 1
+          }
+        }
+      }
+    }
+    if {[dict size $culprits] == 0} break
+    undo [dict keys $culprits] swapped
+    sta::find_timing -full_update
+    note "SS slew pass $pass: [dict size $culprits] swaps given back"
+  }
+  set slew_after [expr {[llength [slew_violators]] / 2}]
+  note "SS slew violators: $slew_before before, $slew_after after"
+  if {$slew_after > $slew_before} {
+    note "FAIL $set_name: slew violators $slew_before before the swaps, $slew_after after"
+    exit 1
+  }
   note "SS after: [summary]"
   write_swaps $output $swapped
   note "SS selection: [dict size $swapped] $set_name"

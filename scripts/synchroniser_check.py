@@ -58,7 +58,10 @@ def main():
                     if len(fields) != 3:
                         fail(f"{path} line {number}: expected instance and two masters, got '{line.strip()}'")
                     swapped += 1
-                    if fields[0] in stages:
+                    # the database keeps the escapes of bus-bit names
+                    # (stage_1\[0\]), which the netlist does not write
+                    name = fields[0].replace("\\", "")
+                    if name in stages:
                         print(f"FAIL {fields[0]}: swapped from {fields[1]} to {fields[2]} in {path}")
                         failed += 1
         except OSError as error:
