@@ -175,7 +175,7 @@ lp-hold-buffers: lp-hold-eco
 	$(call stage,lp_hold_buffers_func,$(LP_HOLD_BUFFER_INPUTS) constraints/func.sdc,,$(LP_BUILD)/5_6_hold_buffers_func.txt,LP_HOLD_BUFFER_STEP=choose LP_HOLD_BUFFER_MODE=func $(OPENROAD) flow/lp_hold_buffers.tcl)
 	$(call stage,lp_hold_buffers_shift,$(LP_HOLD_BUFFER_INPUTS) $(LP_BUILD)/5_6_hold_buffers_func.txt constraints/shift.sdc,,$(LP_BUILD)/5_6_hold_buffers_shift.txt,LP_HOLD_BUFFER_STEP=choose LP_HOLD_BUFFER_MODE=shift LP_HOLD_BUFFER_APPLIED=$(LP_BUILD)/5_6_hold_buffers_func.txt $(OPENROAD) flow/lp_hold_buffers.tcl)
 	$(call stage,lp_hold_edit,$(LP_BUILD)/5_5_hold_swaps.odb $(LP_HOLD_BUFFER_LISTS) flow/common.tcl flow/lp_hold_buffers.tcl,,$(LP_BUILD)/5_6_hold_edit.odb,LP_HOLD_BUFFER_STEP=edit LP_HOLD_BUFFER_APPLIED="$(LP_HOLD_BUFFER_LISTS)" $(OPENROAD) flow/lp_hold_buffers.tcl)
-	$(call stage,lp_hold_route,$(LP_BUILD)/5_6_hold_edit.odb $(LP_BUILD)/5_6_hold_edit.txt flow/common.tcl flow/lp_hold_buffers.tcl,,$(LP_BUILD)/5_5_hold_eco.odb,LP_HOLD_BUFFER_STEP=route $(OPENROAD) flow/lp_hold_buffers.tcl)
+	$(call stage,lp_hold_route,$(LP_BUILD)/5_6_hold_edit.odb $(LP_BUILD)/5_6_hold_edit.txt flow/common.tcl flow/lp_hold_buffers.tcl scripts/lp_hold_route.sh,,$(LP_BUILD)/5_5_hold_eco.odb,bash scripts/lp_hold_route.sh)
 	@grep -hE '^choose|ps: ' $(LP_BUILD)/5_6_hold_buffers_choose_func.txt $(LP_BUILD)/5_6_hold_buffers_choose_shift.txt
 	@grep -E '^cell' $(LP_BUILD)/5_6_hold_edit.txt || echo "no hold delay cell"
 

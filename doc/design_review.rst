@@ -273,7 +273,7 @@ recovery.
      - high
      - A power patch placed in ``eco/`` is picked up by ``eco/*.patch``, so release 1.1's copy, its ``equiv`` reference and its bench change with it, and a new variable in ``flow/common.tcl``, which 29 of release 1.0's 36 stages read, changes their digests and runs them again.
      - ``eco/`` and every file that the released stages read stay byte for byte. Release 1.2 has its own make file (``lp.mk``), build folder (``build/lp``), patch folder (``lp/``) and stage scripts (``flow/lp_*.tcl``), and calls the release's stages with ``-o synth``.
-     - ``git diff 33e18be -- eco rtl tb model constraints flow`` lists only ``flow/lp_synth.tcl``, ``flow/lp_registers.tcl`` and ``flow/lp_apply.tcl``, all new; ``make v2`` at ``8e84e79`` on the kept build prints all 36 release stages and all 16 version 2 stages kept (``runs/16_stages_kept.txt``)
+     - ``git diff 33e18be -- eco rtl tb model constraints flow`` lists only new files (at run 20's commits: ``flow/lp_apply.tcl``, ``flow/lp_hold_buffers.tcl``, ``flow/lp_recover.tcl``, ``flow/lp_registers.tcl``, ``flow/lp_synth.tcl`` and ``flow/lp_wrap.tcl``); ``make v2`` at ``8e84e79`` on the kept build prints all 36 release stages and all 16 version 2 stages kept (``runs/16_stages_kept.txt``). Release 1.2's wrapped stages write the release's file names under stage names of their own, and ``lp.mk`` never runs the release's tree and global-route targets in ``build/lp``
    * - P2
      - medium
      - The idle power that the ratio allows depends on the mix of changes, because each change lowers the idle and the full-load windows by different amounts, so a target on idle power alone can be met with the ratio missed.
@@ -283,7 +283,7 @@ recovery.
      - medium
      - Mapping without SLVT looks better at placement, but the routed timing ECO and the recovery decide the leakage, and a build, its sign-off and its release do not fit one session with a trial.
      - Mapping and margin are judged on routed trials, with only the recovery stages run again for another margin. Each routed trial is an attempt with its ratios, power, slacks, SLVT share and insertion recorded. The sessions are ordered: breakdown and trials, then the chosen build and its ``--record`` sign-off, then ``--release`` and the hand-off.
-     - Runs 16 to 18 (routed attempts) and run 19 (release 1.2's own build with the chosen mapping and margin); the flow at eight threads never ran beside a sign-off at ``-j 12``
+     - Runs 16 to 18 (routed attempts), run 19 (release 1.2's own build with the chosen mapping and margin) and run 20 (its mended build, stopped at the hold delay cell's route); sign-off sessions limited to single checks at ``-j 2`` to ``-j 8`` read run 19's database beside run 20's flow; the flow at eight threads never ran beside a sign-off at ``-j 12``
    * - P4
      - medium
      - With a restructured RTL as the configuration's design, ``equiv`` and ``rtl`` prove the netlist only against the restructure, so a rewritten sum that is wrong only for operands the locked cases never produce would pass every check.
@@ -292,5 +292,5 @@ recovery.
    * - P5
      - medium
      - A swap to RVT by slack alone picks the synchroniser and reset-synchroniser stages first, and at SS the slower flop takes 27 ps of resolution time from the first stage of the Gray pointer on the mesochronous ``obs_clk`` crossing, which no check measures.
-     - The register step leaves the 26 asynchronous-reset flops out, and ``make lp-synchronisers`` requires each to keep its synthesised cell in the final netlist and no swap list (timing ECO, recovery, registers, hold ECO) to name one.
-     - ``make lp-synchronisers`` on runs 16 and 18 (26 stages, 30,000 swaps in seven lists) and its twin ``make lp-synchronisers-fails`` on run 18's database, which fails a stage on RVT and a swap list that names it; the same check passes on release 1.1 (26 stages, 15,778 swaps in five lists); it fails runs 17 and 19, where the release's repairs (in run 19 the setup repair after the tree) took write-pointer second stages to SLVT, so the row stays open until release 1.2 bars the stages from the repairs
+     - The register step leaves the 26 asynchronous-reset flops out; the release's repairs after the tree and at global route run through ``flow/lp_wrap.tcl``, which bars ``DFFASRHQNx1`` in RVT and SLVT and stops a stage that changes one of the 26; ``make lp-synchronisers`` requires each to keep its synthesised cell in the final netlist and no swap list (timing ECO, recovery, registers, hold ECO) to name one. The hold ECO's choice does not bar them, and only that check would show a swap there.
+     - ``make lp-synchronisers`` on runs 16 and 18 (26 stages, 30,000 swaps in seven lists) and its twin ``make lp-synchronisers-fails``, which fails a stage on RVT and a swap list that names it (since run 20 a bus-bit stage in the database's escaped form, which the check had missed before; run on run 19's database); the same check passes on release 1.1 (26 stages, 15,778 swaps in five lists); it fails runs 17 and 19, where the release's repairs (in run 19 the setup repair after the tree) took write-pointer second stages to SLVT. In run 20 each wrapped stage wrote its database with all 26 unchanged, and ``make lp-wrap-fails`` shows the wrapper stopping a moved stage; run 20 has no final netlist yet, so the row stays open until the check passes on release 1.2's final netlist

@@ -848,7 +848,16 @@ wires, which that session times without parasitics. The edit step puts the
 chosen cells into the database inside an incremental global route, legalises
 the new cells alone (every other cell is locked) and takes the wires of the
 nets whose pins changed; the route step routes them in detail. With no
-endpoint under the floor the database passes unchanged.
+endpoint under the floor the database passes unchanged. The detailed router
+sweeps the whole die in each pass even for one changed net (about 30 minutes
+a pass here, at 30 GB), and in run 20 it stopped after an hour on a pin
+without an access point (DRT-1231) on a net that the edit had not touched.
+``scripts/lp_hold_route.sh`` therefore runs the route step up to three times:
+after such a stop it adds the pin to a list named by the edited database's
+digest, and the next attempt takes the wires of every listed pin's net as
+well, which the router then routes again from its guides. Any other failure,
+or the same pin twice, stops the stage. This repetition has not yet run to
+the end.
 ``make lp-timing-floor`` then reads the finished timing of each mode at each
 corner, one session each (``flow/corner_timing.tcl``), and fails unless
 setup is at least 0 ps at both corners, hold at least 0 ps at SS and at

@@ -22,7 +22,10 @@
 #   alone are legalised, and the nets whose pins changed lose their wires.
 #   Writes 5_6_hold_edit.odb and 5_6_hold_edit.txt.
 # LP_HOLD_BUFFER_STEP route: detailed route of 5_6_hold_edit.odb, written as
-#   5_5_hold_eco.odb, the database that the release's finish reads.
+#   5_5_hold_eco.odb, the database that the release's finish reads. Run by
+#   scripts/lp_hold_route.sh, which repeats it while the router stops on a
+#   pin without an access point (DRT-1231, run 20), each time with that pin's
+#   net's wires taken as well.
 # With no endpoint under the floor the lists are empty, and the edit and the
 # route write the database unchanged.
 set step $::env(LP_HOLD_BUFFER_STEP)
@@ -50,6 +53,30 @@ if {$step eq "route"} {
   set channel [open $build/5_6_hold_edit.txt r]
   set cells [regexp -all -line {^cell } [read $channel]]
   close $channel
+  # pins that an earlier attempt of this route on the same edited database
+  # found without an access point (DRT-1231, LP_HOLD_ACCESS_PINS): their nets
+  # lose their wires too and are routed again from their guides
+  set access_file [expr {[info exists ::env(LP_HOLD_ACCESS_PINS)] ? $::env(LP_HOLD_ACCESS_PINS) : ""}]
+  if {$access_file ne "" && [file exists $access_file]} {
+    set block [ord::get_db_block]
+    set channel [open $access_file r]
+    while {[gets $channel line] >= 0} {
+      if {![regexp {^(\S+)/([^/\s]+)$} $line -> inst_name term]} {
+        error "$access_file: cannot parse '$line'"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
+        error "$access_file: no connected pin $line"
+      }
+      set net [[$inst findITerm $term] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "wires of [$net getName] taken for $line, [llength [$net getGuides]] guides kept"
+    }
+    close $channel
+  }
   if {$cells > 0} {
     detailed_route \
       -output_drc $build/5_6_hold_route_drc.rpt \

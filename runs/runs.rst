@@ -184,6 +184,15 @@ Runs
      - 0
      - 0 (router)
      - 13,077.6 before placement (53.50%)
+   * - 20
+     - Release 1.2 with the synchroniser stages barred, a slew pass and hold delay cells (attempt 5)
+     - stages to the hold delay cell; its incremental detailed route stopped with DRT-1231 on an untouched pin, so no finish, timing, power ratio or own checks
+     - -0.2 (placed, kept from run 19); 0.0 at global route; +0.1 after the timing ECO; +0.80 after the register step (recovery session)
+     - -0.0004 (placed, kept)
+     - +10.06 (FF, function mode), -1.78 (FF, shift mode, 1 endpoint) before the hold delay cell, recovery session
+     - 0 (main route)
+     - 0 (router, main route)
+     - 13,077.6 before placement (53.50%)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

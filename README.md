@@ -180,13 +180,16 @@ neither full-load power nor sign-off's total power above release 1.1's, and
 every other target held with its margins, the flow's 5 ps hold margin at FF
 in both modes included. `lp.mk` builds it in `build/lp` (`make lp`, `make
 lp-signoff`, `make lp-handoff`), calling release 1.0's stage scripts
-unchanged, with stage scripts of its own for synthesis without SLVT, a second
+unchanged, with stage scripts of its own for synthesis with a chosen set of
+flavours, a wrapper that runs the release's repairs after the tree and at
+global route with the synchroniser cell's other flavours barred, a second
 leakage recovery, registers and the leaf buffers outside the regional gates
-to slower flavours, and the hold ECO with those swaps. Its sign-off configuration is
+to slower flavours (each giving back swaps that break the slew limit), the
+hold ECO with those swaps, and hold delay cells on the routed database. Its sign-off configuration is
 `signoff/dpd_observer_v2_lp.toml`, whose design is version 2's unchanged
 sources and whose goal is `power_mw` at most 114.455 mW.
 
-Release 1.2 is not yet built or signed off. The runs so far:
+Release 1.2 is not yet signed off. The runs so far:
 
 | Run | What | Ratio SS / TT | Idle / full at SS (mW) | Result |
 |---|---|---|---|---|
@@ -195,6 +198,7 @@ Release 1.2 is not yet built or signed off. The runs so far:
 | 17 | Attempt 2: release 1.2's build mapped without SLVT, routed (`runs/17_attempt_mapping.rst`) | not yet measured | not yet measured | routed with 0 violations; the timing ECO took -41.2 ps at 214 endpoints to +1.0 ps with 1,775 swaps, 12.78% SLVT before any recovery (release 1.0: 23.64%); recovery leakage at SS 0.959 mW after the second recovery against attempt 1's 1.125 mW; setup +2.0 ps, hold +9.5 ps at FF in both modes, 5,145 SLVT cells; fails the synchroniser check (three write-pointer second stages taken to SLVT by the repairs); power ratio not yet measured |
 | 18 | Attempt 3: attempt 1 with the leaf buffers outside the regional trees to LVT (`runs/18_attempt_leaves.rst`) | 12.7771% / 8.2257% | 3.570 / 27.937 | meets both ratio targets and both full-load bounds on release 1.0's netlist; insertion 309.1 ps at SS, skew 42.9 ps, 7.6% SLVT |
 | 19 | Attempt 4: release 1.2 built from version 2's sources with the release's mapping and every recovery stage (`runs/19_release_build.rst`) | 12.3968% / 7.8481% | 3.427 / 27.648 | routed with 0 violations; timing ECO -6.2 ps to +0.8 ps with 89 swaps; recovery-session leakage at SS 1.9624 to 1.0918 mW after both recoveries (attempt 1: 2.0024 to 1.1248); 6,133 registers and 149 leaf buffers swapped; meets every power target (TT full 32.799 mW); misses shift-mode hold at FF by -2.6 ps at one synchroniser input (`u_request_sync.stage_1`), which the swap-only hold ECO cannot mend; setup +1.2 ps, function-mode hold +6.6 ps at FF; fails the synchroniser check (one write-pointer second stage taken to SLVT by the release's setup repair after the tree) |
+| 20 | Attempt 5: run 19 with the repairs after the tree and at global route run by a wrapper that bars the synchroniser cell's other flavours, a slew pass in the register and leaf steps, and hold delay cells on the routed database (`runs/20_release_build.rst`) | not yet measured | not yet measured | every wrapped stage kept the 26 stages' cells; routed with 0 violations in 1 h 42 min; timing ECO -5.8 ps to +0.1 ps with 52 swaps; recovery-session leakage at SS 1.9603 to 1.0891 mW after both recoveries; 6,152 registers (2 given back for slew) and 149 leaf buffers swapped; the hold delay step put one HB1 in RVT before `u_request_sync.stage_1/D` (shift mode at FF, -1.78 to +10.70 ps in its choosing session); its incremental detailed route stopped after an hour with DRT-1231 on a pin that the edit had not touched, so the finish, timing, power ratio and own checks of run 20 are not yet measured |
 
 Attempt 3 shows that the stages reach the targets: the second recovery and
 the registers save leakage, and the leaf buffers of the trees that run in
@@ -203,15 +207,24 @@ netlist. Release 1.2 is therefore built from version 2's sources with the
 release's mapping (`LP_MAPPING_FLAVOURS`, all three flavours), since attempt
 2's mapping missed the placed-timing target. That build (run 19) shows that
 the repairs move a synchroniser stage with this mapping too (one, in the
-setup repair after the tree), so the stages must be barred from the repairs
-by stage scripts of release 1.2's own, which is not done yet. It also leaves
-one shift-mode hold miss at
-FF on the routed database, -10.71 ps after the timing ECO and -2.57 ps after
+setup repair after the tree). It also leaves one shift-mode hold miss at FF
+on the routed database, -10.71 ps after the timing ECO and -2.57 ps after
 the register step, at the first stage of the request synchroniser, launched
 by a register that is already RVT: the hold ECO swaps launching registers
-only, and the fix needs a delay cell and a local route on the routed
-database, which no stage makes yet. Release 1.2 is not signed off, and
-release 1.1 stays the signed-off release.
+only. Sign-off sessions limited to single checks (`--only`) on run 19's
+database found one more miss: the register step had taken a register to RVT
+whose net then broke the slew limit at SS at 7 pins (up to 327 ps against
+320 ps); every other check that they ran passed (`runs/20_release_build.rst`).
+Run 20 mends the three causes: the release's repairs after the tree and at
+global route run through `flow/lp_wrap.tcl`, which bars `DFFASRHQNx1` in RVT
+and SLVT and stops a stage that changes a stage's cell; the register and leaf
+steps give back swaps that break the slew limit; and `flow/lp_hold_buffers.tcl`
+puts a delay cell before each endpoint that the swaps leave under 5 ps at FF,
+with an incremental route. That route sweeps the whole die in each pass, and
+run 20's stopped after an hour on a pin without an access point (DRT-1231)
+on a net that the edit had not touched; `scripts/lp_hold_route.sh` now
+repeats it with such nets' wires taken too, which has not yet run. Release 1.2 is not signed off, and release 1.1 stays the signed-off
+release.
 
 The machine that held runs 15 to 18's build folders was replaced before run
 19, so attempt 2's build was lost before its power ratio was measured, and
@@ -254,12 +267,21 @@ and the pending list is empty.
   pins cause (3% less capacitance), so one endpoint went from +0.80 to
   +0.40 ps at SS. Its scripts repeat parts of the release's recovery and
   hold ECO scripts, which must stay byte for byte as they are.
-- Release 1.2's build (run 19): shift-mode hold at FF misses by -2.57 ps at
-  `u_request_sync.stage_1`, launched from the `ring_clk` tree by a register
-  that is already RVT; no stage yet adds a delay cell on a routed database.
-  The release's setup repair after the tree took one synchroniser stage to
-  SLVT, so the build fails `make lp-synchronisers`. Its own checks,
-  sign-off and hand-off have not run.
+- Release 1.2's build: run 19 failed shift-mode hold at FF (-2.57 ps at
+  `u_request_sync.stage_1`), the synchroniser check (one stage taken to SLVT
+  by the release's setup repair after the tree) and the slew limit at SS (7
+  pins, from the register step). Run 20 carries the fixes for all three; its
+  hold delay cell's detailed route stopped on DRT-1231, so its finish, power
+  ratio, own checks, sign-off and hand-off have not run.
+- The hold ECO's choice (the release's `flow/hold_eco.tcl`) does not bar the
+  synchroniser stages and does not check slew; a stage that launched a hold
+  miss would be swapped, and only `make lp-synchronisers` and sign-off's
+  `electrical` check would show it. In runs 19 and 20 it swapped nothing.
+- Until run 20's commits, `scripts/synchroniser_check.py` compared swap-list
+  names as written, so a stage with a bus-bit name, which the database lists
+  with escaped brackets, would have passed in a swap list; the final netlist
+  comparison covered those stages. Run 19's lists, read again with the fixed
+  check, name no stage.
 
 ## Targets and results
 
@@ -329,7 +351,9 @@ simulation (each also on a bad input), runs
 `signoff run signoff/dpd_observer.toml --only lock,design,bench,coverage,mutants`
 and the version 2 configuration's `--only lock,design,bench` on the patched copy,
 and takes the flow through global placement with its checks, the floorplan
-and scan check and `signoff run --early` on the placed database.
+and scan check and `signoff run --early` on the placed database. For
+release 1.2 it makes its source copy, reads its configuration, and runs the
+finished-timing floor check on made-up reports that it must pass and fail.
 
 Other targets:
 
@@ -346,9 +370,10 @@ Other targets:
 | `make v2-bench`, `make v2-subset`, `make v2-signoff` | The version 2 configuration's bench, its first sign-off subset, and its full sign-off with every own check on the ECO database |
 | `make v2-own-checks`, `make v2-patch-fails`, `make v2-handoff` | The own checks on the ECO database, the patch check's failing twin, and the hand-off set of version 2 |
 | `make handoff-report-fails` | The hand-off report's power check on a power report of another build, which must fail |
-| `make lp` | Release 1.2 in `build/lp` (`LP_BUILD=`): version 2's copy, synthesis (`LP_MAPPING_FLAVOURS`, the release's three flavours), the release's stages to the timing ECO, both recoveries, registers and leaf buffers, the hold ECO, the finish and the GDS |
+| `make lp` | Release 1.2 in `build/lp` (`LP_BUILD=`): version 2's copy, synthesis (`LP_MAPPING_FLAVOURS`, the release's three flavours), the release's stages to the timing ECO (the repairs after the tree and at global route through `flow/lp_wrap.tcl`, which bars the synchroniser cell's other flavours), both recoveries, registers and leaf buffers, the hold ECO, hold delay cells on the routed database, the finish and the GDS |
 | `make lp-signoff`, `make lp-own-checks`, `make lp-handoff` | Release 1.2's full sign-off with every own check, the own checks alone, and its hand-off set |
-| `make lp-power-ratio`, `make lp-clock-compare`, `make lp-synchronisers` | Release 1.2's power targets, its insertion against release 1.1's, and the synchroniser stages' cells, each with a `-fails` twin |
+| `make lp-power-ratio`, `make lp-clock-compare`, `make lp-synchronisers`, `make lp-timing-floor` | Release 1.2's power targets, its insertion against release 1.1's, the synchroniser stages' cells, and its finished timing against the floors (setup 0 ps, hold 0 ps at SS and 5 ps at FF, both modes), each with a `-fails` twin |
+| `make lp-wrap-fails` | The stage wrapper on a script that moves a synchroniser stage, which it must stop |
 
 `build/` is created by the flow. A stage runs again only when the content
 of its inputs changes. The digest also holds the input's path, so a stage
