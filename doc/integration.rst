@@ -418,10 +418,12 @@ Feedback delay after a crossing restart
 
 The crossing's latency is fixed from its start until the next restart, but it
 can differ by one beat (four samples) from one start to the next, and the start
-distance reads 3 every time. After every restart, which sets
-``STATUS.FIFO_ERROR``, software must find ``DELAY`` again from a capture before
-it trusts the coefficients. A restart follows a reset of either side or a fill
-outside the accepted range (specification, Feedback crossing). A single missing
+distance reads 3 every time. After every restart software must find ``DELAY``
+again from a capture before it trusts the coefficients. A restart follows an
+obs reset or a fill outside the accepted range, and both set
+``STATUS.FIFO_ERROR``. A core reset also restarts the crossing, returns
+``STATUS`` to 0 and resets ``DELAY`` as well (specification, Feedback
+crossing). A single missing
 or extra ``obs_clk`` pulse, or a slow drift of ``obs_clk`` across a ``core_clk``
 edge, also shifts the feedback by one beat without any status, so software
 should check a ``DELAY`` found long ago from time to time.

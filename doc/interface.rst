@@ -164,17 +164,17 @@ bits (range -2.0 to just under 2.0).
    * - k
      - Basis term
    * - 0
-     - x(n)
+     - ``x(n)``
    * - 1
-     - x(n) |x(n)|^2
+     - ``x(n) |x(n)|^2``
    * - 2
-     - x(n) |x(n)|^4
+     - ``x(n) |x(n)|^4``
    * - 3
-     - x(n-1)
+     - ``x(n-1)``
    * - 4
-     - x(n-1) |x(n-1)|^2
+     - ``x(n-1) |x(n-1)|^2``
    * - 5
-     - x(n-1) |x(n-1)|^4
+     - ``x(n-1) |x(n-1)|^4``
 
 ``coef_strobe`` is high for exactly one ``core_clk`` cycle at the end of each
 completed capture, and ``coef_data`` changes only in that cycle. It stays at
@@ -184,8 +184,9 @@ Capture
 -------
 
 A capture is armed by writing 1 to ``CONTROL.ARM`` over the ring. Arming opens
-the capture clock and the feedback crossing's storage. Exactly 12 ``core_clk``
-cycles after the cycle in which the write takes effect, the capture is ready.
+the capture clock and the feedback crossing's storage. The state becomes
+arming at the ``core_clk`` edge after the one at which the write takes effect
+(Register ring), and the capture is ready exactly 12 cycles later.
 From then on the first reference beat with ``ref_valid`` and ``ref_trigger``
 both high starts the capture and is itself the first beat written. A beat with
 ``ref_valid`` and ``ref_trigger`` high that does not start a capture is
@@ -198,7 +199,9 @@ feedback beats and writes the next 512 valid feedback beats (samples 0 to
 in or after the trigger cycle count. A feedback beat that reaches ``fb_data``
 in the same ``obs_clk`` cycle as the trigger reaches ``ref_data``, or later,
 always counts, whatever the phase of the two clocks. Processing starts once
-both streams are written, and ends with ``coef_strobe``. The arithmetic is the
+both streams are written, and ends with ``coef_strobe``. The engine's first
+read, from which ``CAPTURE_CYCLES`` counts, is in the fourth ``core_clk`` cycle
+after the one in which the capture writes its last beat. The arithmetic is the
 specification's (Estimation).
 
 ``CAPTURE_CYCLES`` holds the number of ``core_clk`` cycles from the engine's
@@ -225,10 +228,16 @@ first read of the last completed capture to its ``coef_strobe``.
      - 6,093
 
 With ``CONTROL.CONTINUOUS`` set, the block re-arms itself after each strobe,
-so captures follow each other as triggers arrive. Writing 1 to
+so captures follow each other as triggers arrive. The state becomes arming at
+the edge after the one that raises ``coef_strobe``, and the capture is ready
+13 cycles after the strobe's edge. Writing 1 to
 ``CONTROL.DISARM`` returns the block to idle at once. In a capture or in
 processing this aborts it, sets ``STATUS.ABORTED`` and gives no strobe.
 Coefficient updates of blocks that were finished before the abort are kept.
+A block writes its log entry in cycle 21 and its coefficients in cycles 25 to
+29, counted from the read of its last sample (cycle 0). An abort between these
+cycles keeps the coefficients already written, so the block's step can be in
+some coefficients only, and ``LOG_POINTER`` is already past the block.
 
 Register ring
 -------------
@@ -278,14 +287,23 @@ into the core, the slowest access (a log read, which first opens the log
 clock) takes 8 ``core_clk`` cycles, and the
 acknowledge crosses a two-stage synchroniser back, with one ``ring_clk``
 cycle for the phase of the clocks. Frames for this node may follow each other
-back to back. A frame whose access finds the previous handshake still busy
-leaves with status ``0x04``.
+back to back, and at the rated clocks each such frame finds the previous
+handshake finished and is answered. A frame whose access finds the previous
+handshake still busy leaves with status ``0x04``.
+
+The core takes an access at the fourth ``core_clk`` edge after the ``ring_clk``
+edge that follows the one taking the frame's last byte, or at the fifth when
+that ``ring_clk`` edge falls in the synchroniser's window. A read outside the
+log returns the value held just before that edge, and a register write takes
+effect at that edge. A coefficient write, or a ``CONTROL`` write with
+``RESET_COEFFICIENTS``, takes effect one edge later.
 
 Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses are refused, and a refused
-read returns zero data. A read of a write-only field returns zero.
+read returns zero data. A read of a write-only field returns zero. Bits outside
+the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +393,7 @@ read returns zero data. A read of a write-only field returns zero.
      - ``PHASE``
      - RO
      - 0
-     - 15:0 phase after the last block of the last completed capture (binary angle, 2^16 is a full turn), zero when none of its blocks was valid
+     - 15:0 phase after the last block of the last completed capture (binary angle, 2^16 is a full turn), zero when none of its blocks was valid.
    * - 0x0010
      - ``CAPTURE_CYCLES``
      - RO
@@ -446,8 +464,16 @@ Where requests meet
   block is not idle is ignored. ``DISARM`` wins over ``ARM`` in one write.
 - A ring write of a coefficient, or of ``RESET_COEFFICIENTS``, during
   processing is refused (status ``0x02``) and changes nothing. Outside
-  processing it takes effect before the status returns, and the next capture
-  starts from it. ``coef_data`` does not change until the next strobe.
+  processing it takes effect before the status returns, and the next
+  processing to start uses it. A write accepted while a capture is under way
+  is therefore used by that capture's processing. ``coef_data`` does not
+  change until the next strobe.
+- A ring write of ``DELAY``, ``TAP0`` to ``TAP2``, ``STEP``,
+  ``PHASE_THRESHOLD``, ``EXCITATION_THRESHOLD`` or ``REGULARIZATION`` is never
+  refused and takes effect at once, also in a capture or in processing. A
+  capture or processing under way then uses either value, or each for part of
+  its samples. Software must therefore write these registers while the block
+  is idle.
 - A ring read of a log entry in the cycle in which the log writer writes it:
   the log writer goes first, and the read returns the newly written entry.
 - A ring read of a coefficient during processing returns the value in use at
@@ -456,14 +482,23 @@ Where requests meet
   returns the old value and the bit is set afterwards. A W1C write and a new
   event in the same cycle: the bit stays set. For ``SATURATED`` the event is
   the edge at which the bit is set, one cycle after the clipping write
-  (version 2).
+  (version 2). ``OBS_RESET`` and ``FIFO_ERROR`` are set at every ``core_clk``
+  edge from the third after ``obs_rst_n`` falls to the fourth after it rises,
+  and a W1C write in that span leaves them set.
 - Triggers: in the first ready cycle the trigger is accepted. A trigger in any
   earlier cycle after ``ARM``, or while a capture or processing is under way,
   is ignored and counted.
-- Feedback crossing: a present distance outside 2 to 4 after the start, or a
-  reset of either side, sets ``FIFO_ERROR`` and, in the capture state, aborts
-  the capture. Processing is not affected, because its data is already in the
-  banks, and an armed or ready block stays so. After every restart of the
+- Triggers and ``DISARM``: a trigger that the ``ref_`` port takes at the edge
+  at which a ``DISARM`` takes effect is ignored and counted. A ``DISARM`` that
+  takes effect at the edge that raises ``coef_strobe`` leaves that capture
+  completed and stops a ``CONTINUOUS`` re-arm.
+- Feedback crossing: an obs reset, or a present distance outside 2 to 4 after
+  the start, sets ``FIFO_ERROR`` and, in the capture state, aborts the
+  capture. The aborted capture returns the block to idle and sets
+  ``STATUS.ABORTED``, as ``DISARM`` does, and does not re-arm with
+  ``CONTINUOUS`` set. Processing is not affected, because its data is already
+  in the banks, and an armed or ready block stays so. A core reset restarts
+  the read side and returns ``STATUS`` to 0. After every restart of the
   crossing the feedback latency can differ by one beat from the last one, so
   ``DELAY`` must be found again.
 
@@ -515,7 +550,7 @@ feedback crossing is held stopped.
      - Returns every core register to its reset value, including the coefficients, the capture count and the log pointer (the log banks keep their contents). The feedback crossing's write side is flushed. The ring node answers frames for this node with status ``0x04`` and withdraws a raised request. ``coef_strobe`` and ``coef_data`` are 0 from the edge in the table above until the first strobe after the reset. Their registers are in the solver region, so this is the fourth edge when the solver gate was closed (between captures, outside a coefficient write).
    * - ``obs_rst_n``
      - 4 ns
-     - Flushes the crossing's write pointer and the feedback port registers. The core side restarts its read side, sets ``STATUS.OBS_RESET`` and ``STATUS.FIFO_ERROR``, and aborts a capture in progress.
+     - Flushes the crossing's write pointer and the feedback port registers. The core side restarts its read side, sets ``STATUS.OBS_RESET`` and ``STATUS.FIFO_ERROR``, and aborts a capture in progress. The core sees the reset until the fourth ``core_clk`` edge after ``obs_rst_n`` rises. A capture whose trigger the ``ref_`` port takes at the first or second edge after the rise is therefore still aborted by it, and one whose trigger is taken at the third edge or later is not.
    * - ``ring_rst_n``
      - 40 ns
      - Resets the ring node. ``ring_out_valid`` is 0 from the edge in the table above until bytes taken after the reset leave, and bytes that arrive during the reset are dropped. A raised request is withdrawn; the core finishes or abandons the access without a second one. Core state is kept.

@@ -575,8 +575,9 @@ at its read pointer.
 
 The read side waits until d reaches the start distance of 3, records it, and
 from then reads one entry every cycle. It accepts d from 2 to 4. Any other
-distance, or a reset of either side, sets ``FIFO_ERROR``, aborts a capture in
-progress and restarts the read side, which waits for d to reach 3 again. An
+distance, or an obs reset, sets ``FIFO_ERROR``, aborts a capture in progress
+and restarts the read side, which waits for d to reach 3 again. A core reset
+restarts the read side and returns ``STATUS`` to 0. An
 RTL assertion checks, against the write side's own pointer, that every entry
 read has been written and not yet overwritten.
 
