@@ -187,3 +187,4 @@ include verification.mk
 include handoff.mk
 include eco.mk
 include lp.mk
+include v3.mk

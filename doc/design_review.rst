@@ -13,7 +13,8 @@ leakage recovery, and row S9 from reading run 11's shift-mode timing. Rows E1
 to E5 come from a review, by reading, of the version 2 saturation ECO, and
 rows E6 to E8 from the failures of run 14's own checks and hand-off. Rows P1 to
 P5 come from a review, by reading, of the plan for release 1.2's power
-recovery.
+recovery. Rows V1 and V2 are faults of version 2's estimation, found after
+release 1.1 and mended in version 3.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,13 @@ recovery.
      - A swap to RVT by slack alone picks the synchroniser and reset-synchroniser stages first, and at SS the slower flop takes 27 ps of resolution time from the first stage of the Gray pointer on the mesochronous ``obs_clk`` crossing, which no check measures.
      - The register step leaves the 26 asynchronous-reset flops out; the release's repairs after the tree and at global route run through ``flow/lp_wrap.tcl``, which bars ``DFFASRHQNx1`` in RVT and SLVT and stops a stage that changes one of the 26; ``make lp-synchronisers`` requires each to keep its synthesised cell in the final netlist and no swap list (timing ECO, recovery, registers, hold ECO) to name one. The hold ECO's choice does not bar them, and only that check would show a swap there.
      - ``make lp-synchronisers`` on runs 16 and 18 (26 stages, 30,000 swaps in seven lists) and its twin ``make lp-synchronisers-fails``, which fails a stage on RVT and a swap list that names it (since run 20 a bus-bit stage in the database's escaped form, which the check had missed before; run on run 19's database); the same check passes on release 1.1 (26 stages, 15,778 swaps in five lists); it fails runs 17 and 19, where the release's repairs (in run 19 the setup repair after the tree) took write-pointer second stages to SLVT. In run 20 each wrapped stage wrote its database with all 26 unchanged, and ``make lp-wrap-fails`` shows the wrapper stopping a moved stage; run 20 has no final netlist yet, so the row stays open until the check passes on release 1.2's final netlist
+   * - V1
+     - high
+     - A narrowband capture at the reset settings (four tones 0.1 rad per sample apart, ``REGULARIZATION`` 0x400): every entry of the scaled inverse exceeds 18 bits, the clamp of each entry on its own leaves ``p00 p11 < |p01|^2`` in every updating block, and the RLS step climbs the error until c0 and c3 sit at their limits and ``STATUS.SATURATED`` is set.
+     - The four entries are shifted right by one common amount, the smallest that fits all of them in 18 bits, so P stays a positive multiple of the regularised inverse (specification, Per block). The reference model, the specification and ``rls_update`` change together. The estimation loop's schedule is unchanged.
+     - Bench run ``test=narrowband`` on version 3's case ``narrowband`` (in the bench's list after ``test=estimation``; bit-exact, c0 and c3 read from trigger to strobe and never at a limit, ``SATURATED`` never set), which fails on version 2; the case's generator checks no linear clip and convergence; the model check's narrowband capture with every matrix checked for positive definiteness, and its fault ``clamp``, which must fail
+   * - V2
+     - medium
+     - ``PHASE`` read during a later capture's processing, or after a ``DISARM`` of it, returned the running estimate of that capture or 0 instead of the last completed capture's phase.
+     - The sequencer holds the phase at each completed capture's strobe, beside ``CAPTURE_COUNT`` and ``CAPTURE_CYCLES``, and the register file reads it.
+     - Bench run ``test=phase_hold`` (in the bench's list after ``test=reset_strobe``), which fails on version 2 at every read during and after the later capture

@@ -864,6 +864,37 @@ setup is at least 0 ps at both corners, hold at least 0 ps at SS and at
 least 5 ps at FF; ``make lp-timing-floor-fails`` must fail a hold floor of
 1 ns.
 
+Version 3 build
+~~~~~~~~~~~~~~~
+
+Version 3 (release 1.3) is version 2 with the RLS matrix scaled as a whole and
+``PHASE`` held from the strobe, built by ``v3.mk`` in ``V3_BUILD``
+(``build/v3``). ``make v3-source`` copies release 1.0's ``rtl``, ``tb``,
+``model`` and ``design.json`` and applies version 2's patches (``eco/``) and
+then version 3's (``v3/``). Synthesis reads the copy's RTL and runs again only
+when that RTL changes. Every later stage is the release's own script, called
+with ``BUILD=$(V3_BUILD)`` and ``-o synth``, from the floorplan through the
+timing ECO, leakage recovery, hold ECO, finish and GDS. The recovery runs at
+a 5 ps margin (``V3_RECOVER_MARGIN_PS``) where release 1.0 used 25 ps, since
+runs 16 to 19 measured 0.001 ps between the recovery's timing and sign-off's
+inside the block and 4.3 ps on port paths. Version 2's saturation ECO and
+release 1.2's stages are not part of this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Result
+   * - ``v3``
+     - Every stage to the GDS in ``build/v3``
+   * - ``v3-cases``, ``v3-model-check``
+     - Version 3's cases against its generator, and its model check with each damaged part (CORDIC table, update rule, matrix a block late, entries clamped one by one), which must fail
+   * - ``v3-bench``, ``v3-ci-flow``
+     - Sign-off's lock, design and bench checks on the copy, and CI's part of the flow (through the stitched global placement, the floorplan check and its twin, and ``signoff run --early``)
+   * - ``v3-signoff``, ``v3-own-checks``, ``v3-handoff``
+     - The full sign-off on ``signoff/dpd_observer_v3.toml`` with every own check, the own checks alone, and the hand-off set in ``build/v3/handoff``
+
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

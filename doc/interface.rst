@@ -5,8 +5,8 @@ This page specifies what is seen at the ports and registers of ``dpd_observer``.
 It is the reference for integration and for the testbench. The arithmetic behind
 the coefficients and the log is given in the specification (Estimation).
 
-The page describes interface version 2, which release 1.1 implements. Version 2
-adds ``STATUS.SATURATED`` and reads 2 in the version field of
+The page describes interface version 2, which releases 1.1 and 1.3 implement.
+Version 2 adds ``STATUS.SATURATED`` and reads 2 in the version field of
 ``IDENTIFICATION``. Release 1.0 implements version 1, which has neither. Both
 items are marked "version 2" where they appear. The ports are the same in both
 versions.
@@ -393,7 +393,7 @@ the listed fields read 0 and ignore writes.
      - ``PHASE``
      - RO
      - 0
-     - 15:0 phase after the last block of the last completed capture (binary angle, 2^16 is a full turn), zero when none of its blocks was valid.
+     - 15:0 phase after the last block of the last completed capture (binary angle, 2^16 is a full turn), zero when none of its blocks was valid. Loaded at the edge after the one that raises the capture's ``coef_strobe``, as ``CAPTURE_COUNT`` is, and held through later captures, aborted ones included, until the next capture completes
    * - 0x0010
      - ``CAPTURE_CYCLES``
      - RO

@@ -144,18 +144,21 @@ The matrix is computed, with ``delta`` the ``REGULARIZATION`` register, as
 ``a = R00 + delta``, ``d = R11 + delta``,
 ``det = max(a d - (R01I^2 + R01Q^2), 1)``, ``s = bitlength(det) - 1``,
 ``n = (det << 15) >> s``, ``rcp = floor(2^31 / n)``,
-``p00 = satsym_18(((d rcp) << 15) >> s)``,
-``p11 = satsym_18(((a rcp) << 15) >> s)``,
-``p01 = (satsym_18(((-R01I rcp) << 15) >> s), satsym_18(((R01Q rcp) << 15) >> s))``
-and ``p10 = conj(p01)``, where ``satsym_18`` clamps to plus or minus
-131,071. The divisor n lies in 2^15 to 2^16 - 1 and rcp in 2^15 + 1 to
-2^16, so the reciprocal has 17 bits whatever the size of det. This is the
-regularised inverse of the linear terms' correlation matrix
-``[[R00, conj(R01)], [R01, R11]]``, scaled so that the step with
-``RLS_SHIFT`` = 0 is a block Newton step, and the clamp bounds its entries.
-Because P and the gradient come from the same block, a block with more
-energy than the one before gets a proportionally smaller matrix, and the
-step does not overshoot.
+``p00 = ((d rcp) << 15) >> (s + t)``, ``p11 = ((a rcp) << 15) >> (s + t)``,
+``p01 = (((-R01I rcp) << 15) >> (s + t), ((R01Q rcp) << 15) >> (s + t))``
+and ``p10 = conj(p01)``, where t is the smallest shift from 0 up for which
+all four entries lie in the 18-bit range -131,072 to 131,071. The divisor n
+lies in 2^15 to 2^16 - 1 and rcp in 2^15 + 1 to 2^16, so the reciprocal has 17
+bits whatever the size of det. With t = 0, P is the regularised inverse of
+the linear terms' correlation matrix ``[[R00, conj(R01)], [R01, R11]]``,
+scaled so that the step with ``RLS_SHIFT`` = 0 is a block Newton step. A
+larger t divides all four entries by the same power of two, so P stays a
+positive multiple of that inverse. It is positive definite, apart from the
+rounding of its entries, whenever ``a d`` exceeds ``R01I^2 + R01Q^2``. The
+step then lowers the block's error and is at most a block Newton step, so it
+does not overshoot. Because P and the gradient come from the same block, a
+block with more energy than the one before gets a proportionally smaller
+matrix.
 
 Coefficients at reset, and after ``RESET_COEFFICIENTS``, are c0 = 1.0 and all
 others zero. The phase in use is zero at the start of each capture.
@@ -245,7 +248,7 @@ holds at most one partial-product reduction or one carry-propagate add.
    * - 14 to 20
      - Reciprocal: odd multiples of n, then six radix-8 digits
    * - 21 to 23
-     - Four products with rcp, add, shift and clamp to P
+     - Four products with rcp, add, one shift for all four entries of P
    * - 24 to 27
      - Gain step: d0 issued in cycle 24 and d3 in 25, then reduction, add, shift
    * - 28, 29
