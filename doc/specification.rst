@@ -242,13 +242,13 @@ holds at most one partial-product reduction or one carry-propagate add.
    * - 8
      - a, d and R01 registered
    * - 9 to 11
-     - Determinant: six partial products (d and R01 split at bit 17), reduction, add
+     - Determinant: six partial products (d and R01 split at bit 17), reduction, add. Length L of the longest of a, d, abs(R01I) and abs(R01Q) in cycle 9
    * - 12 to 13
-     - Clamp, leading one, normalised divisor n
+     - Clamp, leading one, normalised divisor n. The two candidates for the shift of P, ``max(s, L + 13)`` and ``max(s, L + 14)``
    * - 14 to 20
      - Reciprocal: odd multiples of n, then six radix-8 digits
    * - 21 to 23
-     - Four products with rcp, add, one shift for all four entries of P
+     - Four products with rcp, add, one shift for all four entries of P. A product's magnitude (a negative product's complement) is L + 15 or L + 16 bits long, so its bit L + 15 in any of the four picks the larger candidate
    * - 24 to 27
      - Gain step: d0 issued in cycle 24 and d3 in 25, then reduction, add, shift
    * - 28, 29
