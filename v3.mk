@@ -16,7 +16,7 @@ V3_SIGNOFF_ARGS ?=
 V3_RECOVER_MARGIN_PS ?= 5
 V3_STAGES = $(MAKE) --no-print-directory -o synth BUILD=$(V3_BUILD) RECOVER_MARGIN_PS=$(V3_RECOVER_MARGIN_PS)
 
-.PHONY: v3-source v3-cases v3-model-check v3-bench v3-synth v3-place v3-route v3-final v3 \
+.PHONY: v3-source v3-cases v3-model-check v3-bench v3-synth v3-place v3-tree v3-global-route v3-route v3-final v3 \
   v3-ci-flow v3-own-checks v3-signoff v3-handoff
 
 # release 1.0's sources, version 2's patches, then version 3's. The tree beside
@@ -78,11 +78,36 @@ v3-synth: BUILD = $(V3_BUILD)
 v3-place: v3-synth
 	$(V3_STAGES) place
 
-v3-route: v3-place
-	$(V3_STAGES) eco
+# the release's tree stage and its repairs after the tree and at global route,
+# run by flow/v3_wrap.tcl: the clock gates are free in each electrical repair
+# and keep their cells, and the synchroniser cell's other flavours are barred
+# (flow/lp_wrap.tcl). The stages write the release's file names under stage
+# names of their own, so make is told with -o global-route never to run the
+# release's tree and global-route targets here.
+V3_WRAPPED = LP_STAGE_SCRIPT=flow/$(1).tcl $(OPENROAD) flow/v3_wrap.tcl
+V3_WRAP_INPUTS = flow/common.tcl flow/v3_wrap.tcl flow/lp_wrap.tcl
+
+v3-tree: v3-place
+	$(call stage,v3_cts,$(V3_BUILD)/3_place.odb $(V3_WRAP_INPUTS) flow/cts.tcl constraints/func.sdc,,$(V3_BUILD)/4_cts.odb,$(call V3_WRAPPED,cts))
+	@head -n 7 $(V3_BUILD)/4_cts_timing.txt
+	$(call stage,v3_tree_setup,$(V3_BUILD)/4_cts.odb $(V3_WRAP_INPUTS) flow/tree_setup.tcl constraints/func.sdc,$(TREE_SETUP_MARGIN),$(V3_BUILD)/4_cts_setup.odb,$(call V3_WRAPPED,tree_setup))
+	@head -n 3 $(V3_BUILD)/4_cts_setup.txt
+	$(call stage,v3_shift_hold,$(V3_BUILD)/4_cts_setup.odb $(V3_WRAP_INPUTS) flow/shift_hold.tcl constraints/shift.sdc,,$(V3_BUILD)/4_2_shift_hold.odb,$(call V3_WRAPPED,shift_hold))
+	@head -n 3 $(V3_BUILD)/4_2_shift_hold.txt
+
+v3-tree: BUILD = $(V3_BUILD)
+
+v3-global-route: v3-tree
+	$(call stage,v3_global_route,$(V3_BUILD)/4_2_shift_hold.odb $(V3_WRAP_INPUTS) flow/global_route.tcl constraints/func.sdc,,$(V3_BUILD)/5_1_global_route.odb,$(call V3_WRAPPED,global_route))
+	@head -n 6 $(V3_BUILD)/5_1_global_route_timing.txt
+
+v3-global-route: BUILD = $(V3_BUILD)
+
+v3-route: v3-global-route
+	$(V3_STAGES) -o global-route eco
 
 v3-final: v3-route
-	$(V3_STAGES) gds
+	$(V3_STAGES) -o global-route gds
 
 v3: v3-final
 
@@ -92,10 +117,26 @@ v3-ci-flow: v3-synth
 	$(V3_STAGES) check-floorplan check-floorplan-fails
 	signoff run $(V3_CONFIG) -D v3=$(V3_BUILD) --early $(V3_BUILD)/3_2_scan.odb --out $(V3_BUILD)/early
 
+# the 26 synchroniser and reset-synchroniser stages keep their synthesised
+# cell in the final netlist, and no swap list names one
+V3_SWAP_FILES = $(V3_BUILD)/5_3_eco_swaps.txt $(V3_BUILD)/5_4_recover_swaps.txt \
+  $(V3_BUILD)/5_5_hold_eco_func.txt $(V3_BUILD)/5_5_hold_eco_shift.txt
+
+.PHONY: v3-synchronisers v3-synchronisers-fails
+
+v3-synchronisers:
+	python3 scripts/synchroniser_check.py --synthesised $(V3_BUILD)/1_synth.v --netlist $(V3_BUILD)/6_final.v \
+	  --swaps $(V3_SWAP_FILES)
+
+# the check must fail a netlist with one stage on RVT and a swap list that names it
+v3-synchronisers-fails:
+	$(MAKE) --no-print-directory lp-synchronisers-fails LP_BUILD=$(V3_BUILD)
+
 # the own checks on version 3's database; the checks that read the sources run
 # in version 3's tree, and the floorplan check compares with its own start
 V3_OWN_CHECKS = four-state four-state-fails scan-shift scan-shift-fails clock-report clock-report-fails \
-  power-ratio power-ratio-fails slvt-share slvt-share-fails hold-eco-check-fails check-floorplan
+  power-ratio power-ratio-fails slvt-share slvt-share-fails hold-eco-check-fails v3-synchronisers \
+  v3-synchronisers-fails check-floorplan
 V3_TREE_MAKE = $(MAKE) --no-print-directory -C $(V3_TREE) -f $(CURDIR)/Makefile BUILD=$(abspath $(V3_BUILD))
 
 v3-own-checks: v3-source
@@ -103,6 +144,7 @@ v3-own-checks: v3-source
 	@status=0; \
 	for check in $(V3_OWN_CHECKS); do \
 	  case $$check in \
+	    v3-*) command="$(MAKE) --no-print-directory $$check" ;; \
 	    check-floorplan) command="CHECK_ODB=$(V3_BUILD)/6_final.odb CHECK_START_ODB=$(V3_BUILD)/2_2_pdn.odb BUILD=$(V3_BUILD) $(OPENROAD) scripts/check_floorplan.tcl" ;; \
 	    *) command="$(V3_TREE_MAKE) $$check" ;; \
 	  esac; \

@@ -874,7 +874,18 @@ Version 3 (release 1.3) is version 2 with the RLS matrix scaled as a whole and
 then version 3's (``v3/``). Synthesis reads the copy's RTL and runs again only
 when that RTL changes. Every later stage is the release's own script, called
 with ``BUILD=$(V3_BUILD)`` and ``-o synth``, from the floorplan through the
-timing ECO, leakage recovery, hold ECO, finish and GDS. The recovery runs at
+timing ECO, leakage recovery, hold ECO, finish and GDS. The tree stage and
+the repairs after the tree and at global route run through
+``flow/v3_wrap.tcl``, under stage names of their own (``v3_cts`` to
+``v3_global_route``) and with ``-o global-route`` for the later targets. The
+wrapper frees the clock gates in each electrical repair and gives each its
+cell and ``dont_touch`` back afterwards, because in run 21 the tree stage's
+repair could not buffer the enable net of the register file's gate beside
+the control tap (RSZ-3006). It runs the script through release 1.2's wrapper
+(``flow/lp_wrap.tcl``), which bars the synchroniser cell's RVT and SLVT
+flavours, since on version 2's netlist the setup repair after the tree took a
+write-pointer synchroniser stage to SLVT (run 19). ``make v3-synchronisers``
+checks the final netlist and every swap list for those stages. The recovery runs at
 a 5 ps margin (``V3_RECOVER_MARGIN_PS``) where release 1.0 used 25 ps, since
 runs 16 to 19 measured 0.001 ps between the recovery's timing and sign-off's
 inside the block and 4.3 ps on port paths. Version 2's saturation ECO and

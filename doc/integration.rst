@@ -22,6 +22,34 @@ instead of 5. The slew misses and the power ratio miss of run 9 are closed, and
 the port arcs of the timing models, the clock insertion delays, the IR drop and
 the power figures changed. Every table below gives run 12.
 
+Release 1.3 (version 3)
+-----------------------
+
+Release 1.3 is version 3 of the block, version 2 with two faults of its
+estimation mended, laid out again through the whole flow in ``build/v3``
+(run 21, ``runs/21_v3_build.rst``). It is not yet signed off, so release 1.1
+stays the release to integrate. What differs in release 1.3 is listed here.
+
+Registers. ``PHASE`` holds the phase of the last completed capture from the
+cycle after that capture's strobe until the next capture completes. In
+release 1.1 it reads the estimate of the capture under way during processing,
+and after an abort the phase of the aborted capture's last finished block, or
+0. No register, field or reset value changed, ``IDENTIFICATION`` reads the
+same value, and the interface is version 2.
+
+Coefficients. The four entries of the RLS matrix take one common shift
+(specification, Per block). Release 1.3's coefficients therefore differ from
+release 1.1's for every capture in which a matrix entry exceeds 18 bits, as
+it does in the testbench's workload captures at the reset settings. A narrowband reference at
+the reset settings converges, where release 1.1's linear coefficients climb
+to their limits and set ``STATUS.SATURATED``. Expected coefficients taken
+from release 1.1 must be taken again.
+
+Layout. The floorplan, pin, power-grid and clock scripts are release 1.0's,
+so the outline, notch, pin positions and supply straps are the same. The
+netlist, GDS, parasitics, timing models and scan chains are new, so tester
+patterns must be generated again from ``build/v3/scan_chains.txt``.
+
 Release 1.1 (version 2)
 -----------------------
 
