@@ -1,0 +1,126 @@
+Run 21: version 3 (release 1.3) through the whole flow
+======================================================
+
+Run 21 builds version 3 in ``build/v3`` with ``make v3``: version 2's sources
+with version 3's patches (``v3/``), synthesised, then every stage of release
+1.0's flow to the GDS at eight threads, with the leakage recovery at a 5 ps
+margin. Version 3 scales the four entries of the RLS matrix by one common
+shift and holds ``PHASE`` from each completed capture's strobe (review rows
+V1 and V2).
+
+Function checks
+---------------
+
+``signoff run signoff/dpd_observer_v3.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the copy of the committed
+patches (``d59d651``) passed every check:
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        18 of 18 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  lines_percent 99.548, branches_percent 98.866, mutants_percent 93.333, control_mutants_percent 90.0
+
+The survivors are mutants 2, 25, 92 and 98, as on release 1.0's sources. The
+first mutant run on version 3 also left mutant 6 alive, a bit of the matrix
+entries' length held at 1, which changes the shift only when every product
+with rcp is shorter than 20 bits. No case had such a block, so version 3
+added the case ``small_matrix`` (constant feedback, every matrix sum floored
+to 0, ``REGULARIZATION`` 5), which the estimation run captures and which
+catches it. The two new bench checks, ``narrowband`` and ``phase_hold``, each
+failed on version 2's RTL (295 of 868 and 51 of 459 checks), and pass on
+version 3's.
+
+Attempt 1: the matrix entries' length in the cycle of the products
+-------------------------------------------------------------------
+
+The first form of the common shift found the length of the longest of the
+four products with rcp in cycle 23, the cycle in which they arrive, and
+shifted all four entries by it. ABC, which maps each unit of the plan on its
+own to a 580 ps target, estimated that unit's slowest path at 817 ps, and
+mapped the whole of ``rls_update`` to that delay, with 4,011 SLVT cells
+where version 2's synthesis has 6,804:
+
+::
+
+  ABC: ... rls_update ...   Delay =   817.40 ps     (version 2: 581.92 ps)
+
+Placement then started its setup repair at -364.6 ps with 1,346 violating
+endpoints and ended at -169.6 ps. The repair works on a fifth of the
+violating endpoints, the worst ones, which were in ``rls_update``, and left
+unchanged paths elsewhere (the correlator's multiplier, the coefficient
+bank) near -150 ps:
+
+::
+
+  worst_setup_slack_ps -169.6
+  total_negative_slack_ps -99545.6
+  violating_endpoints 1156
+
+Release 1.2's build of version 2 had placed at -0.2 ps. The run was stopped
+in the tree stage.
+
+The fix keeps the arithmetic. A product x rcp is L + 15 or L + 16 bits long,
+with L the length of the longest of a, d, abs(R01I) and abs(R01Q), because rcp
+lies between 2^15 and 2^16. L is registered in cycle 9, and the two
+candidates for the shift, ``max(s, L + 13)`` and ``max(s, L + 14)``, in cycle
+13. In cycle 23 only bit L + 15 of the products' magnitudes chooses between
+them, beside the barrel shift. ABC's estimate for the unit is then 580.47 ps
+(6,326 SLVT cells), and every case gives the same results.
+
+Attempt 2
+---------
+
+Synthesis of the fixed RTL (``d59d651``) gave 101,486 cells and 18,648.5 um2.
+The floorplan reports 13,136.7 um2 of cells, 9,327 scan flops and 53.66%
+utilisation over the L.
+
+The tree stage then stopped in its electrical repair:
+
+::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_register_file.u_settings_gate.u_icg/ENA' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_register_file.u_settings_gate.enable
+
+The gates beside the control tap are placed by the tree stage and made
+``dont_touch``, so the repair may not buffer the nets that reach their
+enables, and in this placement the settings gate's enable net needed a
+buffer. The placement stage already frees the gates for its repair. The tree
+stage and the repairs after the tree and at global route now run through
+``flow/v3_wrap.tcl`` (``42d044e``), which frees the gates in each electrical
+repair and gives each its cell and ``dont_touch`` back, and which bars the
+synchroniser cell's RVT and SLVT flavours through release 1.2's wrapper. The
+stages up to placement were kept by their digests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Other
+   * - Placement, ideal clocks
+     - +1.6, 0 violating endpoints
+     - not timed
+     - attempt 1: -169.6, 1,156 endpoints
+   * - After the tree (propagated clocks, placement parasitics)
+     - -32.1, 208 endpoints
+     - +10.4
+     - 9 clock gates freed in the repair, none resized
+   * - Setup repair after the tree
+     - +20.0, 0 endpoints
+     -
+     - 26 synchroniser stages unchanged
+   * - Shift-mode hold repair at FF
+     -
+     - -87.7 at 55 endpoints, then +14.9
+     - 26 synchroniser stages unchanged
+   * - Global route
+     - +0.1, 0 endpoints
+     - +11.1
+     - 0 overflow on every layer, 861,500 um of wire
+
+The detailed route started at 23:02.

@@ -14,6 +14,45 @@ is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
 <img src="runs/layout_route.png" alt="Routed layout of run 12" width="420">
 
+| Release | Design | Build | State |
+|---|---|---|---|
+| 1.0 | version 1 (`rtl/`) | run 12, `make signoff` in `build/flow` | signed off, commit `1e8d044` |
+| 1.1 | version 2 (patches in `eco/`), an ECO on release 1.0's database | runs 13 and 14, `make v2` in `build/eco` | signed off, commit `d614e29`; the release to integrate |
+| 1.2 | version 2 built again for leakage | runs 15 to 20, `make lp` in `build/lp` | stopped, not signed off |
+| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | run 21, `make v3` in `build/v3` | in progress, not signed off |
+
+## Release 1.3 (version 3)
+
+Version 3 mends two faults of version 2's estimation, with no other change
+of function, register or port:
+
+- The four entries of the RLS matrix take one common shift, the smallest
+  that fits all of them in 18 bits, so P stays a positive multiple of the
+  regularised inverse (specification, Per block). Version 2 clamped each
+  entry on its own, which made P indefinite whenever the entries exceeded
+  18 bits with a nearly singular matrix. A narrowband reference at the reset
+  settings then drove c0 and c3 to their limits (review row V1).
+- `PHASE` holds the phase of the last completed capture until the next one
+  completes. Version 2 read the estimate of the capture under way (review
+  row V2).
+
+The RTL, reference model, case generator and testbench changes are the
+patches in `v3/`, applied by `make v3-source` on top of version 2's in a copy
+(`build/v3/source`), and version 3's expected results of every case are in
+`tests/cases/v3`. The testbench adds the narrowband capture and the `PHASE`
+reads of review rows V1 and V2, and a case whose matrix products are short
+enough that the shift comes from their length. Both new checks fail on
+version 2. On the copy, sign-off's lock, design, bench, coverage and mutant
+checks pass: 99.55% of lines and 98.87% of branches, 28 of 30 mutants caught
+and 18 of 20 in control logic, with the same four survivors as release 1.0
+(run 21's function checks).
+
+Release 1.3 is built through the whole flow with release 1.0's stage
+scripts (`v3.mk`, `make v3` into `build/v3`), at a 5 ps recovery margin
+(release 1.2's measurement, runs 16 to 19), and signed off with
+`signoff/dpd_observer_v3.toml`. Run 21 is that build and is in progress
+(`runs/21_v3_build.rst`).
+
 ## Release 1.0
 
 Run 12 is signed off. `make signoff SIGNOFF_ARGS="--record -j 12"` in a clean
@@ -169,27 +208,18 @@ the taps with slacks read before the parasitics; the saturation scripts
 repeat parts of the release's scripts. Both releases share the open points
 below.
 
-## Release 1.2 (power recovery, in progress)
+## Release 1.2 (power recovery, stopped)
 
-Release 1.2 is version 2 built again through the whole flow for lower
-leakage, with the same function, registers, ports, pins, outline,
-floorplan, clock trunk and regional gates. Its targets are the
-specification's (Release 1.2: power recovery): at most 13.0% idle-to-full
-standard-cell power at SS and at most release 1.1's 8.5561% at TT, with
-neither full-load power nor sign-off's total power above release 1.1's, and
-every other target held with its margins, the flow's 5 ps hold margin at FF
-in both modes included. `lp.mk` builds it in `build/lp` (`make lp`, `make
-lp-signoff`, `make lp-handoff`), calling release 1.0's stage scripts
-unchanged, with stage scripts of its own for synthesis with a chosen set of
-flavours, a wrapper that runs the release's repairs after the tree and at
-global route with the synchroniser cell's other flavours barred, a second
-leakage recovery, registers and the leaf buffers outside the regional gates
-to slower flavours (each giving back swaps that break the slew limit), the
-hold ECO with those swaps, and hold delay cells on the routed database. Its sign-off configuration is
-`signoff/dpd_observer_v2_lp.toml`, whose design is version 2's unchanged
-sources and whose goal is `power_mw` at most 114.455 mW.
-
-Release 1.2 is not yet signed off. The runs so far:
+Release 1.2 was version 2 built again through the whole flow for lower
+leakage, to at most 13.0% idle-to-full standard-cell power at SS with every
+other target held (specification, Release 1.2: power recovery). `lp.mk`
+builds it in `build/lp` with release 1.0's stage scripts and stages of its
+own (`flow/lp_*.tcl`), and `signoff/dpd_observer_v2_lp.toml` is its sign-off
+configuration. It is stopped and not signed off: run 19 met every power
+target but missed shift-mode hold at FF by 2.6 ps, and run 20's hold delay
+cell stopped in its incremental detailed route. Its stages and checks stay
+in the tree as they ran at commit `39ac02b`, outside release 1.3's build and
+CI. Release 1.3 takes one of its results, the 5 ps recovery margin.
 
 | Run | What | Ratio SS / TT | Idle / full at SS (mW) | Result |
 |---|---|---|---|---|
@@ -200,59 +230,21 @@ Release 1.2 is not yet signed off. The runs so far:
 | 19 | Attempt 4: release 1.2 built from version 2's sources with the release's mapping and every recovery stage (`runs/19_release_build.rst`) | 12.3968% / 7.8481% | 3.427 / 27.648 | routed with 0 violations; timing ECO -6.2 ps to +0.8 ps with 89 swaps; recovery-session leakage at SS 1.9624 to 1.0918 mW after both recoveries (attempt 1: 2.0024 to 1.1248); 6,133 registers and 149 leaf buffers swapped; meets every power target (TT full 32.799 mW); misses shift-mode hold at FF by -2.6 ps at one synchroniser input (`u_request_sync.stage_1`), which the swap-only hold ECO cannot mend; setup +1.2 ps, function-mode hold +6.6 ps at FF; fails the synchroniser check (one write-pointer second stage taken to SLVT by the release's setup repair after the tree) |
 | 20 | Attempt 5: run 19 with the repairs after the tree and at global route run by a wrapper that bars the synchroniser cell's other flavours, a slew pass in the register and leaf steps, and hold delay cells on the routed database (`runs/20_release_build.rst`) | not yet measured | not yet measured | every wrapped stage kept the 26 stages' cells; routed with 0 violations in 1 h 42 min; timing ECO -5.8 ps to +0.1 ps with 52 swaps; recovery-session leakage at SS 1.9603 to 1.0891 mW after both recoveries; 6,152 registers (2 given back for slew) and 149 leaf buffers swapped; the hold delay step put one HB1 in RVT before `u_request_sync.stage_1/D` (shift mode at FF, -1.78 to +10.70 ps in its choosing session); its incremental detailed route stopped after an hour with DRT-1231 on a pin that the edit had not touched, so the finish, timing, power ratio and own checks of run 20 are not yet measured |
 
-Attempt 3 shows that the stages reach the targets: the second recovery and
-the registers save leakage, and the leaf buffers of the trees that run in
-both windows lower idle and full power alike. It ran on release 1.0's
-netlist. Release 1.2 is therefore built from version 2's sources with the
-release's mapping (`LP_MAPPING_FLAVOURS`, all three flavours), since attempt
-2's mapping missed the placed-timing target. That build (run 19) shows that
-the repairs move a synchroniser stage with this mapping too (one, in the
-setup repair after the tree). It also leaves one shift-mode hold miss at FF
-on the routed database, -10.71 ps after the timing ECO and -2.57 ps after
-the register step, at the first stage of the request synchroniser, launched
-by a register that is already RVT: the hold ECO swaps launching registers
-only. Sign-off sessions limited to single checks (`--only`) on run 19's
-database found one more miss: the register step had taken a register to RVT
-whose net then broke the slew limit at SS at 7 pins (up to 327 ps against
-320 ps); every other check that they ran passed (`runs/20_release_build.rst`).
-Run 20 mends the three causes: the release's repairs after the tree and at
-global route run through `flow/lp_wrap.tcl`, which bars `DFFASRHQNx1` in RVT
-and SLVT and stops a stage that changes a stage's cell; the register and leaf
-steps give back swaps that break the slew limit; and `flow/lp_hold_buffers.tcl`
-puts a delay cell before each endpoint that the swaps leave under 5 ps at FF,
-with an incremental route. That route sweeps the whole die in each pass, and
-run 20's stopped after an hour on a pin without an access point (DRT-1231)
-on a net that the edit had not touched; `scripts/lp_hold_route.sh` now
-repeats it with such nets' wires taken too, which has not yet run. Release 1.2 is not signed off, and release 1.1 stays the signed-off
-release.
-
-The machine that held runs 15 to 18's build folders was replaced before run
-19, so attempt 2's build was lost before its power ratio was measured, and
-release 1.0's and release 1.1's build folders are to be built again (release
-1.0's stages to global route ran again beside run 19 and gave run 12's
-figures). `make lp-clock-compare` and the hand-off comparison read release
-1.1's build folder, so neither has run on release 1.2.
-
-The breakdown puts release 1.1's idle leakage in SLVT logic that the
-recovery left with slack to spare: it undoes every swap of a path that falls
-under its margin and never tries those cells again. The margin was 25 ps by
-hand; the measured difference between the recovery's timing and sign-off's
-is 0.001 ps inside the block and 4.3 ps on port paths, so it is now 5 ps.
-`make v2` on the kept build at `8e84e79` keeps all 36 of release 1.0's stages
-and all 16 of version 2's (`runs/16_stages_kept.txt`), and `git diff 33e18be
--- eco rtl tb model constraints flow` lists only new files.
-
 ## Open points
 
-These hold for release 1.0 and release 1.1 alike. None is a sign-off miss,
-and the pending list is empty.
+None is a sign-off miss of a signed-off release, and the pending list is
+empty.
 
-- Mutants: 28 of 30 are caught (18 of 20 in control). Survivors 2, 25, 92
-  and 98 are argued in the testbench guide, without a new test.
+- Release 1.3 is not signed off. Run 21 is its build, and its sign-off,
+  own checks and hand-off set have not run (`runs/21_v3_build.rst` gives the
+  stage it reached).
+- Mutants: 28 of 30 are caught (18 of 20 in control) in release 1.0 and in
+  version 3 alike. Survivors 2, 25, 92 and 98 are argued in the testbench
+  guide, without a new test.
 - `rtl` proves every register's next state but two compare points
   (`u_basis_generator.fourth_carry[29]` and `[3]`), which rest on 64 random
   runs of 20,000 cycles. The command says so in a note, in run 12 and in
-  run 14.
+  run 14. It has not run on version 3.
 - The kit has no LVS deck and no antenna rules. LVS traces metal and vias to
   the cells' pins without extracting devices, and DRC runs on 89 of the die's
   441 windows, with the markers of the 17 rules that stock blocks break too
@@ -262,32 +254,24 @@ and the pending list is empty.
   Estimates).
 - The idle-to-full power ratio at SS is 0.15 points under its 15% limit in
   release 1.1 (0.16 in release 1.0).
-- Release 1.2's stages, as run on release 1.0's database (runs 16 and 18):
-  the register step does not trace the clock-arrival shift that RVT clock
-  pins cause (3% less capacitance), so one endpoint went from +0.80 to
-  +0.40 ps at SS. Its scripts repeat parts of the release's recovery and
-  hold ECO scripts, which must stay byte for byte as they are.
-- Release 1.2's build: run 19 failed shift-mode hold at FF (-2.57 ps at
-  `u_request_sync.stage_1`), the synchroniser check (one stage taken to SLVT
-  by the release's setup repair after the tree) and the slew limit at SS (7
-  pins, from the register step). Run 20 carries the fixes for all three; its
-  hold delay cell's detailed route stopped on DRT-1231, so its finish, power
-  ratio, own checks, sign-off and hand-off have not run.
+- Version 3's matrix is positive definite, apart from the rounding of its
+  entries, only while ``a d`` exceeds ``R01I^2 + R01Q^2``. Without
+  regularisation the floored sums of a clean tone break that in most blocks
+  (the case `tone_no_regularization`), and P is then the clamped
+  determinant's adjugate, scaled as a whole.
 - The hold ECO's choice (the release's `flow/hold_eco.tcl`) does not bar the
-  synchroniser stages and does not check slew; a stage that launched a hold
-  miss would be swapped, and only `make lp-synchronisers` and sign-off's
-  `electrical` check would show it. In runs 19 and 20 it swapped nothing.
-- Until run 20's commits, `scripts/synchroniser_check.py` compared swap-list
-  names as written, so a stage with a bus-bit name, which the database lists
-  with escaped brackets, would have passed in a swap list; the final netlist
-  comparison covered those stages. Run 19's lists, read again with the fixed
-  check, name no stage.
+  synchroniser stages and does not check slew. A stage that launched a hold
+  miss would be swapped, and only the synchroniser check and sign-off's
+  `electrical` check would show it.
+- Release 1.2's open items stay in its run records (runs 19 and 20).
 
 ## Targets and results
 
-Figures are release 1.0's and come from run 12 unless the last column says otherwise. Its stages up
-to the leakage recovery were kept from run 11's build, since their inputs are
-the same.
+Figures are release 1.0's and come from run 12 unless the last column says
+otherwise. Its stages up to the leakage recovery were kept from run 11's
+build, since their inputs are the same. Release 1.1's figures are in its
+section above. Release 1.3 has no sign-off figures yet, and run 21's record
+gives the figures of the stages it reached.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -322,9 +306,10 @@ the same.
 | `rtl/` | SystemVerilog, one module per file. SRAMs, clock gates, clock muxes and synchronisers sit behind wrappers |
 | `tb/` | Self-checking top-level testbench and its guide |
 | `model/` | Bit-exact reference model, transmitter model, case generator and the model's self-check |
-| `tests/cases/` | Test inputs generated by `model/make_cases.py` and the broken floorplan case |
+| `tests/cases/` | Test inputs generated by `model/make_cases.py` and the broken floorplan case; version 2's cases in `v2/`, version 3's results of every case and its own cases in `v3/` |
 | `tests/four_state/`, `tests/scan_shift/`, `tests/power/`, `tests/models/` | Own checks: four-state simulation, scan shift simulation, power ratio, and the cell and memory models they share |
 | `constraints/` | `func.sdc` and `shift.sdc` |
+| `eco/`, `v3/` | Version 2's patches to release 1.0's sources, and version 3's patches on top of them |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, to the GDS and the hand-off views |
 | `scripts/` | Floorplan and scan check, SLVT share, clock report, power ratio, CI driver |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
@@ -345,15 +330,22 @@ The test command, which CI runs:
 
     make ci
 
-It checks the generated cases against their generator (version 2's against
-the patched generator), runs the model's self-check and the four-state
-simulation (each also on a bad input), runs
-`signoff run signoff/dpd_observer.toml --only lock,design,bench,coverage,mutants`
-and the version 2 configuration's `--only lock,design,bench` on the patched copy,
-and takes the flow through global placement with its checks, the floorplan
-and scan check and `signoff run --early` on the placed database. For
-release 1.2 it makes its source copy, reads its configuration, and runs the
-finished-timing floor check on made-up reports that it must pass and fail.
+It checks version 3, the design of release 1.3. It makes version 3's copy of
+the sources (`make v3-source`), checks the release cases, version 2's cases
+and version 3's results against their generators, runs the release model's
+and version 3's model check (each also with every damaged part) and version
+3's four-state simulation (also without a reset), runs
+`signoff run signoff/dpd_observer_v3.toml --only lock,design,bench,coverage,mutants`
+on the copy, and takes version 3 through global placement with the floorplan
+and scan check, its failing twin and `signoff run --early` on the placed
+database (`make v3-ci-flow`).
+
+Release 1.3's build uses none of version 2's saturation ECO stages (`make v2`,
+`flow/saturation_*`) and of release 1.2's stages only its stage wrapper
+(`flow/lp_wrap.tcl`) and its synchroniser check. CI no longer runs the
+others, release 1.0's own function and flow checks or version 2's bench. They stay in the tree as they ran: CI ran
+them last at commit `39ac02b`, release 1.0 is signed off at `1e8d044` and
+release 1.1 at `d614e29`.
 
 Other targets:
 
@@ -370,6 +362,10 @@ Other targets:
 | `make v2-bench`, `make v2-subset`, `make v2-signoff` | The version 2 configuration's bench, its first sign-off subset, and its full sign-off with every own check on the ECO database |
 | `make v2-own-checks`, `make v2-patch-fails`, `make v2-handoff` | The own checks on the ECO database, the patch check's failing twin, and the hand-off set of version 2 |
 | `make handoff-report-fails` | The hand-off report's power check on a power report of another build, which must fail |
+| `make v3` | Release 1.3 in `build/v3` (`V3_BUILD=`): version 3's copy (`v3-source`: release 1.0's sources, version 2's patches, then `v3/*.patch`), synthesis of the copy, and every release stage to the GDS with a 5 ps recovery margin, the tree and global-route stages through `flow/v3_wrap.tcl` |
+| `make v3-synchronisers` | The 26 synchroniser and reset-synchroniser stages on their synthesised cell in the final netlist and in no swap list, with a `-fails` twin |
+| `make v3-cases`, `make v3-model-check`, `make v3-bench`, `make v3-ci-flow` | Version 3's results against its generator, its model check and its failing faults, sign-off's lock, design and bench on the copy, and CI's part of the flow |
+| `make v3-signoff`, `make v3-own-checks`, `make v3-handoff` | Release 1.3's full sign-off on `signoff/dpd_observer_v3.toml` with every own check, the own checks alone, and its hand-off set |
 | `make lp` | Release 1.2 in `build/lp` (`LP_BUILD=`): version 2's copy, synthesis (`LP_MAPPING_FLAVOURS`, the release's three flavours), the release's stages to the timing ECO (the repairs after the tree and at global route through `flow/lp_wrap.tcl`, which bars the synchroniser cell's other flavours), both recoveries, registers and leaf buffers, the hold ECO, hold delay cells on the routed database, the finish and the GDS |
 | `make lp-signoff`, `make lp-own-checks`, `make lp-handoff` | Release 1.2's full sign-off with every own check, the own checks alone, and its hand-off set |
 | `make lp-power-ratio`, `make lp-clock-compare`, `make lp-synchronisers`, `make lp-timing-floor` | Release 1.2's power targets, its insertion against release 1.1's, the synchroniser stages' cells, and its finished timing against the floors (setup 0 ps, hold 0 ps at SS and 5 ps at FF, both modes), each with a `-fails` twin |
