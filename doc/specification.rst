@@ -248,7 +248,7 @@ holds at most one partial-product reduction or one carry-propagate add.
    * - 14 to 20
      - Reciprocal: odd multiples of n, then six radix-8 digits
    * - 21 to 23
-     - Four products with rcp, add, one shift for all four entries of P. A product's magnitude (a negative product's complement) is L + 15 or L + 16 bits long, so its bit L + 15 in any of the four picks the larger candidate
+     - Four products with rcp, add, one shift for all four entries of P. The longest product's magnitude (a negative product's complement) is L + 15 or L + 16 bits long, so bit L + 15 of any of the four picks the larger candidate
    * - 24 to 27
      - Gain step: d0 issued in cycle 24 and d3 in 25, then reduction, add, shift
    * - 28, 29
@@ -326,7 +326,7 @@ Internal structure
      - Log pointer, two log bank wrappers, ring read port
    * - ``sequencer``
      - control
-     - States, ready count, gate enables, capture cycle counter
+     - States, ready count, gate enables, capture cycle counter, the completed capture's phase
    * - ``register_file``
      - control
      - Registers, core side of the ring handshake

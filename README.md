@@ -163,7 +163,7 @@ run 14's record: `signoff run signoff/dpd_observer_v2.toml -D build=build/flow
 PASS dpd_observer_v2: 30 passed`, with the record's figures compared
 (`runs/14_v2_signoff_excerpt.txt`). The commits after it leave version 2's
 patches and every script and file that its stages read as they were; they
-add release 1.2's build (below), run records and documents.
+add release 1.2's and release 1.3's builds, run records and documents.
 
 | Figure | Release 1.1 (runs 13 and 14) | Release 1.0 (run 12) |
 |---|---|---|
