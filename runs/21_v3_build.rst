@@ -123,4 +123,49 @@ stages up to placement were kept by their digests.
      - +11.1
      - 0 overflow on every layer, 861,500 um of wire
 
-The detailed route started at 23:02.
+The detailed route ended with 0 violations after 45 minutes at eight
+threads (peak 32.7 GB):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 05:25:07, elapsed time = 00:45:01, memory = 29520.52 (MB), peak = 32676.13 (MB)
+
+The timing ECO took setup at SS from -20.6 ps at 9 endpoints to +0.7 ps with
+55 swaps to SLVT (SLVT share 23.11% to 23.16%), with hold at +4.9 ps:
+
+::
+
+  before: worst_setup_slack_ps -20.6 total_negative_slack_ps -39.7 violating_endpoints 9 worst_hold_slack_ps 4.9 hold_violating_endpoints 0
+  after: worst_setup_slack_ps 0.7 total_negative_slack_ps 0.0 violating_endpoints 0 worst_hold_slack_ps 4.9 hold_violating_endpoints 0
+
+The leakage recovery at its 5 ps margin swapped 17,563 cells (5 given back
+for slew) and took the recovery session's leakage at SS from 1.9606 to
+1.2603 mW (TT 0.2927 to 0.1749 mW), with setup unchanged at +0.7 ps and the
+worst setup slack through a swapped cell 5.1 ps. The hold ECO chose one swap
+in function mode at FF (+4.85 to +6.15 ps) and none in shift mode, and its
+check passed in both modes at both corners. The finish, timed one mode and
+corner a session on its extracted parasitics (``6_timing_*.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func``, SS
+     - +0.7
+     - +32.6
+   * - ``func``, FF
+     - +280.1
+     - +6.2
+   * - ``shift``, SS
+     - +4,675.7
+     - +32.6
+   * - ``shift``, FF
+     - +4,802.3
+     - +6.2
+
+``runs/layout_v3.png`` is the finished layout, reduced to 1,000 by 1,000
+pixels.
+

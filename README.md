@@ -12,7 +12,7 @@ phase and error power of each block. Coefficients leave on a 192-bit bus with
 a strobe, and the registers sit on a byte-wide daisy-chained ring. The block
 is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
-<img src="runs/layout_route.png" alt="Routed layout of run 12" width="420">
+<img src="runs/layout_v3.png" alt="Routed layout of run 21, release 1.3" width="420">
 
 | Release | Design | Build | State |
 |---|---|---|---|
@@ -49,9 +49,12 @@ and 18 of 20 in control logic, with the same four survivors as release 1.0
 
 Release 1.3 is built through the whole flow with release 1.0's stage
 scripts (`v3.mk`, `make v3` into `build/v3`), at a 5 ps recovery margin
-(release 1.2's measurement, runs 16 to 19), and signed off with
-`signoff/dpd_observer_v3.toml`. Run 21 is that build and is in progress
-(`runs/21_v3_build.rst`).
+(release 1.2's measurement, runs 16 to 19). The tree stage and the repairs
+after the tree and at global route run through `flow/v3_wrap.tcl`, which
+frees the clock gates in each electrical repair and bars the synchroniser
+cell's other flavours. Its sign-off configuration is
+`signoff/dpd_observer_v3.toml`, the release's with version 3's copy as the
+design. Run 21 is that build and is in progress (`runs/21_v3_build.rst`).
 
 ## Release 1.0
 
