@@ -195,12 +195,12 @@ Runs
      - 13,077.6 before placement (53.50%)
    * - 21
      - Version 3 (release 1.3) through the whole flow (``runs/21_v3_build.rst``)
-     - detailed route (attempt 1 stopped at a placed WNS of -169.6 ps, attempt 2's tree stage on RSZ-3006)
-     - +1.6 (placed); +20.0 after the tree's repair; +0.1 at global route
+     - finish, corner timing, GDS, own checks and sign-off (attempt 1 stopped at a placed WNS of -169.6 ps, attempt 2's tree stage on RSZ-3006); sign-off fails ``clocks`` on clock-pin slew at TT (86.5 ps against 60 ps at 6 pins)
+     - +1.6 (placed); +20.0 after the tree's repair; +0.1 at global route; -20.6 routed, +0.7 after the timing ECO and finished (flow, extracted)
      - 0.0 (placed)
-     - +11.1 at global route (both corners); shift-mode repair after the tree -87.7 to +14.9 at FF
+     - +6.2 at FF in both modes, finished (flow, extracted)
      - 0
-     - not yet
+     - 0 (router)
      - 13,136.7 before placement (53.66%)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's

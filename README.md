@@ -19,7 +19,7 @@ is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 | 1.0 | version 1 (`rtl/`) | run 12, `make signoff` in `build/flow` | signed off, commit `1e8d044` |
 | 1.1 | version 2 (patches in `eco/`), an ECO on release 1.0's database | runs 13 and 14, `make v2` in `build/eco` | signed off, commit `d614e29`; the release to integrate |
 | 1.2 | version 2 built again for leakage | runs 15 to 20, `make lp` in `build/lp` | stopped, not signed off |
-| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | run 21, `make v3` in `build/v3` | in progress, not signed off |
+| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | run 21, `make v3` in `build/v3` | not signed off: clock-pin slew at TT (pending) |
 
 ## Release 1.3 (version 3)
 
@@ -54,7 +54,26 @@ after the tree and at global route run through `flow/v3_wrap.tcl`, which
 frees the clock gates in each electrical repair and bars the synchroniser
 cell's other flavours. Its sign-off configuration is
 `signoff/dpd_observer_v3.toml`, the release's with version 3's copy as the
-design. Run 21 is that build and is in progress (`runs/21_v3_build.rst`).
+design. Run 21 is that build (`runs/21_v3_build.rst`). It finished every
+stage, and every own check passes, but its sign-off fails `clocks`, so
+release 1.3 is not signed off and release 1.1 stays the release to
+integrate.
+
+| Figure | Run 21 (release 1.3) | Release 1.1 |
+|---|---|---|
+| Setup at SS, function mode (flow's corner timing) | +0.7 ps (-20.6 ps at 9 endpoints before the ECO's 55 swaps) | +0.613 ps (sign-off) |
+| Hold at FF, both modes (flow's corner timing) | +6.2 ps | +4.791 / +3.219 ps (sign-off) |
+| Detailed route | 0 violations | 0 violations |
+| Idle-to-full standard-cell power | 13.9217% at SS, 8.1642% at TT | 14.8478%, 8.5561% |
+| `core_clk` insertion, skew, gate spread at SS | 316.2 ps, 50.0 ps, 0.4 ps | 307.8 ps, 45.2 ps, 0.7 ps |
+| SLVT share | 10.3% (11,168 of 108,751) | 12.1% |
+| Clock-pin slew at TT (sign-off `clocks`) | 86.5 ps at 6 pins, limit 60 ps (pending row) | passes |
+
+Every other check of run 21's sign-off that had ended when its record was
+written passed. The slew miss is at the six sinks of one leaf net of the
+control tree, which the tree stage drove from 40 to 70 um away. No stage of
+the flow aims at sign-off's 60 ps clock-pin slew at the typical corner, and
+releases 1.0 and 1.1 met it by margin.
 
 ## Release 1.0
 
@@ -238,9 +257,12 @@ CI. Release 1.3 takes one of its results, the 5 ps recovery margin.
 None is a sign-off miss of a signed-off release, and the pending list is
 empty.
 
-- Release 1.3 is not signed off. Run 21 is its build, and its sign-off,
-  own checks and hand-off set have not run (`runs/21_v3_build.rst` gives the
-  stage it reached).
+- Release 1.3 is not signed off. Run 21's sign-off fails `clocks` on
+  clock-pin slew at TT, 86.5 ps against 60 ps at the six sinks of one
+  control-tree leaf net (`signoff/pending`). The mend is a clock-net repair
+  with a bound on wire length after the tree stage, or a leaf buffer on the
+  routed database, then the sign-off again. Its hand-off set has not been
+  built.
 - Mutants: 28 of 30 are caught (18 of 20 in control) in release 1.0 and in
   version 3 alike. Survivors 2, 25, 92 and 98 are argued in the testbench
   guide, without a new test.
