@@ -240,3 +240,14 @@ stands in ``signoff/pending``. The mend is a clock-net repair with a bound on
 wire length after the tree stage, or a leaf buffer on the routed database
 with an incremental route, and then the sign-off again.
 
+A scratch session (not a stage of the flow) on the tree stage's database,
+with placement parasitics at SS, read the worst clock-pin slew as 117.1 ps at
+``u_sequencer.solver_gate_enable/CLK`` on that net. OpenROAD's
+``repair_clock_nets`` with a 100 um bound buffered 9 nets (11 buffers) and
+left 80.9 ps there, and with a 60 um bound it buffered 21 nets (34 buffers)
+and left 55.2 ps as the worst pin anywhere. Sign-off reads 86.5 ps at TT on
+the routed, extracted database where this session reads 117.1 ps, so at that
+ratio a pin must stay under about 80 ps in this session's terms, which the
+100 um bound just misses. Neither bound has been built through the later
+stages.
+
