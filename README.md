@@ -81,7 +81,7 @@ Run 12 is signed off. `make signoff SIGNOFF_ARGS="--record -j 12"` in a clean
 checkout of commit `7b99cef`, with its build folder under `/var/cache` and
 every stage at eight threads, ended in `SIGNOFF PASS dpd_observer: 28 passed`
 (`runs/12_signoff.rst`, `runs/12_signoff_excerpt.txt`), and its figures are
-in `runs/signoff.csv`. The pending list is empty.
+in `runs/signoff.csv`. The pending list had no row for it.
 
 Every own check and its failing twin passed in the same make (four-state,
 scan shift, clock report, power ratio, SLVT share, the hold ECO's check and
@@ -254,8 +254,8 @@ CI. Release 1.3 takes one of its results, the 5 ps recovery margin.
 
 ## Open points
 
-None is a sign-off miss of a signed-off release, and the pending list is
-empty.
+None is a sign-off miss of a signed-off release. The pending list holds one
+row, release 1.3's clock-pin slew.
 
 - Release 1.3 is not signed off. Run 21's sign-off fails `clocks` on
   clock-pin slew at TT, 86.5 ps against 60 ps at the six sinks of one
