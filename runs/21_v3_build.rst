@@ -220,8 +220,14 @@ Sign-off
 --------
 
 ``signoff run signoff/dpd_observer_v3.toml -D v3=build/v3 --record -j 10``
-ran on commit ``0111c11`` (clean tree) beside the own checks. Every check
-that had ended when this record was written passed but ``clocks``:
+ran on commit ``0111c11`` (clean tree) beside the own checks, in 55
+minutes, and ended in ``SIGNOFF FAIL dpd_observer_v3 (not signed off): 27
+passed; failed: clocks`` (``runs/21_signoff_excerpt.txt``). It read setup
++0.739 ps and hold +6.152 ps, and wrote its 18 figures to
+``runs/signoff.csv`` (``power_mw`` 114.514, release 1.1 114.455). ``rtl``
+proved 9,387 of 9,404 registers' next states and left 17 compare points to
+64 random runs of 20,000 cycles, among them ``fourth_carry[29]`` and ``[3]``
+as in release 1.0 and ``u_rls_update.length_bit[0]``. The one failure:
 
 ::
 

@@ -69,8 +69,8 @@ integrate.
 | SLVT share | 10.3% (11,168 of 108,751) | 12.1% |
 | Clock-pin slew at TT (sign-off `clocks`) | 86.5 ps at 6 pins, limit 60 ps (pending row) | passes |
 
-Every other check of run 21's sign-off that had ended when its record was
-written passed. The slew miss is at the six sinks of one leaf net of the
+Run 21's sign-off (`runs/21_signoff_excerpt.txt`) passed 27 checks, with
+setup +0.739 ps and hold +6.152 ps, and failed `clocks` alone. The slew miss is at the six sinks of one leaf net of the
 control tree, which the tree stage drove from 40 to 70 um away. No stage of
 the flow aims at sign-off's 60 ps clock-pin slew at the typical corner, and
 releases 1.0 and 1.1 met it by margin.
@@ -269,7 +269,8 @@ row, release 1.3's clock-pin slew.
 - `rtl` proves every register's next state but two compare points
   (`u_basis_generator.fourth_carry[29]` and `[3]`), which rest on 64 random
   runs of 20,000 cycles. The command says so in a note, in run 12 and in
-  run 14. It has not run on version 3.
+  run 14. On version 3 (run 21) 17 compare points rest on those runs,
+  `u_rls_update.length_bit[0]` among them.
 - The kit has no LVS deck and no antenna rules. LVS traces metal and vias to
   the cells' pins without extracting devices, and DRC runs on 89 of the die's
   441 windows, with the markers of the 17 rules that stock blocks break too
