@@ -884,7 +884,16 @@ repair could not buffer the enable net of the register file's gate beside
 the control tap (RSZ-3006). It runs the script through release 1.2's wrapper
 (``flow/lp_wrap.tcl``), which bars the synchroniser cell's RVT and SLVT
 flavours, since on version 2's netlist the setup repair after the tree took a
-write-pointer synchroniser stage to SLVT (run 19). ``make v3-synchronisers``
+write-pointer synchroniser stage to SLVT (run 19). In the tree stage, ahead of
+that repair, the wrapper also moves each clock leaf buffer whose net has a
+register or gate clock pin over 60 ps at SS on placement parasitics to the
+centre of its sinks, with the tree builder's dummy loads on that net, and
+writes what it moved to ``4_cts_leaves.txt``. In run 21 the tree builder left
+four leaf buffers of the control tree beside the control tap, 40 to 70 um
+from their sinks, and sign-off read 86.5 ps of clock-pin slew at TT on one of
+them against its 60 ps limit. A buffer added in front of the far sinks instead
+made those sinks 20 to 30 ps later in the same estimate, where the move left
+the latest register arrival as it was. ``make v3-synchronisers``
 checks the final netlist and every swap list for those stages. The recovery runs at
 a 5 ps margin (``V3_RECOVER_MARGIN_PS``) where release 1.0 used 25 ps, since
 runs 16 to 19 measured 0.001 ps between the recovery's timing and sign-off's
