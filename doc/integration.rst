@@ -27,10 +27,9 @@ Release 1.3 (version 3)
 
 Release 1.3 is version 3 of the block, version 2 with two faults of its
 estimation mended, laid out again through the whole flow in ``build/v3``
-(run 21, ``runs/21_v3_build.rst``). Its sign-off fails on clock-pin slew at
-the typical corner (86.5 ps against 60 ps at six pins), so release 1.1 stays
-the release to integrate, and release 1.3 has no hand-off set yet. What
-differs in release 1.3 is listed here.
+(run 22, ``runs/22_v3_build.rst``). Its hand-off set is
+``build/v3/handoff`` (``make v3-handoff``). What differs in release 1.3 is
+listed here.
 
 Registers. ``PHASE`` holds the phase of the last completed capture from the
 cycle after that capture's strobe until the next capture completes. In
@@ -50,11 +49,14 @@ from release 1.1 must be taken again.
 Layout. The floorplan, pin, power-grid and clock scripts are release 1.0's,
 so the outline, notch, pin positions and supply straps are the same. The
 netlist, GDS, parasitics, timing models and scan chains are new, so tester
-patterns must be generated again from ``build/v3/scan_chains.txt``. Run 21's
-own checks give an idle-to-full standard-cell power ratio of 13.9217% at SS
-and 8.1642% at TT, a largest ``core_clk`` insertion of 316.2 ps at SS and
-220.3 ps at FF, and 50.0 ps of skew and 0.4 ps of gate spread at SS. The
-figures that involve the banks are estimates (Estimates).
+patterns must be generated again from ``build/v3/scan_chains.txt``. Run 22's
+own checks give an idle-to-full standard-cell power ratio of 13.9843% at SS
+and 8.1625% at TT, a largest ``core_clk`` insertion of 311.2 ps at SS and
+215.7 ps at FF, and 43.7 ps of skew and 0.3 ps of gate spread at SS. Its
+sign-off reads setup +0.549 ps, hold +6.551 ps, 31.39 ps of clock-pin slew at
+TT and 114.518 mW over the full-load window. The figures that involve the
+banks are estimates (Estimates). The views have not been compared one by one
+with release 1.1's, whose build is not on hand here.
 
 Release 1.1 (version 2)
 -----------------------

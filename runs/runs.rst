@@ -202,6 +202,15 @@ Runs
      - 0
      - 0 (router)
      - 13,136.7 before placement (53.66%)
+   * - 22
+     - Release 1.3 from the tree stage, with the control tree's four far leaf buffers moved to their sinks (``runs/22_v3_build.rst``)
+     - finish, corner timing, GDS, own checks, hand-off set and sign-off; sign-off fails only on run 21's pending row, under which nothing fails any more (clock-pin slew at TT 31.39 ps against 60 ps)
+     - +1.6 (placed, kept); +19.0 after the tree's repair; -0.5 at global route; -26.5 routed, +0.3 after the timing ECO, +0.5 finished (flow, extracted); +0.549 sign-off
+     - 0.0 (placed, kept)
+     - +6.6 at FF in both modes, finished (flow, extracted); +6.551 sign-off
+     - 0
+     - 0 (router)
+     - 13,136.7 before placement (53.66%)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

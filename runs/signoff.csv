@@ -40,16 +40,16 @@ dpd_observer_v3,bench_full_end_ns,30342
 dpd_observer_v3,bench_full_start_ns,19502
 dpd_observer_v3,bench_idle_end_ns,6226
 dpd_observer_v3,bench_idle_start_ns,2228
-dpd_observer_v3,cell_area_um2,14067.9
+dpd_observer_v3,cell_area_um2,14069.5
 dpd_observer_v3,core_area_um2,41665
 dpd_observer_v3,die_area_um2,42107
 dpd_observer_v3,excepted_endpoints,510
 dpd_observer_v3,exceptions,16
-dpd_observer_v3,hold_slack_ns,0.006152
+dpd_observer_v3,hold_slack_ns,0.006551
 dpd_observer_v3,max_delays_ns,10.941
 dpd_observer_v3,period_ns,0.941
-dpd_observer_v3,power_mw,114.514
-dpd_observer_v3,setup_slack_ns,0.000739
+dpd_observer_v3,power_mw,114.518
+dpd_observer_v3,setup_slack_ns,0.000549
 dpd_observer_v3,synth_cells,101468
 dpd_observer_v3,timed_endpoints,39392
-dpd_observer_v3,wire_length_um,683906
+dpd_observer_v3,wire_length_um,684304

@@ -12,14 +12,14 @@ phase and error power of each block. Coefficients leave on a 192-bit bus with
 a strobe, and the registers sit on a byte-wide daisy-chained ring. The block
 is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
-<img src="runs/layout_v3.png" alt="Routed layout of run 21, release 1.3" width="420">
+<img src="runs/layout_v3.png" alt="Routed layout of run 22, release 1.3" width="420">
 
 | Release | Design | Build | State |
 |---|---|---|---|
 | 1.0 | version 1 (`rtl/`) | run 12, `make signoff` in `build/flow` | signed off, commit `1e8d044` |
 | 1.1 | version 2 (patches in `eco/`), an ECO on release 1.0's database | runs 13 and 14, `make v2` in `build/eco` | signed off, commit `d614e29`; the release to integrate |
 | 1.2 | version 2 built again for leakage | runs 15 to 20, `make lp` in `build/lp` | stopped, not signed off |
-| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | run 21, `make v3` in `build/v3` | not signed off: clock-pin slew at TT (pending) |
+| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | runs 21 and 22, `make v3` in `build/v3` | every check passes in run 22; release run to follow |
 
 ## Release 1.3 (version 3)
 
@@ -51,29 +51,35 @@ Release 1.3 is built through the whole flow with release 1.0's stage
 scripts (`v3.mk`, `make v3` into `build/v3`), at a 5 ps recovery margin
 (release 1.2's measurement, runs 16 to 19). The tree stage and the repairs
 after the tree and at global route run through `flow/v3_wrap.tcl`, which
-frees the clock gates in each electrical repair and bars the synchroniser
-cell's other flavours. Its sign-off configuration is
+frees the clock gates in each electrical repair, bars the synchroniser
+cell's other flavours, and in the tree stage moves each clock leaf buffer
+whose sinks see more than 60 ps of slew at SS on placement parasitics to the
+centre of those sinks. Its sign-off configuration is
 `signoff/dpd_observer_v3.toml`, the release's with version 3's copy as the
-design. Run 21 is that build (`runs/21_v3_build.rst`). It finished every
-stage, and every own check passes, but its sign-off fails `clocks`, so
-release 1.3 is not signed off and release 1.1 stays the release to
-integrate.
+design. Run 21 built it first (`runs/21_v3_build.rst`); its sign-off failed
+`clocks` on clock-pin slew at TT, 86.5 ps against 60 ps at the six sinks of
+one control-tree leaf net that the tree stage drove from 40 to 70 um away.
+Run 22 (`runs/22_v3_build.rst`) is the build from the tree stage on with
+the leaf buffers moved. Its sign-off passed every check, with clock-pin slew
+at TT 31.39 ps, and failed only on run 21's pending row, under which nothing
+failed any more; the row is gone and the pending list is empty.
 
-| Figure | Run 21 (release 1.3) | Release 1.1 |
+| Figure | Run 22 (release 1.3) | Release 1.1 |
 |---|---|---|
-| Setup at SS, function mode (flow's corner timing) | +0.7 ps (-20.6 ps at 9 endpoints before the ECO's 55 swaps) | +0.613 ps (sign-off) |
-| Hold at FF, both modes (flow's corner timing) | +6.2 ps | +4.791 / +3.219 ps (sign-off) |
+| Setup at SS (sign-off) | +0.549 ps (flow: -26.5 ps at 26 endpoints before the ECO's 131 swaps, +0.5 ps finished) | +0.613 ps |
+| Hold at FF (sign-off) | +6.551 ps | +4.791 / +3.219 ps (function / shift mode) |
 | Detailed route | 0 violations | 0 violations |
-| Idle-to-full standard-cell power | 13.9217% at SS, 8.1642% at TT | 14.8478%, 8.5561% |
-| `core_clk` insertion, skew, gate spread at SS | 316.2 ps, 50.0 ps, 0.4 ps | 307.8 ps, 45.2 ps, 0.7 ps |
-| SLVT share | 10.3% (11,168 of 108,751) | 12.1% |
-| Clock-pin slew at TT (sign-off `clocks`) | 86.5 ps at 6 pins, limit 60 ps (pending row) | passes |
+| Idle-to-full standard-cell power | 13.9843% at SS, 8.1625% at TT | 14.8478%, 8.5561% |
+| `core_clk` insertion, skew, gate spread at SS | 311.2 ps, 43.7 ps, 0.3 ps | 307.8 ps, 45.2 ps, 0.7 ps |
+| SLVT share | 10.5% (11,441 of 108,771) | 12.1% |
+| Clock-pin slew at TT (sign-off `clocks`), limit 60 ps | 31.39 ps (run 21: 86.5 ps at 6 pins) | passes |
+| Total power over the full-load window (sign-off) | 114.518 mW | 114.455 mW |
 
-Run 21's sign-off (`runs/21_signoff_excerpt.txt`) passed 27 checks, with
-setup +0.739 ps and hold +6.152 ps, and failed `clocks` alone. The slew miss is at the six sinks of one leaf net of the
-control tree, which the tree stage drove from 40 to 70 um away. No stage of
-the flow aims at sign-off's 60 ps clock-pin slew at the typical corner, and
-releases 1.0 and 1.1 met it by margin.
+Run 22's sign-off (`signoff run signoff/dpd_observer_v3.toml -D v3=build/v3
+--record -j 10` at commit `8b45acb`, `runs/22_signoff_excerpt.txt`) wrote its
+figures to `runs/signoff.csv`. Its own checks all pass, and `make
+v3-handoff` wrote the hand-off set to `build/v3/handoff`, with the abstract,
+SDC and power-report checks passing.
 
 ## Release 1.0
 
@@ -254,22 +260,18 @@ CI. Release 1.3 takes one of its results, the 5 ps recovery margin.
 
 ## Open points
 
-None is a sign-off miss of a signed-off release. The pending list holds one
-row, release 1.3's clock-pin slew.
+None is a sign-off miss. The pending list is empty.
 
-- Release 1.3 is not signed off. Run 21's sign-off fails `clocks` on
-  clock-pin slew at TT, 86.5 ps against 60 ps at the six sinks of one
-  control-tree leaf net (`signoff/pending`). The mend is a clock-net repair
-  with a bound on wire length after the tree stage, or a leaf buffer on the
-  routed database, then the sign-off again. Its hand-off set has not been
-  built.
+- Release 1.3's hand-off set has not been compared view by view with
+  release 1.1's (`scripts/handoff_compare.py`), because release 1.1's build
+  folder is not on this machine; its read-back and checks pass on their own.
 - Mutants: 28 of 30 are caught (18 of 20 in control) in release 1.0 and in
   version 3 alike. Survivors 2, 25, 92 and 98 are argued in the testbench
   guide, without a new test.
 - `rtl` proves every register's next state but two compare points
   (`u_basis_generator.fourth_carry[29]` and `[3]`), which rest on 64 random
   runs of 20,000 cycles. The command says so in a note, in run 12 and in
-  run 14. On version 3 (run 21) 17 compare points rest on those runs,
+  run 14. On version 3 (runs 21 and 22) 17 compare points rest on those runs,
   `u_rls_update.length_bit[0]` among them.
 - The kit has no LVS deck and no antenna rules. LVS traces metal and vias to
   the cells' pins without extracting devices, and DRC runs on 89 of the die's
@@ -296,8 +298,7 @@ row, release 1.3's clock-pin slew.
 Figures are release 1.0's and come from run 12 unless the last column says
 otherwise. Its stages up to the leakage recovery were kept from run 11's
 build, since their inputs are the same. Release 1.1's figures are in its
-section above. Release 1.3 has no sign-off figures yet, and run 21's record
-gives the figures of the stages it reached.
+section above, and release 1.3's in its section and run 22's record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
