@@ -27,9 +27,10 @@ Release 1.3 (version 3)
 
 Release 1.3 is version 3 of the block, version 2 with two faults of its
 estimation mended, laid out again through the whole flow in ``build/v3``
-(run 22, ``runs/22_v3_build.rst``). Its hand-off set is
-``build/v3/handoff`` (``make v3-handoff``). What differs in release 1.3 is
-listed here.
+(run 22, ``runs/22_v3_build.rst``). Its release sign-off at commit
+``1553dac`` ended in SIGNOFF PASS, so release 1.3 is the release to
+integrate. Its hand-off set is ``build/v3/handoff`` (``make v3-handoff``).
+What differs in release 1.3 from release 1.1 is listed here.
 
 Registers. ``PHASE`` holds the phase of the last completed capture from the
 cycle after that capture's strobe until the next capture completes. In

@@ -203,6 +203,12 @@ against 60 ps (run 21: 86.519 ps at 6 pins). Setup is +0.549 ps and hold
 compare points, which rest on 20,000 random cycles, as in run 21. The row
 has been taken out of ``signoff/pending``, which is empty.
 
+``signoff run signoff/dpd_observer_v3.toml -D v3=build/v3 --release -j
+10`` then ran on commit ``1553dac``, which holds this record, the empty
+pending list and the figures, and ended in ``SIGNOFF PASS dpd_observer_v3:
+29 passed`` in 62 minutes, with ``record`` comparing 20 figures
+(``runs/22_release_excerpt.txt``). Release 1.3 is run 22 at that commit.
+
 ``make v3-handoff`` wrote release 1.3's hand-off set to
 ``build/v3/handoff`` beside the sign-off: the abstract check, the SDC checks
 of both modes and their read-back, and the power report's check passed.

@@ -17,9 +17,9 @@ is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 | Release | Design | Build | State |
 |---|---|---|---|
 | 1.0 | version 1 (`rtl/`) | run 12, `make signoff` in `build/flow` | signed off, commit `1e8d044` |
-| 1.1 | version 2 (patches in `eco/`), an ECO on release 1.0's database | runs 13 and 14, `make v2` in `build/eco` | signed off, commit `d614e29`; the release to integrate |
+| 1.1 | version 2 (patches in `eco/`), an ECO on release 1.0's database | runs 13 and 14, `make v2` in `build/eco` | signed off, commit `d614e29` |
 | 1.2 | version 2 built again for leakage | runs 15 to 20, `make lp` in `build/lp` | stopped, not signed off |
-| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | runs 21 and 22, `make v3` in `build/v3` | every check passes in run 22; release run to follow |
+| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | runs 21 and 22, `make v3` in `build/v3` | signed off, commit `1553dac`; the release to integrate |
 
 ## Release 1.3 (version 3)
 
@@ -63,6 +63,13 @@ Run 22 (`runs/22_v3_build.rst`) is the build from the tree stage on with
 the leaf buffers moved. Its sign-off passed every check, with clock-pin slew
 at TT 31.39 ps, and failed only on run 21's pending row, under which nothing
 failed any more; the row is gone and the pending list is empty.
+
+**Release 1.3 is run 22 at commit `1553dac`**, the commit that holds run 22's
+record. `signoff run signoff/dpd_observer_v3.toml -D v3=build/v3 --release
+-j 10` on run 22's build at that commit ended in `SIGNOFF PASS
+dpd_observer_v3: 29 passed`, with the record's 20 figures compared
+(`runs/22_release_excerpt.txt`). Release 1.3 replaces release 1.1 as the
+release to integrate (integration notes, Release 1.3).
 
 | Figure | Run 22 (release 1.3) | Release 1.1 |
 |---|---|---|
