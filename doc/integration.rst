@@ -55,7 +55,8 @@ own checks give an idle-to-full standard-cell power ratio of 13.9843% at SS
 and 8.1625% at TT, a largest ``core_clk`` insertion of 311.2 ps at SS and
 215.7 ps at FF, and 43.7 ps of skew and 0.3 ps of gate spread at SS. Its
 sign-off reads setup +0.549 ps, hold +6.551 ps, 31.39 ps of clock-pin slew at
-TT and 114.518 mW over the full-load window. The figures that involve the
+TT, 114.518 mW over the full-load window and a static IR drop of 0.492% on
+``VDD`` and 0.891% on ``VSS``. The figures that involve the
 banks are estimates (Estimates). The views have not been compared one by one
 with release 1.1's, whose build is not on hand here.
 

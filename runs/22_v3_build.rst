@@ -199,7 +199,9 @@ Clock-pin slew at TT is 31.39 ps at the worst of 9,364 pins, in both modes,
 against 60 ps (run 21: 86.519 ps at 6 pins). Setup is +0.549 ps and hold
 +6.551 ps (run 21: +0.739 and +6.152), and the run wrote its 18 figures to
 ``runs/signoff.csv`` (``power_mw`` 114.518, run 21 114.514, release 1.1
-114.455). ``rtl`` proved every register's next state but 17 of 29,094
+114.455). Static IR drop is 0.492% on ``VDD`` (3.44 mV) and 0.891% on ``VSS``
+(6.23 mV, at a leaf buffer of the engine tree) against 2% (release 1.1: 0.60%
+and 0.53%). ``rtl`` proved every register's next state but 17 of 29,094
 compare points, which rest on 20,000 random cycles, as in run 21. The row
 has been taken out of ``signoff/pending``, which is empty.
 

@@ -81,6 +81,7 @@ release to integrate (integration notes, Release 1.3).
 | SLVT share | 10.5% (11,441 of 108,771) | 12.1% |
 | Clock-pin slew at TT (sign-off `clocks`), limit 60 ps | 31.39 ps (run 21: 86.5 ps at 6 pins) | passes |
 | Total power over the full-load window (sign-off) | 114.518 mW | 114.455 mW |
+| Static IR drop, VDD / VSS (sign-off), limit 2% | 0.492% / 0.891% | 0.60% / 0.53% |
 
 Run 22's sign-off (`signoff run signoff/dpd_observer_v3.toml -D v3=build/v3
 --record -j 10` at commit `8b45acb`, `runs/22_signoff_excerpt.txt`) wrote its
