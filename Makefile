@@ -188,3 +188,4 @@ include handoff.mk
 include eco.mk
 include lp.mk
 include v3.mk
+include v4.mk

@@ -11,6 +11,10 @@ V3_TREE = $(V3_BUILD)/tree
 V3_PATCHES = $(sort $(wildcard v3/*.patch))
 V3_CONFIG ?= signoff/dpd_observer_v3.toml
 V3_SIGNOFF_ARGS ?=
+# a later version builds through these targets with its own patches, folder,
+# configuration and case folders
+V3_NAME ?= v3
+V3_CASE_FOLDERS ?= v3
 # recovery margin at SS; runs 16 to 19 measured 0.001 ps between the
 # recovery's timing and sign-off's inside the block and 4.3 ps on port paths
 V3_RECOVER_MARGIN_PS ?= 5
@@ -41,7 +45,7 @@ v3-source:
 	  echo "$$digest" > $$stamp; \
 	  echo "v3-source: $(V3_SOURCE) patched with $(ECO_PATCHES) $(V3_PATCHES)"; \
 	fi; \
-	for file in tests scripts constraints flow Makefile verification.mk handoff.mk eco.mk lp.mk v3.mk; do \
+	for file in tests scripts constraints flow Makefile verification.mk handoff.mk eco.mk lp.mk v3.mk v4.mk; do \
 	  ln -sfn $(CURDIR)/$$file $(V3_TREE)/$$file; \
 	done; \
 	(cd $(V3_SOURCE) && sha256sum rtl/*.sv) > $(V3_BUILD)/rtl.sha256
@@ -51,8 +55,8 @@ v3-cases: v3-source
 	@rm -rf $(V3_BUILD)/cases && mkdir -p $(V3_BUILD)/cases
 	python3 $(V3_SOURCE)/model/make_cases.py --output $(V3_BUILD)/cases > $(V3_BUILD)/cases.log
 	@grep -E '^narrowband' $(V3_BUILD)/cases.log
-	diff -r -x README.rst tests/cases/v3 $(V3_BUILD)/cases/v3
-	@echo "version 3's cases match their generator"
+	for folder in $(V3_CASE_FOLDERS); do diff -r -x README.rst tests/cases/$$folder $(V3_BUILD)/cases/$$folder || exit 1; done
+	@echo "$(V3_CASE_FOLDERS) cases match their generator"
 
 # the check must fail a damaged CORDIC table, the block 2 update rule, a matrix
 # one block late and matrix entries clamped one by one
@@ -66,7 +70,7 @@ v3-model-check: v3-source
 	done
 
 v3-bench: v3-source
-	signoff run $(V3_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/v3_bench
+	signoff run $(V3_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(V3_NAME)_bench
 
 # synthesis runs again only when the copy's RTL changes, not its model or testbench
 v3-synth: v3-source
@@ -115,7 +119,7 @@ v3: v3-final
 # floorplan and scan check, its failing twin and sign-off's early check
 v3-ci-flow: v3-synth
 	$(V3_STAGES) check-floorplan check-floorplan-fails
-	signoff run $(V3_CONFIG) -D v3=$(V3_BUILD) --early $(V3_BUILD)/3_2_scan.odb --out $(V3_BUILD)/early
+	signoff run $(V3_CONFIG) -D $(V3_NAME)=$(V3_BUILD) --early $(V3_BUILD)/3_2_scan.odb --out $(V3_BUILD)/early
 
 # the 26 synchroniser and reset-synchroniser stages keep their synthesised
 # cell in the final netlist, and no swap list names one
@@ -160,7 +164,7 @@ v3-own-checks: v3-source
 # sign-off on version 3's configuration, then every own check
 v3-signoff: v3
 	@status=0; \
-	signoff run $(V3_CONFIG) -D v3=$(V3_BUILD) $(V3_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/v3_full || status=1; \
+	signoff run $(V3_CONFIG) -D $(V3_NAME)=$(V3_BUILD) $(V3_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(V3_NAME)_full || status=1; \
 	$(MAKE) --no-print-directory v3-own-checks || status=1; \
 	exit $$status
 

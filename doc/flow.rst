@@ -915,6 +915,19 @@ release 1.2's stages are not part of this build.
    * - ``v3-signoff``, ``v3-own-checks``, ``v3-handoff``
      - The full sign-off on ``signoff/dpd_observer_v3.toml`` with every own check, the own checks alone, and the hand-off set in ``build/v3/handoff``
 
+Version 4 build
+~~~~~~~~~~~~~~~
+
+Version 4 (release 1.4) is version 3 with no sample or block of an aborted
+capture left in the engine. ``v4.mk`` builds it through version 3's targets
+with version 4's settings: the folder ``V4_BUILD`` (``build/v4``), version
+4's patches (``v4/``) applied after version 3's, the configuration
+``signoff/dpd_observer_v4.toml`` and the case folders ``v3`` and ``v4``. Each
+target ``v4-NAME`` runs ``v3-NAME`` with these settings, so ``make v4`` runs
+the same stages as ``make v3``, the tree and global-route stages through
+``flow/v3_wrap.tcl`` included, and ``make v4-signoff`` signs off the result
+with every own check.
+
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -238,6 +238,9 @@ A block writes its log entry in cycle 21 and its coefficients in cycles 25 to
 29, counted from the read of its last sample (cycle 0). An abort between these
 cycles keeps the coefficients already written, so the block's step can be in
 some coefficients only, and ``LOG_POINTER`` is already past the block.
+Of the aborted capture's estimation only the coefficients already written
+remain, and the next capture starts from phase zero whatever cycle the abort
+fell in.
 
 Register ring
 -------------

@@ -229,6 +229,15 @@ that the switch happens at most 32 cycles after the last read of the block.
 After the last block the coefficients are driven on ``coef_data`` with
 ``coef_strobe`` at most 36 cycles after the last read.
 
+An abort empties the engine at the edge at which it is taken, while the
+engine gate is still open for that edge. The sample tags, the valid and
+vectoring flags of the CORDIC's stages, the multipliers' issue flags and the
+scheduler's tag copies are cleared, so no rotation, vectoring or product of
+the aborted capture is left to finish when the next processing opens the
+gate. The correlator's block flags (valid and updating), the block count and
+the phase estimate are cleared by the next ``start``. Every capture therefore
+starts from phase zero, whatever cycle an earlier abort fell in.
+
 The solver's schedule is the same at every ``MULTIPLIER_COUNT``. Cycles are
 counted from the read strobe of block b's last sample (cycle 0). The matrix
 and the gain step share six multipliers of 24 by 18 bits, and each cycle
@@ -418,7 +427,7 @@ cycles early.
    * - ``abort``
      - in
      - 1
-     - Stops processing at once, no strobe, no further updates
+     - Stops processing at once, no strobe, no further updates, and clears every sample and block in flight
    * - ``busy``
      - out
      - 1
