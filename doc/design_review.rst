@@ -14,7 +14,8 @@ to E5 come from a review, by reading, of the version 2 saturation ECO, and
 rows E6 to E8 from the failures of run 14's own checks and hand-off. Rows P1 to
 P5 come from a review, by reading, of the plan for release 1.2's power
 recovery. Rows V1 and V2 are faults of version 2's estimation, found after
-release 1.1 and mended in version 3.
+release 1.1 and mended in version 3. Row V3 is a fault of the engine's abort,
+found in release 1.3, which release 1.1 shares, and mended in version 4.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +306,8 @@ release 1.1 and mended in version 3.
      - ``PHASE`` read during a later capture's processing, or after a ``DISARM`` of it, returned the running estimate of that capture or 0 instead of the last completed capture's phase.
      - The sequencer holds the phase at each completed capture's strobe, beside ``CAPTURE_COUNT`` and ``CAPTURE_CYCLES``, and the register file reads it.
      - Bench run ``test=phase_hold`` (in the bench's list after ``test=reset_strobe``), which fails on version 2 at every read during and after the later capture
+   * - V3
+     - medium
+     - A ``DISARM`` taken while the CORDIC vectors a valid block's correlation leaves that vectoring in the CORDIC's stages and the block's valid flag in the correlator, since both are cleared only by reset. The next processing opens the engine gate, the vectoring finishes after ``start`` and loads the aborted block's phase, so a capture whose first blocks are not valid logs and rotates by that phase, and ``PHASE`` reads it after a capture with no valid block.
+     - An abort clears the CORDIC's stage flags, the multipliers' issue flags and the scheduler's tag copies at the edge at which it is taken, as it clears the sample tags, and ``start`` clears the correlator's block flags (specification, Estimation loop).
+     - Bench run ``test=abort_phase`` (in the bench's list after ``test=ring_resets``): a ``DISARM`` taken in each cycle from 6 to 22 of block 3's estimation loop, each followed by the case ``v4/silent_after_abort``, bit-exact with ``PHASE`` 0 and both log banks. On version 3 it fails for the seven take cycles 9 to 15 at two and at four multipliers (896 of 7,819 checks)
