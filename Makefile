@@ -79,8 +79,11 @@ route: global-route
 
 # timing ECO on the routed database: the cells of the failing paths swapped
 # to SLVT on extracted parasitics, with every wire kept (see doc/flow.rst)
+ECO_SCRIPT ?= flow/eco.tcl
+ECO_SCRIPTS ?= flow/eco.tcl
+
 eco: route
-	$(call stage,eco,$(BUILD)/5_2_route.odb flow/common.tcl flow/eco.tcl constraints/func.sdc,,$(BUILD)/5_3_eco_swaps.txt,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/5_2_route.odb flow/common.tcl $(ECO_SCRIPTS) constraints/func.sdc,,$(BUILD)/5_3_eco_swaps.txt,$(OPENROAD) $(ECO_SCRIPT))
 	@grep -E '^(before|after|cells)' $(BUILD)/5_3_eco.txt
 	$(call stage,eco_apply,$(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_swaps.txt flow/common.tcl flow/eco_apply.tcl,,$(BUILD)/5_3_eco.odb,$(OPENROAD) flow/eco_apply.tcl)
 	@grep -E '^swaps applied' $(BUILD)/5_3_eco.txt
@@ -101,11 +104,13 @@ recover: eco
 # hold ECO: the register that launches a path still under the hold floor at
 # FF goes to its next slower flavour, with every wire kept; every mode and
 # corner is timed with the swaps before they are applied (see doc/flow.rst)
-HOLD_ECO_INPUTS = $(BUILD)/5_4_recover.odb $(BUILD)/5_4_recover.spef flow/common.tcl flow/hold_eco.tcl
+HOLD_ECO_SCRIPT ?= flow/hold_eco.tcl
+HOLD_ECO_SCRIPTS ?= flow/hold_eco.tcl
+HOLD_ECO_INPUTS = $(BUILD)/5_4_recover.odb $(BUILD)/5_4_recover.spef flow/common.tcl $(HOLD_ECO_SCRIPTS)
 
 hold-eco: recover
-	$(call stage,hold_eco_func,$(HOLD_ECO_INPUTS) constraints/func.sdc,,$(BUILD)/5_5_hold_eco_func.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=func $(OPENROAD) flow/hold_eco.tcl)
-	$(call stage,hold_eco_shift,$(HOLD_ECO_INPUTS) $(BUILD)/5_5_hold_eco_func.txt constraints/shift.sdc,,$(BUILD)/5_5_hold_eco_shift.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=shift HOLD_ECO_APPLIED=$(BUILD)/5_5_hold_eco_func.txt $(OPENROAD) flow/hold_eco.tcl)
+	$(call stage,hold_eco_func,$(HOLD_ECO_INPUTS) constraints/func.sdc,,$(BUILD)/5_5_hold_eco_func.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=func $(OPENROAD) $(HOLD_ECO_SCRIPT))
+	$(call stage,hold_eco_shift,$(HOLD_ECO_INPUTS) $(BUILD)/5_5_hold_eco_func.txt constraints/shift.sdc,,$(BUILD)/5_5_hold_eco_shift.txt,HOLD_ECO_STEP=choose HOLD_ECO_MODE=shift HOLD_ECO_APPLIED=$(BUILD)/5_5_hold_eco_func.txt $(OPENROAD) $(HOLD_ECO_SCRIPT))
 	@for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory hold-eco-check HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner; \
 	done; done
@@ -114,7 +119,7 @@ hold-eco: recover
 
 # one mode at one corner with every chosen swap, in a session of its own
 hold-eco-check:
-	$(call stage,hold_eco_check_$(HOLD_ECO_MODE)_$(HOLD_ECO_CORNER),$(HOLD_ECO_INPUTS) $(BUILD)/5_5_hold_eco_func.txt $(BUILD)/5_5_hold_eco_shift.txt constraints/$(HOLD_ECO_MODE).sdc,,$(BUILD)/5_5_hold_eco_check_$(HOLD_ECO_MODE)_$(HOLD_ECO_CORNER).txt,HOLD_ECO_STEP=check HOLD_ECO_MODE=$(HOLD_ECO_MODE) HOLD_ECO_CORNER=$(HOLD_ECO_CORNER) HOLD_ECO_APPLIED="$(BUILD)/5_5_hold_eco_func.txt $(BUILD)/5_5_hold_eco_shift.txt" $(OPENROAD) flow/hold_eco.tcl)
+	$(call stage,hold_eco_check_$(HOLD_ECO_MODE)_$(HOLD_ECO_CORNER),$(HOLD_ECO_INPUTS) $(BUILD)/5_5_hold_eco_func.txt $(BUILD)/5_5_hold_eco_shift.txt constraints/$(HOLD_ECO_MODE).sdc,,$(BUILD)/5_5_hold_eco_check_$(HOLD_ECO_MODE)_$(HOLD_ECO_CORNER).txt,HOLD_ECO_STEP=check HOLD_ECO_MODE=$(HOLD_ECO_MODE) HOLD_ECO_CORNER=$(HOLD_ECO_CORNER) HOLD_ECO_APPLIED="$(BUILD)/5_5_hold_eco_func.txt $(BUILD)/5_5_hold_eco_shift.txt" $(OPENROAD) $(HOLD_ECO_SCRIPT))
 
 # the check must fail a swap list that also moves the register launching the
 # worst function-mode setup path at SS to its next slower flavour

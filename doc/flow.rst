@@ -928,6 +928,26 @@ the same stages as ``make v3``, the tree and global-route stages through
 ``flow/v3_wrap.tcl`` included, and ``make v4-signoff`` signs off the result
 with every own check.
 
+Two stages of the routed database run through wrappers in version 4, named
+by ``ECO_SCRIPT`` and ``HOLD_ECO_SCRIPT``, whose defaults are the release's
+scripts. ``flow/v4_eco.tcl`` runs the release's timing ECO and then works on
+the capture end of each endpoint still failing at SS, for up to three
+rounds. The capture register goes to SLVT, and if the endpoint still fails,
+its clock leaf buffer goes to the next slower flavour (SLVT to LVT to RVT)
+while the endpoint gains, the hold slack at the inputs of every register on
+that leaf stays at 5 ps or more and the setup slack of every path out of them
+at 10 ps or more. Only leaves whose loads are all registers are taken. Both
+swaps keep the footprint and pins, so every wire stays as routed, and the
+swaps join the ECO's list for ``flow/eco_apply.tcl``. ``flow/v4_hold_eco.tcl``
+runs the release's hold ECO and then, for a hold miss launched at an input
+port, where no register can be slowed, takes the capturing register to its
+next slower flavour when the endpoint gains, which in this library shortens
+its hold time. The hold ECO's check steps time every mode and corner with
+these swaps as with the others. Version 4 needed both: after routing, the
+release's ECO left two RLS partial-product bits at -14.4 ps behind two x1
+gates that drive 48 um of wire each, and shift mode at FF missed hold by
+1.9 ps from ``scan_in[13]`` through three RVT buffers (run 23).
+
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
