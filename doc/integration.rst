@@ -22,14 +22,50 @@ instead of 5. The slew misses and the power ratio miss of run 9 are closed, and
 the port arcs of the timing models, the clock insertion delays, the IR drop and
 the power figures changed. Every table below gives run 12.
 
+Release 1.4 (version 4)
+-----------------------
+
+Release 1.4 is version 4 of the block, version 3 with the engine emptied by
+an abort, laid out again through the whole flow in ``build/v4`` (run 23,
+``runs/23_v4_build.rst``). Its sign-off at commit ``ee09c48`` ended in SIGNOFF PASS, so release 1.4
+is the release to integrate. Its hand-off set is
+``build/v4/handoff`` (``make v4-handoff``). What differs in release 1.4 from
+release 1.3 is listed here.
+
+Function. After a ``DISARM`` in processing, the next capture starts from
+phase zero whatever cycle the abort fell in (interface page, Capture). In
+releases 1.1 and 1.3 a ``DISARM`` taken while the CORDIC vectored a valid
+block left that block's phase to be taken up by the next capture, so that capture's log words before its first valid block, and
+``PHASE`` after a capture with no valid block, carried the aborted block's
+phase. Software that discarded the log entries of a capture after an abort
+needs no change. No register, field, reset value or port changed, and
+``IDENTIFICATION`` reads the same value.
+
+Layout. The floorplan, pin, power-grid and clock scripts are release 1.0's,
+so the outline, notch, pin positions and supply straps are the same, and the
+abstract is byte for byte release 1.3's. The netlist, GDS, parasitics,
+timing models and scan chains are new, so tester patterns must be generated
+again from ``build/v4/scan_chains.txt``. The timing models' tables moved by
+up to 192 ps at SS (``scan_in[10]``) and the functional ports' by up to
+187 ps (``fb_data[80]``) against release 1.3's, and both SDCs keep their
+budgets (``runs/23_handoff_compare.txt``). Run 23's own checks give an
+idle-to-full standard-cell power ratio of 14.2820% at SS and 8.4974% at TT,
+a largest ``core_clk`` insertion of 322.4 ps at SS (326.0 ps at the macros)
+and 228.4 ps at FF, and 58.7 ps of skew and 0.3 ps of gate spread at SS.
+Its sign-off reads setup +2.419 ps, hold +0.576 ps (shift mode at FF,
+from ``scan_in[13]``; function mode +5.059 ps), 32.277 ps of clock-pin slew
+at TT, 114.794 mW over the full-load window and a static IR drop of 0.572%
+on ``VDD`` and 0.886% on ``VSS``. The figures that involve the banks are estimates
+(Estimates).
+
 Release 1.3 (version 3)
 -----------------------
 
 Release 1.3 is version 3 of the block, version 2 with two faults of its
 estimation mended, laid out again through the whole flow in ``build/v3``
 (run 22, ``runs/22_v3_build.rst``). Its release sign-off at commit
-``1553dac`` ended in SIGNOFF PASS, so release 1.3 is the release to
-integrate. Its hand-off set is ``build/v3/handoff`` (``make v3-handoff``).
+``1553dac`` ended in SIGNOFF PASS. Release 1.4 replaces it, since release 1.3
+has the abort fault that version 4 mends. Its hand-off set is ``build/v3/handoff`` (``make v3-handoff``).
 What differs in release 1.3 from release 1.1 is listed here.
 
 Registers. ``PHASE`` holds the phase of the last completed capture from the

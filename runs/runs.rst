@@ -211,6 +211,15 @@ Runs
      - 0
      - 0 (router)
      - 13,136.7 before placement (53.66%)
+   * - 23
+     - Version 4 (release 1.4) through the whole flow, with the capture ends of the timing ECO and a capture-register hold swap (``runs/23_v4_build.rst``)
+     - finish, corner timing, GDS, own checks, hand-off set and sign-off (SIGNOFF PASS, 28 passed)
+     - -24.4 (placed, 1 endpoint); +20.0 after the tree's repair; +0.2 at global route; -21.1 routed, -14.4 after the release's timing ECO, +2.4 after the capture ends and finished (flow, extracted); +2.419 sign-off
+     - -0.02 (placed)
+     - +5.1 at FF in function mode and +0.6 in shift mode, finished (flow, extracted); +0.576 sign-off
+     - 0
+     - 0 (router)
+     - 13,143.8 before placement (53.68%)
 
 WNS and TNS are setup figures at the slow corner with ideal clocks, the SDC's
 uncertainty and 5% derates, from each run's placement report. Run 4 was timed

@@ -53,3 +53,21 @@ dpd_observer_v3,setup_slack_ns,0.000549
 dpd_observer_v3,synth_cells,101468
 dpd_observer_v3,timed_endpoints,39392
 dpd_observer_v3,wire_length_um,684304
+dpd_observer_v4,bench_capture_cycles,12139
+dpd_observer_v4,bench_full_end_ns,30342
+dpd_observer_v4,bench_full_start_ns,19502
+dpd_observer_v4,bench_idle_end_ns,6226
+dpd_observer_v4,bench_idle_start_ns,2228
+dpd_observer_v4,cell_area_um2,14086.6
+dpd_observer_v4,core_area_um2,41665
+dpd_observer_v4,die_area_um2,42107
+dpd_observer_v4,excepted_endpoints,510
+dpd_observer_v4,exceptions,16
+dpd_observer_v4,hold_slack_ns,0.000576
+dpd_observer_v4,max_delays_ns,10.941
+dpd_observer_v4,period_ns,0.941
+dpd_observer_v4,power_mw,114.794
+dpd_observer_v4,setup_slack_ns,0.002419
+dpd_observer_v4,synth_cells,101436
+dpd_observer_v4,timed_endpoints,39392
+dpd_observer_v4,wire_length_um,664110

@@ -12,14 +12,84 @@ phase and error power of each block. Coefficients leave on a 192-bit bus with
 a strobe, and the registers sit on a byte-wide daisy-chained ring. The block
 is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 
-<img src="runs/layout_v3.png" alt="Routed layout of run 22, release 1.3" width="420">
+<img src="runs/layout_v4.png" alt="Routed layout of run 23, release 1.4" width="420">
 
 | Release | Design | Build | State |
 |---|---|---|---|
 | 1.0 | version 1 (`rtl/`) | run 12, `make signoff` in `build/flow` | signed off, commit `1e8d044` |
 | 1.1 | version 2 (patches in `eco/`), an ECO on release 1.0's database | runs 13 and 14, `make v2` in `build/eco` | signed off, commit `d614e29` |
 | 1.2 | version 2 built again for leakage | runs 15 to 20, `make lp` in `build/lp` | stopped, not signed off |
-| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | runs 21 and 22, `make v3` in `build/v3` | signed off, commit `1553dac`; the release to integrate |
+| 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | runs 21 and 22, `make v3` in `build/v3` | signed off, commit `1553dac`; has the abort fault of review row V3 |
+| 1.4 | version 4 (patches in `v4/` on version 3), built through the whole flow | run 23, `make v4` in `build/v4` | signed off by run 23's sign-off at commit `ee09c48`; the release to integrate |
+
+## Release 1.4 (version 4)
+
+Version 4 mends one fault of the engine's abort, with no other change of
+function, register or port. A `DISARM` taken while the CORDIC vectored a
+valid block's correlation left that vectoring in the CORDIC's stages and the
+block's valid flag in the correlator, both cleared only by reset. The next
+processing then finished the vectoring after `start` and took the aborted
+block's phase, so a capture whose first blocks were not valid logged and
+rotated by that phase, and `PHASE` read it after a capture with no valid
+block (review row V3). Releases 1.1 and 1.3 have this fault. In version 4 an
+abort clears the CORDIC's stage flags, the multipliers' issue flags and the
+scheduler's tag copies as it clears the sample tags, and `start` clears the
+correlator's block flags, so every capture starts from phase zero
+(specification, Estimation loop). The estimation loop's schedule and its
+36-cycle limit are unchanged, and the bench measures the same 12,139
+capture cycles.
+
+The RTL, case generator and testbench changes are the patches in `v4/`,
+applied by `make v4-source` on top of version 3's in a copy
+(`build/v4/source`), and the new case is in `tests/cases/v4`. The bench run
+`abort_phase` takes a `DISARM` in each cycle from 6 to 22 of a block's
+estimation loop, each followed by a capture with no valid block, and checks
+`PHASE` and both log banks bit for bit. It fails on version 3 for the seven
+take cycles 9 to 15 at two and at four multipliers and passes on version 4
+(`runs/23_abort_phase_excerpt.txt`). Sign-off's function checks on the copy
+pass: 99.55% of lines and 98.87% of branches, 28 of 30 mutants caught and 19
+of 20 in control logic.
+
+Release 1.4 is built through the whole flow by `make v4`, which runs release
+1.3's targets (`v3.mk`) with version 4's patches, folder and configuration
+(`signoff/dpd_observer_v4.toml`). Two routed-database stages run through
+wrappers of the release's scripts (`doc/flow.rst`, Version 4 build). The
+release's timing ECO left two RLS partial-product bits at -14.4 ps behind
+two x1 gates that drive 48 um of wire each, so `flow/v4_eco.tcl` takes the
+capture registers of the endpoints still failing to SLVT and their clock
+leaves to slower flavours within hold and setup floors, and the finish
+reads +2.4 ps. Shift mode at FF missed hold by 1.9 ps from `scan_in[13]`,
+launched at a port, so `flow/v4_hold_eco.tcl` takes the capturing register
+to RVT, and the finish reads +0.6 ps. Run 23 (`runs/23_v4_build.rst`) is
+the build.
+
+**Release 1.4 is run 23.** `signoff run signoff/dpd_observer_v4.toml -D
+v4=build/v4 --record -j 10` on run 23's build at commit `ee09c48` ended in
+`SIGNOFF PASS dpd_observer_v4: 28 passed` and wrote its 18 figures to
+`runs/signoff.csv` (`runs/23_signoff_excerpt.txt`). Release 1.4 replaces
+release 1.3 as the release to integrate (integration notes, Release 1.4).
+
+| Figure | Run 23 (release 1.4) | Release 1.3 (run 22) |
+|---|---|---|
+| Setup at SS (sign-off) | +2.419 ps (flow: -21.1 ps at 15 endpoints routed, -14.4 ps after the release's ECO, +2.4 ps after the capture ends and finished) | +0.549 ps |
+| Hold at FF (sign-off) | +0.576 ps (shift mode; function mode +5.059 ps) (flow: +5.1 ps function mode, +0.6 ps shift mode) | +6.551 ps |
+| Detailed route | 0 violations | 0 violations |
+| Idle-to-full standard-cell power | 14.2820% at SS, 8.4974% at TT | 13.9843%, 8.1625% |
+| `core_clk` insertion, skew, gate spread at SS | 322.4 ps (macros 326.0 ps), 58.7 ps, 0.3 ps | 311.2 ps, 43.7 ps, 0.3 ps |
+| SLVT share | 10.0% (10,925 of 108,799) | 10.5% |
+| Clock-pin slew at TT (sign-off `clocks`), limit 60 ps | 32.277 ps | 31.39 ps |
+| Total power over the full-load window (sign-off) | 114.794 mW | 114.518 mW |
+| Static IR drop, VDD / VSS (sign-off), limit 2% | 0.572% / 0.886% | 0.492% / 0.891% |
+
+Every own check passes on run 23's build (`make v4-own-checks`: four-state,
+scan shift through all 16 chains of 9,327 flops, clock report, power ratio,
+SLVT share, the hold ECO check's twin, the 26 synchroniser stages and the
+floorplan check, each with its failing twin). `make v4-handoff` wrote the
+hand-off set to `build/v4/handoff`, with the abstract, SDC and power-report
+checks passing. Against release 1.3's set (`scripts/handoff_compare.py
+build/v3/handoff build/v4/handoff`, `runs/23_handoff_compare.txt`) the
+abstract is byte for byte the same and the budgets of both SDCs are the
+same, and the netlist, parasitics, GDS and timing models are new.
 
 ## Release 1.3 (version 3)
 
@@ -68,8 +138,8 @@ failed any more; the row is gone and the pending list is empty.
 record. `signoff run signoff/dpd_observer_v3.toml -D v3=build/v3 --release
 -j 10` on run 22's build at that commit ended in `SIGNOFF PASS
 dpd_observer_v3: 29 passed`, with the record's 20 figures compared
-(`runs/22_release_excerpt.txt`). Release 1.3 replaces release 1.1 as the
-release to integrate (integration notes, Release 1.3).
+(`runs/22_release_excerpt.txt`). Release 1.3 replaced release 1.1 as the
+release to integrate, and release 1.4 replaces it.
 
 | Figure | Run 22 (release 1.3) | Release 1.1 |
 |---|---|---|
@@ -270,12 +340,24 @@ CI. Release 1.3 takes one of its results, the 5 ps recovery margin.
 
 None is a sign-off miss. The pending list is empty.
 
-- Release 1.3's hand-off set has not been compared view by view with
-  release 1.1's (`scripts/handoff_compare.py`), because release 1.1's build
-  folder is not on this machine; its read-back and checks pass on their own.
+- Releases 1.1 and 1.3 carry the abort fault of review row V3, which
+  version 4 mends. Release 1.3's hand-off set has not been compared view by
+  view with release 1.1's (`scripts/handoff_compare.py`), because release
+  1.1's build folder is not on this machine; release 1.4's set is compared
+  with release 1.3's.
 - Mutants: 28 of 30 are caught (18 of 20 in control) in release 1.0 and in
   version 3 alike. Survivors 2, 25, 92 and 98 are argued in the testbench
-  guide, without a new test.
+  guide, without a new test. Version 4's draw leaves 2, 25 and 91 (version
+  3's 92) and sets one aside by rule, with 19 of 20 caught in control logic.
+- Release 1.4's shift-mode hold at FF rests on one capture register taken to
+  RVT, with 0.6 ps left at `obs_core_reset_delay_n[0]` from `scan_in[13]`
+  in the flow's timing (0.036 ps in the hand-off SDC check's session). Its
+  timing ECO moved two solver clock leaves to RVT, so their 40 registers are
+  clocked later, and the solver region's latest arrival at SS is 298.0 ps.
+  The skew at SS, 58.7 ps (release 1.3: 43.7 ps), lies between the capture
+  region's latest arrival (322.4 ps) and the control region's earliest
+  (267.3 ps). Both wrappers work on swaps only, so a miss that a swap cannot
+  reach still needs a new run.
 - `rtl` proves every register's next state but two compare points
   (`u_basis_generator.fourth_carry[29]` and `[3]`), which rest on 64 random
   runs of 20,000 cycles. The command says so in a note, in run 12 and in
@@ -295,8 +377,9 @@ None is a sign-off miss. The pending list is empty.
   regularisation the floored sums of a clean tone break that in most blocks
   (the case `tone_no_regularization`), and P is then the clamped
   determinant's adjugate, scaled as a whole.
-- The hold ECO's choice (the release's `flow/hold_eco.tcl`) does not bar the
-  synchroniser stages and does not check slew. A stage that launched a hold
+- The hold ECO's choice (the release's `flow/hold_eco.tcl`, and the capture
+  registers of `flow/v4_hold_eco.tcl`) does not bar the synchroniser stages
+  and does not check slew. A stage that launched a hold
   miss would be swapped, and only the synchroniser check and sign-off's
   `electrical` check would show it.
 - Release 1.2's open items stay in its run records (runs 19 and 20).
@@ -306,7 +389,8 @@ None is a sign-off miss. The pending list is empty.
 Figures are release 1.0's and come from run 12 unless the last column says
 otherwise. Its stages up to the leakage recovery were kept from run 11's
 build, since their inputs are the same. Release 1.1's figures are in its
-section above, and release 1.3's in its section and run 22's record.
+section above, and release 1.3's and release 1.4's in their sections and the records of runs 22
+and 23.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
