@@ -27,8 +27,9 @@ Release 1.4 (version 4)
 
 Release 1.4 is version 4 of the block, version 3 with the engine emptied by
 an abort, laid out again through the whole flow in ``build/v4`` (run 23,
-``runs/23_v4_build.rst``). Its sign-off at commit ``ee09c48`` ended in SIGNOFF PASS, so release 1.4
-is the release to integrate. Its hand-off set is
+``runs/23_v4_build.rst``). Its sign-off at commit ``ee09c48`` and its release sign-off at
+``d32055b``, which holds the record, both ended in SIGNOFF PASS, so release
+1.4 is the release to integrate. Its hand-off set is
 ``build/v4/handoff`` (``make v4-handoff``). What differs in release 1.4 from
 release 1.3 is listed here.
 

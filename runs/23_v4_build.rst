@@ -248,6 +248,11 @@ total power 114.794 mW and the static IR drop 0.572% on VDD and 0.886% on
 VSS. ``rtl`` proves every register but 17 compare points, which rest on
 20,000 random cycles, as in runs 21 and 22.
 
+The release run, ``signoff run signoff/dpd_observer_v4.toml -D v4=build/v4
+--release -j 12`` on the same build at commit ``d32055b``, which holds the
+record, ended in ``SIGNOFF PASS dpd_observer_v4: 29 passed`` with the
+record's 20 figures compared (``runs/23_release_excerpt.txt``).
+
 Not checked here: the shift-mode hold of 0.576 ps is the block's smallest
 margin and rests on one register's flavour, and the hand-off SDC check's
 session reads it as 0.036 ps.

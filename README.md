@@ -20,7 +20,7 @@ is ASAP7 at 1.0625 GHz, flat, with 18 `fakeram7_256x32` macros.
 | 1.1 | version 2 (patches in `eco/`), an ECO on release 1.0's database | runs 13 and 14, `make v2` in `build/eco` | signed off, commit `d614e29` |
 | 1.2 | version 2 built again for leakage | runs 15 to 20, `make lp` in `build/lp` | stopped, not signed off |
 | 1.3 | version 3 (patches in `v3/` on version 2), built through the whole flow | runs 21 and 22, `make v3` in `build/v3` | signed off, commit `1553dac`; has the abort fault of review row V3 |
-| 1.4 | version 4 (patches in `v4/` on version 3), built through the whole flow | run 23, `make v4` in `build/v4` | signed off by run 23's sign-off at commit `ee09c48`; the release to integrate |
+| 1.4 | version 4 (patches in `v4/` on version 3), built through the whole flow | run 23, `make v4` in `build/v4` | signed off, commit `d32055b`; the release to integrate |
 
 ## Release 1.4 (version 4)
 
@@ -63,16 +63,20 @@ launched at a port, so `flow/v4_hold_eco.tcl` takes the capturing register
 to RVT, and the finish reads +0.6 ps. Run 23 (`runs/23_v4_build.rst`) is
 the build.
 
-**Release 1.4 is run 23.** `signoff run signoff/dpd_observer_v4.toml -D
-v4=build/v4 --record -j 10` on run 23's build at commit `ee09c48` ended in
-`SIGNOFF PASS dpd_observer_v4: 28 passed` and wrote its 18 figures to
-`runs/signoff.csv` (`runs/23_signoff_excerpt.txt`). Release 1.4 replaces
-release 1.3 as the release to integrate (integration notes, Release 1.4).
+**Release 1.4 is run 23 at commit `d32055b`**, the commit that holds run 23's
+record. `signoff run signoff/dpd_observer_v4.toml -D v4=build/v4 --record
+-j 10` on run 23's build at commit `ee09c48` ended in `SIGNOFF PASS
+dpd_observer_v4: 28 passed` and wrote its 18 figures to `runs/signoff.csv`
+(`runs/23_signoff_excerpt.txt`). The release run (`--release -j 12`) on the
+same build at `d32055b` ended in `SIGNOFF PASS dpd_observer_v4: 29 passed`,
+with the record's 20 figures compared (`runs/23_release_excerpt.txt`).
+Release 1.4 replaces release 1.3 as the release to integrate (integration
+notes, Release 1.4).
 
 | Figure | Run 23 (release 1.4) | Release 1.3 (run 22) |
 |---|---|---|
 | Setup at SS (sign-off) | +2.419 ps (flow: -21.1 ps at 15 endpoints routed, -14.4 ps after the release's ECO, +2.4 ps after the capture ends and finished) | +0.549 ps |
-| Hold at FF (sign-off) | +0.576 ps (shift mode; function mode +5.059 ps) (flow: +5.1 ps function mode, +0.6 ps shift mode) | +6.551 ps |
+| Hold at FF (sign-off) | +0.576 ps in shift mode, +5.059 ps in function mode (flow: +0.6 and +5.1 ps) | +6.551 ps |
 | Detailed route | 0 violations | 0 violations |
 | Idle-to-full standard-cell power | 14.2820% at SS, 8.4974% at TT | 13.9843%, 8.1625% |
 | `core_clk` insertion, skew, gate spread at SS | 322.4 ps (macros 326.0 ps), 58.7 ps, 0.3 ps | 311.2 ps, 43.7 ps, 0.3 ps |
